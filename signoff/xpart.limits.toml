@@ -1,0 +1,29 @@
+# Nottoway-XENG partition: limits from the specification
+kind = "block"
+kit = "ihp-sg13g2"
+
+# Planned size is 17,000 cells; the ceiling allows for synthesis settings
+cells = 34000
+
+[limits]
+# 3% a rail in all, shared with the top level
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[timing]
+max_delay_ns = 8.0
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 8.695
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
