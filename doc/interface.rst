@@ -217,7 +217,9 @@ Every strobe taken while evaluation is on advances the block number by one.
 A second strobe before the first word of its block has been accepted is
 ignored and sets ``STATUS.STROBE_ERR``.
 
-Each partition holds two phase sets, one in use and one idle. An armed set
+Each partition holds two phase sets, one in use and one idle. ``rst_n``
+clears both to zero phase. When evaluation is switched off, the set in use
+stays in use. An armed set
 comes into use at the first word of the next block in each partition, where
 the router marks that word, so every sample of block k is rotated with block
 k's set, however far apart the partitions' pipelines are.
@@ -248,8 +250,10 @@ The phase of input i in global channel g (0 to 11) is then, in turns of
    phi = (offset + g * slope) mod 2^16
 
 which equals frac((SKYCHAN + g) * tau) to within the truncation of offset
-and slope. One shared, pipelined 64 x 16 multiplier serves the three
-products.
+and slope. Since SKYCHAN + g is a whole number, only the fractional delay
+matters: bits 63:32 of tau, the whole-sample delay that the chip applies
+ahead of the X-engine, reach no output. The block number wraps from 65,535
+to 0. One shared, pipelined multiplier serves the three products.
 
 Evaluation is switched on by a rising ``CTRL.EVAL_EN`` (as the ``clk``
 domain sees it). The block number is then loaded from ``EPOCH`` and
