@@ -1,0 +1,18 @@
+# Tool settings for the layout flow
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Pin the thread count so that runs repeat
+export NUM_CORES := 4
+
+# Synthesis, the router, the viewer and the checker
+SYNTHESIS := gatesyn
+export OPENROAD_EXE := /usr/local/bin/laypnr
+LAYOUT := $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES)
+VIEWER := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES)
+CHECKER := openroad -exit -no_init -threads $(NUM_CORES)
+
+# Synthesis of one partition: $(call synthesize,TCL,OUT_DIR,SDC,RTL_FILES)
+synthesize = $(SYNTHESIS) $(1) $(2) $(3) $(4)
