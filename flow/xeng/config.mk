@@ -1,0 +1,47 @@
+# Top-level layout settings
+
+XENG_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+export DESIGN_NAME = xeng
+export DESIGN_NICKNAME = xeng
+export PLATFORM = ihp-sg13g2
+
+# Netlist, constraints and partition views, named by the caller
+export VERILOG_FILES = $(XENG_NETLIST)
+export SYNTH_NETLIST_FILES = $(XENG_NETLIST)
+export SDC_FILE = $(XENG_SDC)
+export XENG_OUTLINE
+
+# Corners, with the SRAM's and the partition's views in each
+SRAM = RM_IHPSG13_1P_64x64_c2_bm_bist
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(XPART_LEF)
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(XPART_SLOW_LIB)
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(XPART_FAST_LIB)
+# The typical list only feeds the flow's file dependencies, so the partition's slow view stands in
+export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(XPART_SLOW_LIB)
+
+# Floorplan
+include $(basename $(XENG_OUTLINE)).mk
+export MAKE_TRACKS = $(XENG_FLOW_DIR)/tracks.tcl
+
+# Swap the flops for scan flops before the grid is built
+export POST_FLOORPLAN_TCL = $(XENG_FLOW_DIR)/../common/scan_swap.tcl
+
+# The macros are placed by script, and only the SRAM needs a halo, which floorplan.tcl sets
+export MACRO_PLACE_HALO = 0 0
+export MACRO_PLACEMENT_TCL = $(XENG_FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(XENG_FLOW_DIR)/pins.tcl
+export TAPCELL_TCL = $(XENG_FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(XENG_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(XENG_FLOW_DIR)/supply_pins.tcl
+
+# Placement
+# Leave the ports unbuffered: the sample and visibility ports are registered inside fences
+# next to their pins, and a port buffer would stand outside the fence
+export DONT_BUFFER_PORTS = 1
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,103 @@
+# Partition flow: synthesis to detailed placement
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(ROOT)/tools/flow.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+BUILD := $(ROOT)/build/xpart
+XPART_RTL ?= $(sort $(wildcard $(ROOT)/rtl/xpart*.sv))
+XPART_SDC ?= $(ROOT)/constraints/xpart.sdc
+XPART_FUNC_SDC ?= $(ROOT)/constraints/xpart_func.sdc
+export XPART_SDC XPART_FUNC_SDC
+export XPART_NETLIST := $(BUILD)/synth/xpart_synth.v
+export XPART_OUTLINE := $(BUILD)/floorplan/outline.tcl
+export XPART_OUTLINE_MK := $(BUILD)/floorplan/outline.mk
+
+ORFS_HOME := $(BUILD)/orfs
+ORFS_RESULTS := $(ORFS_HOME)/results/ihp-sg13g2/xpart/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/xpart/config.mk \
+    WORK_HOME=$(ORFS_HOME) -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+FLOW_SCRIPTS := $(addprefix $(ROOT)/flow/xpart/,config.mk floorplan.tcl pins.tcl macro_place.tcl pdn.tcl place_repair.tcl) \
+    $(addprefix $(ROOT)/flow/common/,scan_swap.tcl scan_stitch.tcl)
+
+PLACED_DEF := $(BUILD)/place/xpart_placed.def
+FLOORPLAN_DEF := $(BUILD)/place/xpart_floorplan.def
+
+.PHONY: all synth outline place def picture check layout_check timing abstract
+all: synth outline place def picture timing layout_check check abstract
+synth: $(XPART_NETLIST)
+outline: $(XPART_OUTLINE)
+place: $(ORFS_RESULTS)/3_place.odb
+def: $(PLACED_DEF) $(FLOORPLAN_DEF)
+picture: $(BUILD)/xpart_placed.png
+
+# Synthesis
+$(XPART_NETLIST): $(XPART_RTL) $(XPART_SDC) $(ROOT)/tools/synth_xpart.tcl
+	mkdir -p $(dir $@)
+	$(call synthesize,$(ROOT)/tools/synth_xpart.tcl,$(dir $@),$(XPART_SDC),$(XPART_RTL)) 2>&1 | tee $(BUILD)/synth/synth.log
+	test -s $@
+
+# Outline from the synthesized area
+$(XPART_OUTLINE): $(XPART_NETLIST) $(ROOT)/flow/xpart/outline.tcl
+	mkdir -p $(dir $@)
+	rm -f $@
+	OUTLINE_FILE=$@ NETLIST=$(XPART_NETLIST) $(LAYOUT) $(ROOT)/flow/xpart/outline.tcl 2>&1 \
+	    | grep -v ORD-2011 | tee $(BUILD)/floorplan/outline.log
+	test -s $@
+
+# Floorplan, scan, grid and placement, from a fresh copy of the netlist
+$(ORFS_RESULTS)/3_place.odb: $(XPART_NETLIST) $(XPART_SDC) $(XPART_FUNC_SDC) $(XPART_OUTLINE) $(FLOW_SCRIPTS)
+	rm -rf $(ORFS_HOME)
+	mkdir -p $(ORFS_RESULTS)
+	cp $(XPART_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(XPART_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) place
+
+$(PLACED_DEF): $(ORFS_RESULTS)/3_place.odb
+	mkdir -p $(dir $@)
+	ODB_FILE=$< DEF_FILE=$@ $(LAYOUT) $(ROOT)/flow/common/write_def.tcl
+
+$(FLOORPLAN_DEF): $(ORFS_RESULTS)/3_place.odb
+	mkdir -p $(dir $@)
+	ODB_FILE=$(ORFS_RESULTS)/2_floorplan.odb DEF_FILE=$@ $(LAYOUT) $(ROOT)/flow/common/write_def.tcl
+
+# Picture of the placed partition
+$(BUILD)/xpart_placed.png: $(PLACED_DEF)
+	DEF_FILE=$< IMAGE_FILE=$@ $(VIEWER) $(ROOT)/flow/common/save_picture.tcl
+
+# Legal placement and connected supplies
+layout_check: $(BUILD)/place/layout_checks.rpt
+$(BUILD)/place/layout_checks.rpt: $(ORFS_RESULTS)/3_place.odb $(ROOT)/flow/common/layout_checks.tcl
+	mkdir -p $(dir $@)
+	ODB_FILE=$< $(LAYOUT) $(ROOT)/flow/common/layout_checks.tcl 2>&1 | tee $@
+
+# Slow-corner timing at placement, one report a mode
+timing: $(BUILD)/place/timing_func.rpt $(BUILD)/place/timing_shift.rpt
+$(BUILD)/place/timing_func.rpt: SDC_FILES = $(XPART_SDC) $(XPART_FUNC_SDC)
+$(BUILD)/place/timing_shift.rpt: SDC_FILES = $(ROOT)/constraints/xpart_shift.sdc
+$(BUILD)/place/timing_%.rpt: $(ORFS_RESULTS)/3_place.odb $(ROOT)/flow/xpart/timing.tcl
+	mkdir -p $(dir $@)
+	ODB_FILE=$< SDC_FILES="$(SDC_FILES)" $(LAYOUT) $(ROOT)/flow/xpart/timing.tcl 2>&1 | tee $@
+
+# Floorplan and scan check
+check: $(PLACED_DEF) $(FLOORPLAN_DEF)
+	CHECK_TARGETS=$(ROOT)/flow/xpart/check_targets.tcl XPART_CONFIG=$(ROOT)/flow/xpart/config.mk \
+	    PLACED_DEF=$(PLACED_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
+	    $(CHECKER) $(ROOT)/scripts/check_floorplan.tcl
+
+# Abstract and timing views, each corner in a session of its own, from function-mode
+# constraints without driving cells, which would count into every arc
+ABSTRACT_DIR := $(BUILD)/abstract
+SRAM_LIB := $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
+abstract: $(ABSTRACT_DIR)/xpart_slow.lib $(ABSTRACT_DIR)/xpart_fast.lib $(ABSTRACT_DIR)/xpart.lef
+$(ABSTRACT_DIR)/xpart.lef: $(ABSTRACT_DIR)/xpart_slow.lib
+$(ABSTRACT_DIR)/xpart_abstract.sdc: $(XPART_SDC) $(XPART_FUNC_SDC)
+	mkdir -p $(dir $@)
+	cat $(XPART_SDC) $(XPART_FUNC_SDC) | grep -v set_driving_cell > $@
+$(ABSTRACT_DIR)/xpart_slow.lib: CORNER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib
+$(ABSTRACT_DIR)/xpart_fast.lib: CORNER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib
+$(ABSTRACT_DIR)/xpart_%.lib: $(ORFS_RESULTS)/3_place.odb $(ABSTRACT_DIR)/xpart_abstract.sdc $(ROOT)/flow/xpart/abstract.tcl $(XPART_OUTLINE)
+	CORNER=$* CORNER_LIBS="$(CORNER_LIBS)" ODB_FILE=$< ABSTRACT_SDC=$(ABSTRACT_DIR)/xpart_abstract.sdc \
+	    ABSTRACT_DIR=$(ABSTRACT_DIR) $(LAYOUT) $(ROOT)/flow/xpart/abstract.tcl

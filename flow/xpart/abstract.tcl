@@ -1,0 +1,38 @@
+# Partition abstract and timing view, one corner a session
+
+set platform $::env(PLATFORM_DIR)
+set corner $::env(CORNER)
+set out_dir $::env(ABSTRACT_DIR)
+foreach lib $::env(CORNER_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(ODB_FILE)
+read_sdc $::env(ABSTRACT_SDC)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# The top adds its own latency to the clock pin
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name xpart_$corner $out_dir/xpart_$corner.lib
+
+# Close every layer in use, then open the TopMetal1 corridor over the clock pin
+if {$corner eq "slow"} {
+    source $::env(XPART_OUTLINE)
+    set corridor_left [format %.3f [expr {[lindex $outline_centre 0] - $outline_corridor_width / 2}]]
+    set corridor_right [format %.3f [expr {[lindex $outline_centre 0] + $outline_corridor_width / 2}]]
+    write_abstract_lef -bloat_occupied_layers $out_dir/xpart.lef
+
+    set lef_file [open $out_dir/xpart.lef]
+    set lef [read $lef_file]
+    close $lef_file
+    set closed {(LAYER TopMetal1 ;\n)(\s+)RECT\s+0 0 (\S+) (\S+) ;}
+    set opened "\\1\\2RECT  0 0 $corridor_left \\4 ;\n\\2RECT  $corridor_right 0 \\3 \\4 ;"
+    if {![regsub $closed $lef $opened lef]} {
+        error "no TopMetal1 obstruction over the whole partition in the abstract"
+    }
+    set lef_file [open $out_dir/xpart.lef w]
+    puts -nonewline $lef_file $lef
+    close $lef_file
+    puts "Opened the TopMetal1 corridor from x $corridor_left to $corridor_right"
+}
+puts "Wrote the $corner view to $out_dir"

@@ -1,0 +1,66 @@
+# SRAM column and bands
+
+source $::env(XPART_OUTLINE)
+lassign $outline_core core_left core_bottom core_right core_top
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc find_macro {pattern} {
+    global block
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK" && [string match $pattern [$inst getName]]} {
+            return $inst
+        }
+    }
+    error "no macro matches $pattern"
+}
+
+# Place the SRAMs against the west edge, pins facing their band
+set pin_keepout 3.78
+foreach {bank pattern orientation} {
+    ct_bank0  *ct_bank0*  MX
+    ct_bank1  *ct_bank1*  R0
+    acc_bank0 *acc_bank0* MX
+    acc_bank1 *acc_bank1* R0
+} {
+    set inst [find_macro $pattern]
+    set y [set outline_$bank]
+    place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+
+    # Keep the row next to the pins free for pin access
+    set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+    set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+    if {$orientation eq "R0"} {
+        set keepout [list $core_left [expr {$y - $pin_keepout}] [expr {$core_left + $width}] $y]
+    } else {
+        set keepout [list $core_left [expr {$y + $height}] [expr {$core_left + $width}] [expr {$y + $height + $pin_keepout}]]
+    }
+    set box {}
+    foreach value $keepout { lappend box [expr {round($value * $dbu)}] }
+    odb::dbBlockage_create $block {*}$box
+    puts "Placed [$inst getName] at $core_left $y $orientation"
+}
+
+# Hold each band's cells in it: the placer pulls the SRAM port registers towards the logic
+# column and spreads the array over it otherwise
+foreach {band patterns} $outline_band_units {
+    lassign [set outline_$band] band_bottom band_top
+    set region [odb::dbRegion_create $block $band]
+    odb::dbBox_create $region [expr {round($core_left * $dbu)}] [expr {round($band_bottom * $dbu)}] \
+        [expr {round($outline_column_x * $dbu)}] [expr {round($band_top * $dbu)}]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $band]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK"} { continue }
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    puts "Region $band holds $members cells"
+}
