@@ -1,0 +1,149 @@
+Nottoway-XENG design review
+===========================
+
+The plan was reviewed before design work against the requirements, by working
+concrete cases through it: ordinary operation, limits, errors and mode
+changes, and the budgets. A second reading of the plan added cases S1 to S5.
+Each row gives the failing case, its severity, the fix or the reason for none,
+and the test or run that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A strobe given with the first word of block n+1 arms new parameters
+       four cycles later, while partition 3 still rotates channels 10 and 11
+       of the last sample of block n. At a paced input no fixed strobe
+       offset is right every block.
+     - high
+     - Two parameter sets per partition. ``ph_apply`` arms the idle set in all
+       four partitions on one cycle. The router marks and holds the first
+       word of each block until its strobe has been taken, and each ramp
+       stage changes sets when the marked word reaches it.
+     - bench ``test=phase_step``: quarter-turn fringe step a block on one
+       input of each partition, input paced at 24, 30 and 31 cycles a sample,
+       every beat checked. RTL assertions in the partition: the set in use
+       changes only on a marked word.
+   * - R2
+     - After reset and enable the first strobe applies the reset-value set,
+       so the first block is rotated by zero phase.
+     - medium
+     - Enabling or resuming evaluation evaluates the set for the next block
+       at once, and ``STATUS.SET_READY`` shows that it is loaded.
+     - bench ``test=first_block``: first frame after enable, and after pause
+       and resume with a new polynomial, against the model.
+   * - R3
+     - Pause set after an evaluation has started lets AHB halves land between
+       the evaluator's reads, so one block uses a mixed polynomial.
+     - medium
+     - Pause takes effect between evaluations. Software waits for
+       ``STATUS.PAUSED_IDLE`` before it rewrites coefficients.
+     - bench ``test=pause_race``: pause and rewrite at offsets 0 to 150
+       cycles after a strobe, every applied set checked.
+   * - R4
+     - A resynchronized ``hresetn`` holds the slave in reset for the first
+       address phase after release, so that write is acknowledged and lost.
+     - high
+     - The ``hclk`` domain is reset directly by ``hresetn``, timed as
+       recovery and removal against the AHB budget. ``rst_n`` keeps its
+       synchronizer.
+     - bench ``test=resets``: a write in the first address phase after
+       ``hresetn`` rises, read back, and a strobe and a word in the first
+       cycle after the ``clk`` domain leaves reset. Sign-off recovery and
+       removal slack.
+   * - R5
+     - The second stage of the reset synchronizer is a scan cell, so a flush
+       pattern resets the whole design during shift.
+     - high
+     - In ``test_mode`` the synchronizer wrapper passes ``rst_n`` through,
+       and the ``shift`` constraints hold both resets inactive.
+     - scan shift simulation with a flush pattern through all 20 chains (not
+       yet run: scan chains are stitched only in the layout flow).
+   * - R6
+     - An accumulator swap without interlock overwrites a dump that is still
+       draining while ``vis_ready`` is low.
+     - high
+     - A partition swaps only when its draining bank is empty. Until then its
+       reader holds the next block, and back-pressure reaches ``in_ready``.
+     - bench ``test=dump_stall``: ``INTLEN`` 3 with ``vis_ready`` low for
+       2,000 and 10,000 cycles, every beat checked, ``in_ready`` seen to fall.
+   * - R7
+     - ``hresetn`` alone during a pending coefficient write clears the held
+       address and data, and the ``clk`` side writes a wrong word.
+     - medium
+     - The held registers have no reset. The ``clk`` side copies them on
+       accept and completes every accepted request. After ``hresetn`` a new
+       request starts only once the acknowledge reads low.
+     - bench ``test=ahb_reset``: ``hresetn`` at each ``hclk`` cycle of a
+       coefficient write with the evaluator busy, then all 64 words read back.
+   * - R8
+     - The logic bands cannot hold their units and push the clock tap onto an
+       SRAM.
+     - medium
+     - Bands A and B hold only what must sit at the SRAM pins. Band C holds
+       the array. The write side, adders, readout and port logic go in the
+       spine-side column. Band heights come from the first synthesis.
+     - cell area per unit against each region after the first synthesis, and
+       the floorplan check after placement (utilization per region and tap
+       position).
+   * - R9
+     - Output budgets counted from the ``clk`` pin would cap insertion at
+       about 3.4 to 3.8 ns.
+     - none
+     - Not a fault: port budgets count from the mean clock arrival at the
+       port registers, and sign-off holds those registers near their mean.
+       The ``in_`` and ``vis_`` port registers stand at the ends of the
+       channel, next to their pins.
+     - sign-off port budget and clock checks in ``func`` at both corners.
+   * - S1
+     - A strobe during a polynomial rewrite, between pause and the ready set
+       that follows resume, would apply a stale or half-loaded set, or hold
+       the block forever.
+     - high
+     - A strobe taken while paused or with no set ready releases the block
+       with the set in use and sets the sticky ``STATUS.STROBE_ERR``. The
+       interface specification states the rule.
+     - bench ``test=strobe_rules``: strobe during pause and before the set is
+       ready.
+   * - S2
+     - Strobes have no back-pressure, so during a long output stall a
+       strobe could arrive before the next set exists.
+     - medium
+     - The strobe for block k must come after the last word of block k-1 has
+       been accepted. By then every partition has changed sets and the next
+       set is loaded. A strobe that breaks the rule is an error, as in S1.
+     - bench ``test=dump_stall`` with strobes given by the rule during a long
+       ``vis_ready`` stall.
+   * - S3
+     - At the 5.1 ns insertion limit the ``vis_`` output budget would leave
+       no time after the port register's clock.
+     - medium
+     - Port budgets count from the mean arrival at the port registers, so
+       insertion does not consume them. The insertion split between trunk,
+       branches and partition tree is still budgeted in the port budget
+       document.
+     - sign-off port budget checks; flat timing at both corners.
+   * - S4
+     - ``hresetn`` alone clears the integration length while partitions
+       compare against it, so the partitions swap at different blocks.
+     - high
+     - The ``clk`` domain captures the configuration at enable and holds it.
+       ``hresetn`` reaches the datapath only as a synchronized disable,
+       which stops all four partitions at the same block boundary.
+     - bench ``test=resets``: ``hresetn`` alone near a block end with
+       ``INTLEN`` 100.
+   * - S5
+     - ``rst_n`` asserted during a coefficient write can corrupt a word, and
+       evaluation would then resume from the damaged memory.
+     - medium
+     - ``rst_n`` leaves the coefficient memory undefined, and the ``clk``
+       domain acts on ``EVAL_EN`` and ``ENABLE`` only after it has seen them
+       low, so software reloads the polynomials and enables again.
+     - bench ``test=resets``: ``rst_n`` during a coefficient write with
+       evaluation on.

@@ -1,0 +1,325 @@
+Nottoway-XENG specification
+===========================
+
+Nottoway-XENG is the X-engine of a 16-input radio-array correlator chip. It
+sits between the chip's input deframer and its visibility framer, takes 4+4-bit
+complex samples for 12 channels, corrects each input's delay by a phase
+rotation, and integrates the cross products of every input pair into
+32+32-bit visibilities. It is built in IHP SG13G2 for 115 MHz at the slow
+corner (1.08 V, 125 C).
+
+The design has two levels. The top level ``xeng`` holds the control plane,
+the router, the collector and the coefficient SRAM. Four instances of one
+hardened partition ``xpart`` each correlate three channels. The ports,
+registers and arithmetic are specified in the interface specification. This
+document gives the structure behind them, the sizes and margins, the
+floorplan, the clocking and the power plan.
+
+Data flow
+---------
+
+A time sample arrives as 24 words of 64 bits, one channel and eight inputs a
+word. The router counts words from reset, tags each with its local channel
+and half, and sends words 6p to 6p+5 of every sample to partition p.
+
+Each partition runs a write side and a read side around two corner-turn
+banks.
+
+* The write side takes words from a four-word input FIFO, forms the phase of
+  each input and channel from the parameter set in use, looks up its sine and
+  cosine, rotates four inputs a cycle and requantizes them to 4+4 bits. Each
+  rotated group of four inputs is written as one masked half-word of a
+  corner-turn bank, so a time sample takes 12 bank writes.
+* A bank word holds one group at two consecutive time samples. The address
+  is channel, group and time pair, so a block of 64 samples uses 384 of the
+  512 words.
+* The read side pairs a row group a with a column group b (a <= b), 10 tiles
+  a channel. For a /= b the reader reads group a and group b of one time pair
+  on alternate cycles and holds the first word in a staging register, so the
+  array gets both groups every cycle from a single-port bank.
+* The array has 16 complex multiply-accumulate cells as 4 rows by 4 columns,
+  output-stationary, with a staggered feed and a valid and a last bit riding
+  with each datum. A tile pass takes 64 cycles, and passes follow each other
+  without a bubble.
+* The 16 results of a pass are added into the integrating accumulator bank by
+  read-modify-write, 32 bank cycles per 64-cycle pass. After the programmed
+  number of blocks the banks swap, and the full bank drains through the
+  readout chain.
+
+The readout chain runs from ``u_part0`` through ``u_part1``, ``u_part2`` and
+``u_part3`` to the top's collector. Each hop is a registered valid/ready
+stage. A partition forwards its upstream's dump and then appends its own.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Tile passes a block
+     - 3 channels x 10 tiles
+     - 30
+   * - Cycles a block
+     - 30 passes x 64 cycles
+     - 1,920
+   * - Cycles a time sample
+     - 1,920 / 64, against 24 input words
+     - 30
+   * - Sample rate a channel
+     - 115 MHz / 30
+     - 3.83 Msample/s
+   * - Corner-turn words a block
+     - 3 channels x 4 groups x 32 time pairs
+     - 384 of 512
+   * - Corner-turn writes a sample
+     - 6 words x 2 groups
+     - 12 of 30 cycles
+   * - Accumulator words
+     - 3 channels x 10 tiles x 16 products
+     - 480 of 512
+   * - Accumulator bank cycles a pass
+     - 16 reads + 16 writes
+     - 32 of 64
+   * - Largest product a sample
+     - 2 x 7 x 7 (after saturation to +-7)
+     - 98
+   * - Largest sum a pass
+     - 98 x 64
+     - 6,272 (15 bits with sign)
+   * - Largest visibility
+     - 6,272 x 65,535 blocks
+     - 4.1e8, below 2^31, so no wrap at any ``INTLEN``
+   * - Frame length
+     - 4 partitions x 480 words x 2 beats
+     - 3,840 beats
+   * - Dump time at ``INTLEN`` = 3
+     - 3,840 beats against 3 x 1,920 cycles of integration
+     - 67% of the integration time
+   * - Phase parameter storage
+     - 2 sets x 16 inputs x 32 bits
+     - 1,024 bits a partition
+
+The write side has slack of its own. It needs 12 cycles a sample for bank
+writes and the input delivers a sample in 24 cycles, against the read side's
+30. The six-word burst of each sample reaches a partition in six cycles and
+is rotated at one word every two cycles, so at most three words wait, within
+the four-word FIFO.
+
+The array size is the design's sizing parameter. The plan allows 8, 16 or 32
+cells. At 32 cells a tile needs three groups a cycle, more than a single-port
+bank gives with one staging register, so 32 is ruled out without a new read
+schedule. The choice between 8 and 16 is made on the first synthesis and is
+recorded with its cell counts in the README.
+
+Timing margins
+--------------
+
+The 512x64 SRAM's read takes about 6.5 ns at the slow corner. With 0.26 ns of
+uncertainty, 5% derates and the capture register's setup, no logic fits
+between the read port and its capture register, so every read port is
+captured by a register placed at the macro's pins. Addresses, write data and
+masks also come straight from registers. The SRAM data inputs need about 1 ns
+of hold at the slow corner, so hold buffers are planned at those pins.
+
+``ph_apply`` is driven from one top register into the phase-set registers of
+all four partitions, in one cycle. The five-cycle strobe latency leaves no
+room for another stage, so this wire runs across half the spine and into each
+partition's port corner, a run of about 1.2 mm.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Uncertainty (hold, setup)
+   * - ``clk``
+     - 8.695 ns
+     - 40 ns
+     - 0.05 ns, 0.26 ns
+   * - ``hclk``
+     - 16.0 ns
+     - 40 ns
+     - 0.05 ns, 0.26 ns
+
+The clocks are asynchronous. Both modes are timed at the slow corner
+(1.08 V, 125 C) with maximum RC and at the fast corner (1.32 V, -40 C) with
+minimum RC, with 5% on-chip variation, early and late. In ``func``,
+``scan_en`` and ``test_mode`` are held low. In ``shift`` both are high and
+both resets are held inactive.
+
+``rst_n`` is released through a two-stage synchronizer in the top and
+distributed to the four partitions, which use it as is, so all four leave
+reset on the same cycle. ``hresetn`` resets the ``hclk`` domain directly,
+because AHB-Lite already releases it on an ``hclk`` edge and the master may
+start a transfer in the first cycle after it. It is timed as recovery and
+removal against the AHB budget.
+
+Crossings between the clocks use two-stage synchronizers for single control
+bits (``ENABLE``, ``EVAL_EN``, ``PAUSE``, the handshake request and
+acknowledge, and each ``STATUS`` bit). Multi-bit values (``INTLEN``,
+``EPOCH``, ``SKYCHAN``, the held coefficient address and data, and the
+returned read data) are held stable while a synchronized control bit
+qualifies them.
+
+Control plane
+-------------
+
+The AHB-Lite slave and its register file run on ``hclk``. Accesses to the
+coefficient window cross to ``clk`` by a four-phase request and acknowledge
+and are answered with wait states. The held address and data registers have
+no reset, the ``clk`` side copies them when it accepts a request and
+completes every request that it accepts, and after ``hresetn`` the ``hclk``
+side starts a new request only once the acknowledge reads low.
+
+The evaluator has priority at the coefficient SRAM. After each taken block
+strobe it evaluates the delay polynomial of each of the 16 inputs for the next
+block with one shared, pipelined 64 x 16 multiplier, converts it into a phase
+offset and a phase slope per channel, and loads them into the idle phase set
+of all four partitions over the ``ph_`` bus, once all four report that they
+have changed to the set just armed.
+
+``blk_strobe`` is registered at the port and ``ph_apply`` is driven from a
+register, so the idle set is armed on the same cycle in all four partitions.
+The router marks the first word of every block and holds it until the
+block's strobe has been taken. Each partition's ramp stage changes to the
+armed set when the marked word reaches it, so every sample of block k uses
+block k's set, however far apart the partitions' pipelines are.
+
+Memories and wrappers
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``u_partN/u_ct_bank0``, ``u_ct_bank1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - corner-turn banks, ping-ponged
+   * - ``u_partN/u_acc_bank0``, ``u_acc_bank1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - accumulator banks, integrating and draining
+   * - ``u_coef_sram``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - delay polynomials
+
+Every SRAM sits behind a wrapper that ties the BIST port inactive and the
+delay pin to 1. Clock gates (sg13g2_slgcp_1, test enable from ``test_mode``)
+sit behind a wrapper and gate the write side, the array and the accumulator
+logic of each partition and the evaluator in the top. Synchronizers and the
+reset synchronizer have their own wrappers.
+
+Test
+----
+
+Scan is full. Flops are swapped for scan flops after the floorplan and
+stitched by location after global placement. Each partition has four chains
+on ``clk``. The top has three chains on ``clk`` and one on ``hclk``, so no
+chain mixes clocks, and the top's ports carry 20 chains. No chain ends on a
+synchronizer's first stage. In ``test_mode`` the reset synchronizer passes
+``rst_n`` straight through, so no reset fires while patterns shift.
+
+Floorplan
+---------
+
+The outline holds the four partitions 2x2 around a vertical spine, with a
+horizontal channel of 50 um at most between the rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Channels
+     - Quadrant
+     - Orientation
+   * - ``u_part0``
+     - 0 to 2
+     - north-west
+     - R0
+   * - ``u_part1``
+     - 3 to 5
+     - south-west
+     - MX
+   * - ``u_part2``
+     - 6 to 8
+     - south-east
+     - R180
+   * - ``u_part3``
+     - 9 to 11
+     - north-east
+     - MY
+
+In R0 a partition's pins lie on its east edge (the spine) and its south edge
+(the channel), grouped near the south-east corner that faces the centre of
+the die. Its SRAMs stand in one column against the west edge, each pin edge
+facing a logic band. From north to south: accumulator bank 1 (R0), band B,
+accumulator bank 0 (MX), band C, corner-turn bank 1 (R0), band A, and
+corner-turn bank 0 (MX) on the channel side. Bands A and B hold only what
+must sit at the SRAM pins. Band C holds the array and the clock tap. A column
+of logic on the spine side holds the write side, the accumulate adders, the
+readout and the port logic, and carries every connection between bands. The
+SRAMs block Metal1 to Metal4, so no signal crosses an SRAM vertically.
+
+Utilization means standard-cell area over the core area not covered by
+macros, taken on the netlist after scan replacement and before placement
+buffering. It starts at 52% in the partition, and the outline follows from
+the synthesized area. The figures of each run are in the README and in
+runs/.
+
+The spine holds the top's logic near the centre of the die and the 64x64 SRAM
+turned R90 (64 x 784 um). Samples enter at the west end of the channel and
+visibilities leave at its east end. AHB-Lite, the strobe and the test ports
+leave the south end of the spine. ``clk`` enters on the south edge within
+50 um of the south-west corner.
+
+Clock tree
+----------
+
+A scripted H-tree of wide wires runs from the ``clk`` pin east on TopMetal2 to
+the spine, north on TopMetal1 to the centre, then on TopMetal2 to each
+partition's centre column and on TopMetal1 to one tap at the centre of each
+partition, in band C between two SRAMs. Its buffers stand only in top-owned
+area. The partition's clock pin is on Metal5 at its exact centre, under a
+TopMetal1 corridor that the partition's grid leaves open, and each partition
+builds its own tree from that pin. The top's own tree starts at the centre
+junction and is delayed to match the partitions' insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - Tap arrivals
+     - within 100 ps of each other, slow and fast corners
+   * - Insertion delay
+     - 5.1 ns from ``clk`` to any flop or SRAM clock pin
+   * - Skew
+     - 0.6 ns over every flop and SRAM clock pin of both levels
+   * - Hold buffers
+     - under 10% of cell area at each level
+
+Partition-to-partition paths (the readout chain) and top-to-partition paths
+(``ph_apply``, sample words, reset) have no common clock below the centre
+junction, so their hold is closed on flat timing with extracted parasitics at
+both corners. The division of the insertion delay between trunk, branches and
+partition tree, and the partition port budgets, are derived in the port
+budget document.
+
+Power
+-----
+
+Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5
+and TopMetal1, with Metal5 straps crossing the SRAMs' Metal4 supply pins.
+Their supply pins are the TopMetal1 straps. The top owns TopMetal2, whose
+straps are the block's supply pins, and joins the partitions from TopMetal2
+through a macro grid. The static IR drop limit of 3% a rail is shared as
+1.5% in the partition and 1.5% in the top, since the drops of the two levels
+add.

@@ -1,0 +1,11 @@
+# Partition sign-off configuration
+include = ["signoff/xpart.limits.toml", "signoff/xpart_ports.toml"]
+design = "designs/xpart.json"
+
+[files]
+synth = "build/xpart/synth/xpart_synth.v"
+def = "build/xpart/final/xpart.def"
+gds = "build/xpart/final/xpart.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
