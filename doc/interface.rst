@@ -338,10 +338,12 @@ overwritten.
 Throughput
 ----------
 
-With the 4 x 4 array a block takes 30 tile passes of 64 cycles in each
-partition, 1,920 cycles, so the input is accepted at one time sample every 30
-cycles in steady state with ``vis_ready`` high. The testbench reports this as
-``sample_cycles``.
+The array has 8 complex multiply-accumulate cells, as 4 rows by 2 columns,
+so a group tile takes two passes of 64 cycles, one for each half of its
+column group. A block takes 60 passes in each partition, 3,840 cycles, and
+the input is accepted at one time sample every 60 cycles in steady state
+with ``vis_ready`` high, which is 480 / 8. The testbench reports this as
+``sample_cycles`` and the array size as ``array_cells``.
 
 Running and stopping
 --------------------

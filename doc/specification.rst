@@ -37,12 +37,12 @@ banks.
   a channel. For a /= b the reader reads group a and group b of one time pair
   on alternate cycles and holds the first word in a staging register, so the
   array gets both groups every cycle from a single-port bank.
-* The array has 16 complex multiply-accumulate cells as 4 rows by 4 columns,
+* The array has 8 complex multiply-accumulate cells as 4 rows by 2 columns,
   output-stationary, with a staggered feed and a valid and a last bit riding
-  with each datum. A tile pass takes 64 cycles, and passes follow each other
-  without a bubble.
-* The 16 results of a pass are added into the integrating accumulator bank by
-  read-modify-write, 32 bank cycles per 64-cycle pass. After the programmed
+  with each datum. A group tile takes two passes of 64 cycles, one for each
+  half of its column group, and passes follow each other without a bubble.
+* The 8 results of a pass are added into the integrating accumulator bank by
+  read-modify-write, 16 bank cycles per 64-cycle pass. After the programmed
   number of blocks the banks swap, and the full bank drains through the
   readout chain.
 
@@ -59,30 +59,30 @@ Sizes and margins
    * - Quantity
      - Derivation
      - Value
-   * - Tile passes a block
-     - 3 channels x 10 tiles
-     - 30
+   * - Passes a block
+     - 3 channels x 10 tiles x 2 column halves
+     - 60
    * - Cycles a block
-     - 30 passes x 64 cycles
-     - 1,920
+     - 60 passes x 64 cycles
+     - 3,840
    * - Cycles a time sample
-     - 1,920 / 64, against 24 input words
-     - 30
+     - 3,840 / 64, which is 480 / 8 cells, against 24 input words
+     - 60
    * - Sample rate a channel
-     - 115 MHz / 30
-     - 3.83 Msample/s
+     - 115 MHz / 60
+     - 1.92 Msample/s
    * - Corner-turn words a block
      - 3 channels x 4 groups x 32 time pairs
      - 384 of 512
    * - Corner-turn writes a sample
      - 6 words x 2 groups
-     - 12 of 30 cycles
+     - 12 of 60 cycles
    * - Accumulator words
      - 3 channels x 10 tiles x 16 products
      - 480 of 512
    * - Accumulator bank cycles a pass
-     - 16 reads + 16 writes
-     - 32 of 64
+     - 8 reads + 8 writes
+     - 16 of 64
    * - Largest product a sample
      - 2 x 7 x 7 (after saturation to +-7)
      - 98
@@ -96,23 +96,26 @@ Sizes and margins
      - 4 partitions x 480 words x 2 beats
      - 3,840 beats
    * - Dump time at ``INTLEN`` = 3
-     - 3,840 beats against 3 x 1,920 cycles of integration
-     - 67% of the integration time
+     - 3,840 beats against 3 x 3,840 cycles of integration
+     - 33% of the integration time
    * - Phase parameter storage
      - 2 sets x 16 inputs x 32 bits
      - 1,024 bits a partition
 
 The write side has slack of its own. It needs 12 cycles a sample for bank
 writes and the input delivers a sample in 24 cycles, against the read side's
-30. The six-word burst of each sample reaches a partition in six cycles and
+60. The six-word burst of each sample reaches a partition in six cycles and
 is rotated at one word every two cycles, so at most three words wait, within
 the four-word FIFO.
 
-The array size is the design's sizing parameter. The plan allows 8, 16 or 32
-cells. At 32 cells a tile needs three groups a cycle, more than a single-port
-bank gives with one staging register, so 32 is ruled out without a new read
-schedule. The choice between 8 and 16 is made on the first synthesis and is
-recorded with its cell counts in the README.
+The array size is the design's sizing parameter ``ARRAY_COLUMNS`` of the
+partition (2 or 4 columns of 4 rows). The plan allows 8, 16 or 32 cells. At
+32 cells a tile needs three groups a cycle, more than a single-port bank gives
+with one staging register, so 32 is ruled out without a new read schedule.
+The first synthesis gave about 29,000 partition cells with 16, against the
+estimate of 17,000, so the partition is built with 8 cells, which brings it
+nearest the estimate. The README gives the cell counts of both sizes and the
+runs that made them.
 
 Timing margins
 --------------

@@ -1,6 +1,8 @@
 // Correlator partition
 
-module xpart (
+module xpart #(
+    parameter int ARRAY_COLUMNS = 2
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic [1:0]  part_id,
@@ -36,6 +38,13 @@ module xpart (
     input  logic [3:0]  scan_in,
     output logic [3:0]  scan_out
 );
+
+    localparam int ARRAY_CELLS = 4 * ARRAY_COLUMNS;
+
+    // Check the array size
+    if (ARRAY_COLUMNS != 2 && ARRAY_COLUMNS != 4) begin : g_bad_columns
+        $error("ARRAY_COLUMNS must be 2 or 4");
+    end
 
     // Scan chains are stitched after placement
     assign scan_out = 4'd0;
@@ -199,22 +208,25 @@ module xpart (
     assign write_enable = write_pipe_busy || set_load_pending;
 
     // Read side
-    logic             read_valid;
-    logic [8:0]       read_addr;
-    logic             read_bank;
-    logic             feed_valid;
-    logic             feed_last;
-    logic [3:0][7:0]  feed_row;
-    logic [3:0][7:0]  feed_col;
-    logic [4:0]       tag_pass;
-    logic             tag_first;
-    logic             tag_final;
-    logic             reader_idle;
-    logic             drain_busy;
-    logic [63:0]      ct0_rdata_q;
-    logic [63:0]      ct1_rdata_q;
+    logic                          read_valid;
+    logic [8:0]                    read_addr;
+    logic                          read_bank;
+    logic                          feed_valid;
+    logic                          feed_last;
+    logic [3:0][7:0]               feed_row;
+    logic [ARRAY_COLUMNS-1:0][7:0] feed_col;
+    logic [4:0]                    tag_pass;
+    logic                          tag_half;
+    logic                          tag_first;
+    logic                          tag_final;
+    logic                          reader_idle;
+    logic                          drain_busy;
+    logic [63:0]                   ct0_rdata_q;
+    logic [63:0]                   ct1_rdata_q;
 
-    xpart_reader u_reader (
+    xpart_reader #(
+        .ARRAY_COLUMNS (ARRAY_COLUMNS)
+    ) u_reader (
         .clk         (clk),
         .rst_n       (rst_n),
         .enable      (enable_q),
@@ -233,17 +245,20 @@ module xpart (
         .feed_row    (feed_row),
         .feed_col    (feed_col),
         .tag_pass    (tag_pass),
+        .tag_half    (tag_half),
         .tag_first   (tag_first),
         .tag_final   (tag_final),
         .idle        (reader_idle)
     );
 
     // Array
-    logic [15:0][29:0] result;
-    logic              done;
-    logic [3:0]        array_hold;
+    logic [ARRAY_CELLS-1:0][29:0] result;
+    logic                         done;
+    logic [3:0]                   array_hold;
 
-    xpart_array u_array (
+    xpart_array #(
+        .ARRAY_COLUMNS (ARRAY_COLUMNS)
+    ) u_array (
         .clk        (array_clk),
         .rst_n      (rst_n),
         .feed_valid (feed_valid),
@@ -255,7 +270,8 @@ module xpart (
     );
 
     // Keep the array clock running until the last sample has left every cell
-    // The deepest path, feed to cell (3,3) result, takes 9 cycles.
+    // The deepest path, feed to the result of cell (3,3) in the four-column
+    // array, takes 9 cycles. The same hold covers the two-column array.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             array_hold <= 4'd0;
@@ -281,13 +297,16 @@ module xpart (
     logic [63:0] acc0_rdata_q;
     logic [63:0] acc1_rdata_q;
 
-    xpart_accumulator u_accum (
+    xpart_accumulator #(
+        .ARRAY_COLUMNS (ARRAY_COLUMNS)
+    ) u_accum (
         .clk            (clk),
         .gated_clk      (accum_clk),
         .rst_n          (rst_n),
         .done           (done),
         .result         (result),
         .tag_pass       (tag_pass),
+        .tag_half       (tag_half),
         .tag_first      (tag_first),
         .tag_final      (tag_final),
         .bank0_rdata    (acc0_rdata_q),

@@ -1,39 +1,46 @@
-// Correlator array, four rows by four columns
+// Correlator array, four rows by two or four columns
 
-module xpart_array (
-    input  logic              clk,
-    input  logic              rst_n,
-    input  logic              feed_valid,
-    input  logic              feed_last,
-    input  logic [3:0][7:0]   feed_row,
-    input  logic [3:0][7:0]   feed_col,
-    output logic [15:0][29:0] result,
-    output logic              done
+module xpart_array #(
+    parameter int ARRAY_COLUMNS = 2,
+    localparam int ARRAY_CELLS  = 4 * ARRAY_COLUMNS
+) (
+    input  logic                               clk,
+    input  logic                               rst_n,
+    input  logic                               feed_valid,
+    input  logic                               feed_last,
+    input  logic [3:0][7:0]                    feed_row,
+    input  logic [ARRAY_COLUMNS-1:0][7:0]      feed_col,
+    output logic [ARRAY_CELLS-1:0][29:0]       result,
+    output logic                               done
 );
 
     logic [7:0] row_skew_data  [4][3];
     logic       row_skew_valid [4][3];
     logic       row_skew_last  [4][3];
-    logic [7:0] col_skew_data  [4][3];
+    logic [7:0] col_skew_data  [ARRAY_COLUMNS][3];
 
     logic [7:0] row_entry_data  [4];
     logic       row_entry_valid [4];
     logic       row_entry_last  [4];
-    logic [7:0] col_entry_data  [4];
+    logic [7:0] col_entry_data  [ARRAY_COLUMNS];
 
-    logic [7:0] row_data  [4][4];
-    logic       row_valid [4][4];
-    logic       row_last  [4][4];
-    logic [7:0] col_data  [4][4];
-    logic       strobe    [16];
+    logic [7:0] row_data  [4][ARRAY_COLUMNS];
+    logic       row_valid [4][ARRAY_COLUMNS];
+    logic       row_last  [4][ARRAY_COLUMNS];
+    logic [7:0] col_data  [4][ARRAY_COLUMNS];
+    logic       strobe    [ARRAY_CELLS];
 
     // Skew row and column k by k cycles
     always_ff @(posedge clk) begin
         for (int k = 1; k < 4; k++) begin
             row_skew_data[k][0] <= feed_row[k];
-            col_skew_data[k][0] <= feed_col[k];
             for (int d = 1; d < k; d++) begin
                 row_skew_data[k][d] <= row_skew_data[k][d-1];
+            end
+        end
+        for (int k = 1; k < ARRAY_COLUMNS; k++) begin
+            col_skew_data[k][0] <= feed_col[k];
+            for (int d = 1; d < k; d++) begin
                 col_skew_data[k][d] <= col_skew_data[k][d-1];
             end
         end
@@ -63,18 +70,20 @@ module xpart_array (
         row_entry_data[0]  = feed_row[0];
         row_entry_valid[0] = feed_valid;
         row_entry_last[0]  = feed_valid && feed_last;
-        col_entry_data[0]  = feed_col[0];
         for (int k = 1; k < 4; k++) begin
             row_entry_data[k]  = row_skew_data[k][k-1];
             row_entry_valid[k] = row_skew_valid[k][k-1];
             row_entry_last[k]  = row_skew_last[k][k-1];
-            col_entry_data[k]  = col_skew_data[k][k-1];
+        end
+        col_entry_data[0] = feed_col[0];
+        for (int k = 1; k < ARRAY_COLUMNS; k++) begin
+            col_entry_data[k] = col_skew_data[k][k-1];
         end
     end
 
     // Rows flow east, columns flow south
     for (genvar r = 0; r < 4; r++) begin : g_row
-        for (genvar c = 0; c < 4; c++) begin : g_col
+        for (genvar c = 0; c < ARRAY_COLUMNS; c++) begin : g_col
             logic [7:0] row_in;
             logic       row_valid_in;
             logic       row_last_in;
@@ -107,13 +116,13 @@ module xpart_array (
                 .row_valid_out (row_valid[r][c]),
                 .row_last_out  (row_last[r][c]),
                 .col_out       (col_data[r][c]),
-                .result        (result[4*r+c]),
-                .result_strobe (strobe[4*r+c])
+                .result        (result[ARRAY_COLUMNS*r+c]),
+                .result_strobe (strobe[ARRAY_COLUMNS*r+c])
             );
         end
     end
 
-    // Cell (3,3) finishes last
-    assign done = strobe[15];
+    // The south-east cell finishes last
+    assign done = strobe[ARRAY_CELLS-1];
 
 endmodule

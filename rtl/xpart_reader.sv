@@ -1,28 +1,34 @@
 // Corner-turn read schedule
 
-module xpart_reader (
-    input  logic             clk,
-    input  logic             rst_n,
-    input  logic             enable,
-    input  logic [15:0]      final_count,
-    input  logic             ready_block,
-    input  logic             write_bank,
-    input  logic             drain_busy,
-    output logic             take,
-    output logic             read_valid,
-    output logic [8:0]       read_addr,
-    output logic             read_bank,
-    input  logic [63:0]      bank0_rdata,
-    input  logic [63:0]      bank1_rdata,
-    output logic             feed_valid,
-    output logic             feed_last,
-    output logic [3:0][7:0]  feed_row,
-    output logic [3:0][7:0]  feed_col,
-    output logic [4:0]       tag_pass,
-    output logic             tag_first,
-    output logic             tag_final,
-    output logic             idle
+module xpart_reader #(
+    parameter int ARRAY_COLUMNS = 2
+) (
+    input  logic                          clk,
+    input  logic                          rst_n,
+    input  logic                          enable,
+    input  logic [15:0]                   final_count,
+    input  logic                          ready_block,
+    input  logic                          write_bank,
+    input  logic                          drain_busy,
+    output logic                          take,
+    output logic                          read_valid,
+    output logic [8:0]                    read_addr,
+    output logic                          read_bank,
+    input  logic [63:0]                   bank0_rdata,
+    input  logic [63:0]                   bank1_rdata,
+    output logic                          feed_valid,
+    output logic                          feed_last,
+    output logic [3:0][7:0]               feed_row,
+    output logic [ARRAY_COLUMNS-1:0][7:0] feed_col,
+    output logic [4:0]                    tag_pass,
+    output logic                          tag_half,
+    output logic                          tag_first,
+    output logic                          tag_final,
+    output logic                          idle
 );
+
+    localparam int   COLUMN_BITS = 8 * ARRAY_COLUMNS;
+    localparam logic LAST_HALF   = (ARRAY_COLUMNS == 2);
 
     typedef struct packed {
         logic       valid;
@@ -31,34 +37,38 @@ module xpart_reader (
         logic       last;
         logic       bank;
         logic [4:0] pass;
+        logic       half;
         logic       first;
         logic       final_block;
     } control_t;
 
-    logic        busy;
-    logic [1:0]  channel;
-    logic [3:0]  tile;
-    logic [4:0]  pass;
-    logic [5:0]  cycle;
-    logic [15:0] block_count;
-    logic        block_first;
-    logic        block_final;
-    logic        at_end;
-    logic        can_start;
-    logic [1:0]  row_group;
-    logic [1:0]  col_group;
-    logic        diagonal;
+    logic                   busy;
+    logic [1:0]             channel;
+    logic [3:0]             tile;
+    logic [4:0]             pass;
+    logic                   half;
+    logic [5:0]             cycle;
+    logic [15:0]            block_count;
+    logic                   block_first;
+    logic                   block_final;
+    logic                   at_end;
+    logic                   can_start;
+    logic [1:0]             row_group;
+    logic [1:0]             col_group;
+    logic                   diagonal;
 
-    control_t    control_0;
-    control_t    control_1_q;
-    control_t    control_2_q;
-    control_t    control_3_q;
-    logic [63:0] rdata;
-    logic [63:0] stage_q;
-    logic        second_pending;
-    logic        second_last;
-    logic [31:0] hold_row;
-    logic [31:0] hold_col;
+    control_t               control_0;
+    control_t               control_1_q;
+    control_t               control_2_q;
+    control_t               control_3_q;
+    logic [63:0]            rdata;
+    logic [63:0]            stage_q;
+    logic [63:0]            col_word;
+    logic                   column_half;
+    logic                   second_pending;
+    logic                   second_last;
+    logic [31:0]            hold_row;
+    logic [COLUMN_BITS-1:0] hold_col;
 
     // Tile order (0,0) (0,1) (0,2) (0,3) (1,1) (1,2) (1,3) (2,2) (2,3) (3,3)
     always_comb begin
@@ -81,7 +91,7 @@ module xpart_reader (
     // Start the next block on the cycle after the last one ends
     // A block that opens an integration waits until the draining
     // accumulator bank is empty, so no dump is overwritten.
-    assign at_end    = busy && (pass == 5'd29) && (cycle == 6'd63);
+    assign at_end    = busy && (pass == 5'd29) && (half == LAST_HALF) && (cycle == 6'd63);
     assign can_start = ready_block && ((block_count != 16'd0) || !drain_busy);
     assign take      = (!busy || at_end) && can_start;
 
@@ -91,6 +101,7 @@ module xpart_reader (
             channel     <= 2'd0;
             tile        <= 4'd0;
             pass        <= 5'd0;
+            half        <= 1'b0;
             cycle       <= 6'd0;
             read_bank   <= 1'b0;
             block_count <= 16'd0;
@@ -102,6 +113,7 @@ module xpart_reader (
                 channel     <= 2'd0;
                 tile        <= 4'd0;
                 pass        <= 5'd0;
+                half        <= 1'b0;
                 cycle       <= 6'd0;
                 read_bank   <= write_bank;
                 block_first <= (block_count == 16'd0);
@@ -112,6 +124,9 @@ module xpart_reader (
             end else if (busy) begin
                 cycle <= cycle + 6'd1;
                 if (cycle == 6'd63) begin
+                    half <= (half != LAST_HALF);
+                end
+                if (cycle == 6'd63 && half == LAST_HALF) begin
                     pass <= pass + 5'd1;
                     if (tile == 4'd9) begin
                         tile    <= 4'd0;
@@ -139,6 +154,7 @@ module xpart_reader (
         last:        (cycle == 6'd63),
         bank:        read_bank,
         pass:        pass,
+        half:        half,
         first:       block_first,
         final_block: block_final
     };
@@ -157,6 +173,10 @@ module xpart_reader (
 
     assign rdata = control_3_q.bank ? bank1_rdata : bank0_rdata;
 
+    // Select the columns of group b for this pass
+    assign col_word    = control_3_q.diagonal ? stage_q : rdata;
+    assign column_half = (ARRAY_COLUMNS == 2) && control_3_q.half;
+
     // Stage the row word, then feed the even and the odd sample
     always_ff @(posedge clk) begin
         if (control_3_q.valid && !control_3_q.odd) begin
@@ -164,9 +184,9 @@ module xpart_reader (
         end
         if (control_3_q.valid && control_3_q.odd) begin
             feed_row <= stage_q[31:0];
-            feed_col <= control_3_q.diagonal ? stage_q[31:0] : rdata[31:0];
+            feed_col <= col_word[COLUMN_BITS * column_half +: COLUMN_BITS];
             hold_row <= stage_q[63:32];
-            hold_col <= control_3_q.diagonal ? stage_q[63:32] : rdata[63:32];
+            hold_col <= col_word[32 + COLUMN_BITS * column_half +: COLUMN_BITS];
         end else if (second_pending) begin
             feed_row <= hold_row;
             feed_col <= hold_col;
@@ -197,6 +217,7 @@ module xpart_reader (
     always_ff @(posedge clk) begin
         if (control_3_q.valid && control_3_q.last) begin
             tag_pass  <= control_3_q.pass;
+            tag_half  <= control_3_q.half;
             tag_first <= control_3_q.first;
             tag_final <= control_3_q.final_block;
         end

@@ -9,7 +9,6 @@ module xpart_unit_tb;
     localparam int FRAMES     = BLOCKS / INTLEN;
     localparam int UP_BEATS   = 10;
     localparam int OWN_BEATS  = 960;
-    localparam int MAX_CYCLES = 40000;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
@@ -46,7 +45,14 @@ module xpart_unit_tb;
     int          ready_low = 0;
     int          ready_low_max = 0;
 
+    // Take the array size from the partition, or override it for one run
+`ifdef XPART_ARRAY_COLUMNS
+    xpart #(
+        .ARRAY_COLUMNS (`XPART_ARRAY_COLUMNS)
+    ) dut (
+`else
     xpart dut (
+`endif
         .clk        (clk),
         .rst_n      (rst_n),
         .part_id    (2'(part)),
@@ -79,6 +85,10 @@ module xpart_unit_tb;
     );
 
     always #4.3475 clk = !clk;
+
+    int array_cells  = 4 * dut.ARRAY_COLUMNS;
+    int block_cycles = 64 * 480 / array_cells;
+    int max_cycles   = 21 * block_cycles;
 
     int cycle = 0;
     always @(posedge clk) cycle <= cycle + 1;
@@ -236,6 +246,7 @@ module xpart_unit_tb;
         void'($value$plusargs("discard=%d", discard));
         gates_open = $test$plusargs("gates_open");
         up_beats = (part == 0) ? 0 : UP_BEATS;
+        $display("array_cells %0d, %0d cycles a block", array_cells, block_cycles);
         $display("partition %0d, rdo stall %0d, input pause %0d, discard at block %0d, gates open %b",
                  part, stall, pace, discard, gates_open);
         build_reference();
@@ -360,19 +371,19 @@ module xpart_unit_tb;
         int   interval;
         real  sample_cycles;
         wait (frames_seen == frames);
-        for (int k = 0; k < 3000 && !sts_idle; k++) @(negedge clk);
+        for (int k = 0; k < 2 * block_cycles && !sts_idle; k++) @(negedge clk);
         for (int n = 1; n < blocks; n++) begin
             interval = block_start[n] - block_start[n-1];
             $display("block %0d started %0d cycles after block %0d", n, interval, n - 1);
-            if (stall == 0 && discard == 0 && n >= 2 && interval != 1920) begin
-                $display("ERROR block %0d took %0d cycles, want 1920", n - 1, interval);
+            if (stall == 0 && discard == 0 && n >= 2 && interval != block_cycles) begin
+                $display("ERROR block %0d took %0d cycles, want %0d", n - 1, interval, block_cycles);
                 errors++;
             end
         end
         sample_cycles = (first_accept[BLOCKS-1] - first_accept[2]) / (64.0 * (BLOCKS - 3));
         $display("sample_cycles %0.3f over blocks 2 to %0d at the input", sample_cycles, BLOCKS - 1);
-        if (stall == 0 && discard == 0 && sample_cycles > 30.0) begin
-            $display("ERROR sample_cycles above 30");
+        if (stall == 0 && discard == 0 && sample_cycles > 480.0 / array_cells) begin
+            $display("ERROR sample_cycles above %0d", 480 / array_cells);
             errors++;
         end
         if (part == 0 && rdi_seen_ready) begin
@@ -397,8 +408,10 @@ module xpart_unit_tb;
         $finish;
     end
 
+    // Allow for the requested readout stall
     initial begin : watchdog
-        repeat (MAX_CYCLES) @(posedge clk);
+        @(posedge rst_n);
+        repeat (max_cycles + stall) @(posedge clk);
         $display("BENCH FAIL watchdog at cycle %0d, %0d frames seen", cycle, frames_seen);
         $finish;
     end
