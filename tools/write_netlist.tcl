@@ -1,0 +1,4 @@
+# Netlist of a placed database
+
+read_db $::env(ODB_FILE)
+write_verilog $::env(NETLIST_FILE)
