@@ -213,9 +213,10 @@ When a strobe is taken, one of three things happens.
      - The block is released and keeps the set in use. ``STATUS.STROBE_ERR``
        is set.
 
+A strobe is taken in the same way whether or not the design is running.
 Every strobe taken while evaluation is on advances the block number by one.
 A second strobe before the first word of its block has been accepted is
-ignored and sets ``STATUS.STROBE_ERR``.
+ignored, does not advance the block number, and sets ``STATUS.STROBE_ERR``.
 
 Each partition holds two phase sets, one in use and one idle. ``rst_n``
 clears both to zero phase. When evaluation is switched off, the set in use
@@ -352,7 +353,8 @@ The ``clk`` domain runs once it sees ``CTRL.ENABLE`` rise. It then captures
 ``INTLEN``, clears ``STATUS.STROBE_ERR`` and accepts words. When it sees
 ``ENABLE`` fall it accepts words to the end of the current block, waits until
 all four partitions have no block in flight, and then discards the partial
-integration. A frame already complete still drains. ``STATUS.RUNNING`` is
+integration. A frame already complete still drains, including one that the
+last block of the run completed. ``STATUS.RUNNING`` is
 high from the start until the stop completes. Write ``INTLEN`` only while
 ``RUNNING`` reads low.
 
@@ -409,7 +411,10 @@ Register accesses take no wait state. A coefficient access crosses to the
      - word w at 0x400 + 8w holds bits 31:0, at 0x404 + 8w bits 63:32
 
 STATUS bits are taken from the ``clk`` domain through synchronizers, so they
-follow events there by up to three ``hclk`` cycles. ``STROBE_ERR`` is sticky
+follow events there by up to three ``hclk`` cycles, and a control bit written
+to CTRL reaches the ``clk`` domain two ``clk`` cycles after the write. After
+you clear ``PAUSE`` or set ``EVAL_EN``, wait 8 ``hclk`` cycles before you poll
+``SET_READY``, or you may read the value from before the write. ``STROBE_ERR`` is sticky
 and clears when the design starts running and on ``rst_n``.
 
 Write ``EPOCH`` and ``SKYCHAN`` only while ``EVAL_EN`` is low.

@@ -37,18 +37,20 @@ module xeng_control (
 );
 
     // Synchronize the control bits
+    // ENABLE and EVAL_EN synchronize from 1 after rst_n, so a bit that is
+    // still high from before the reset shows no rising edge.
     logic enable_seen;
     logic eval_en_seen;
     logic pause_seen;
 
-    xeng_sync #(.RESET_VALUE(1'b0)) u_enable_sync (
+    xeng_sync #(.RESET_VALUE(1'b1)) u_enable_sync (
         .clk      (clk),
         .rst_n    (rst_n),
         .async_in (ctrl_enable),
         .sync_out (enable_seen)
     );
 
-    xeng_sync #(.RESET_VALUE(1'b0)) u_eval_en_sync (
+    xeng_sync #(.RESET_VALUE(1'b1)) u_eval_en_sync (
         .clk      (clk),
         .rst_n    (rst_n),
         .async_in (ctrl_eval_en),

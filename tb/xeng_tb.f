@@ -1,0 +1,2 @@
+tb/xeng_tb_pkg.sv
+tb/xeng_tb.sv
