@@ -9,3 +9,7 @@ gds = "build/xpart/final/xpart.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The top's coefficient SRAM, for the top-level bench that tests the partition where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"

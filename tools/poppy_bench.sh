@@ -50,5 +50,5 @@ done
 # Random two-state start of the design, with resets at their minimum length
 run "random_start" --seed "$seed" --two-state=random:$((seed + 6)) --two-state-module xeng +test=reset_first
 
-echo "$((${#runs[@]} + 1 - failed)) of $((${#runs[@]} + 1)) runs passed"
+echo "four-state: $((${#runs[@]} + 1 - failed)) passed, $failed failed"
 [ $failed -eq 0 ]
