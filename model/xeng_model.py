@@ -272,6 +272,7 @@ def sine_case_items():
 
 
 NUMBER = r"(?:\d+\s*)?'[sS]?[dDhHbB]\s*[0-9a-fA-F_]+|\d+"
+ARRAY_LITERAL = re.compile(r"\[\s*257\s*\]\s*=\s*'\{([^}]*)\}")
 CASE_ITEM = re.compile(rf"({NUMBER})\s*:\s*[A-Za-z_][\w.\[\]:]*\s*<?=\s*({NUMBER})\s*;")
 
 
@@ -292,7 +293,7 @@ def check_sine(path):
         print(f"FAIL cannot read {path}: {error}")
         return 1
 
-    # Collect every case item
+    # Collect every case item, or else the one array literal
     found = {}
     errors = []
     for match in CASE_ITEM.finditer(text):
@@ -300,6 +301,10 @@ def check_sine(path):
         if k in found:
             errors.append(f"index {k} appears twice")
         found[k] = value
+    literal = ARRAY_LITERAL.search(text)
+    if not found and literal:
+        values = [v.strip() for v in literal.group(1).split(",")]
+        found = {k: verilog_number(v) for k, v in enumerate(values)}
 
     # Compare with the model
     for k, expected in enumerate(SINE_TABLE):
@@ -322,7 +327,7 @@ def check_sine(path):
 def main():
     parser = argparse.ArgumentParser(description="Nottoway-XENG reference model")
     parser.add_argument("--sine-table", action="store_true", help="print the sine table as case items")
-    parser.add_argument("--check-sine", metavar="FILE", help="compare the case items in FILE with the model")
+    parser.add_argument("--check-sine", metavar="FILE", help="compare the case items or the 257-entry array literal in FILE with the model")
     args = parser.parse_args()
     if args.sine_table:
         print("\n".join(sine_case_items()))

@@ -1,0 +1,78 @@
+# Nottoway-XENG build and checks
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+OUT := build/checks
+SIGNOFF_CORES ?= 8
+
+.PHONY: help ci model bench mutants sim4 xpart xeng layout equiv early check signoff views clean
+
+help:
+	@echo "make ci        everything that CI runs, in order"
+	@echo "make model     reference model self-checks and the sine table check against the RTL"
+	@echo "make bench     lock, design and bench checks at both levels"
+	@echo "make mutants   mutant runs of the bench at both levels"
+	@echo "make sim4      the bench in the four-state simulator, with one run from a random start state"
+	@echo "make layout    both levels from synthesis to detailed placement, with views and pictures"
+	@echo "make equiv     equivalence of both placed netlists with the RTL"
+	@echo "make early     early sign-off of constraints on the placed databases"
+	@echo "make check     floorplan and scan targets of both placed levels"
+	@echo "make signoff   full sign-off of both levels (outside CI)"
+
+# Reference model
+model:
+	python3 model/test_model.py
+	python3 model/xeng_model.py --check-sine rtl/xpart_sine.sv
+
+# Function checks
+bench:
+	mkdir -p $(OUT)
+	signoff run signoff/xpart.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(OUT)/xpart_bench
+	signoff run signoff/xeng.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(OUT)/xeng_bench
+
+mutants:
+	mkdir -p $(OUT)
+	signoff run signoff/xpart.toml --only mutants -j $(SIGNOFF_CORES) --out $(OUT)/xpart_mutants
+	signoff run signoff/xeng.toml --only mutants -j $(SIGNOFF_CORES) --out $(OUT)/xeng_mutants
+
+# Four-state runs of the bench, one from a random start state
+sim4:
+	tools/poppy_bench.sh 1
+
+# Layout through placement
+xpart:
+	$(MAKE) -f flow/xpart/Makefile all
+
+xeng: xpart
+	$(MAKE) -f tools/flow_xeng.mk xeng-synth xeng-outline xeng-place xeng-check xeng-timing xeng-picture
+
+layout: xeng
+
+equiv: layout
+	$(MAKE) -f tools/equiv.mk xpart-equiv xeng-equiv
+
+early: layout
+	mkdir -p $(OUT)
+	signoff run signoff/xpart.toml --early build/xpart/place/xpart_placed.def --out $(OUT)/xpart_early
+	signoff run signoff/xeng.toml --early build/xeng/xeng_placed.def --out $(OUT)/xeng_early
+
+check: layout
+	$(MAKE) -f flow/xpart/Makefile check
+	$(MAKE) -f tools/flow_xeng.mk xeng-check-floorplan
+
+CI_STEPS := model bench mutants sim4 layout equiv early check
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+signoff:
+	@echo "Full sign-off needs routed layouts and GDS, which the flow does not build yet." >&2
+	@exit 1
+
+views:
+	@echo "Hand-off views need routed layouts, which the flow does not build yet." >&2
+	@exit 1
+
+clean:
+	rm -rf build/xpart build/xeng $(OUT)
