@@ -85,21 +85,31 @@ proc source_port {net} {
 }
 
 # Targets that a level may leave out
+set check_macros {}
 set check_macro_edge ""
 set check_pin_keepout 0
 set check_regions {}
 set check_region_units {}
 set check_centre_region ""
+set check_pin_edges {}
 set check_pin_corner_span ""
 set check_clock_pin ""
 set check_corridor_layer ""
-set check_chain_clocks {}
+set check_partitions {}
+set check_channel_limit ""
+set check_spine_width {}
+set check_macro_masters {}
+set check_pin_places {}
+set check_supply_layer ""
+set check_high_pins {}
+set check_forbidden_layers {}
 
 if {[catch {
     source $::env(CHECK_TARGETS)
     set platform $::env(PLATFORM_DIR)
     foreach lef $check_lefs {
-        read_lef $platform/lef/$lef
+        if {[file pathtype $lef] ne "absolute"} { set lef $platform/lef/$lef }
+        read_lef $lef
     }
     read_def $::env(PLACED_DEF)
 } message]} {
@@ -159,6 +169,7 @@ report [expr {$unplaced == 0}] "every instance placed ($unplaced unplaced)"
 
 # Macros: orientation, column order, edge, grid and keep-outs
 set macro_boxes {}
+set place_boxes {}
 set previous_top ""
 foreach {pattern orientation} $check_macros {
     set matches {}
@@ -207,6 +218,81 @@ foreach {pattern orientation} $check_macros {
         }
         report $covered "keep-out of $check_pin_keepout um along the pin edge of $name"
     }
+    lappend macro_boxes $name $box $keepout
+}
+
+# Partitions: quadrant, corner and orientation
+set die_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
+set die_y [expr {([$die yMin] + [$die yMax]) / 2.0}]
+set partition_boxes {}
+foreach {name quadrant orientation} $check_partitions {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        report 0 "partition $name missing"
+        continue
+    }
+    set box [$inst getBBox]
+    set rows [expr {[$box yMin] >= $die_y ? "north" : ([$box yMax] <= $die_y ? "south" : "middle")}]
+    set columns [expr {[$box xMax] <= $die_x ? "west" : ([$box xMin] >= $die_x ? "east" : "middle")}]
+    report [expr {"$rows$columns" eq $quadrant}] "partition $name in the $rows$columns quadrant, expected $quadrant"
+    report [expr {[$inst getOrient] eq $orientation}] "partition $name orientation [$inst getOrient], expected $orientation"
+
+    # The die height is rounded up to whole rows, which can leave up to a row between the
+    # northern partitions and the edge
+    set gap_y [expr {[string match north* $quadrant] ? [$die yMax] - [$box yMax] : [$box yMin] - [$die yMin]}]
+    set gap_x [expr {[string match *west $quadrant] ? [$box xMin] - [$die xMin] : [$die xMax] - [$box xMax]}]
+    report [expr {$gap_x == 0 && $gap_y >= 0 && $gap_y < $row_height}] \
+        [format "partition %s in the %s corner of the die at %s (%.2f um off in x, %.2f um in y)" \
+            $name $quadrant [box_um $box] [um $gap_x] [um $gap_y]]
+    report [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "partition $name fixed ([$inst getPlacementStatus])"
+    dict set partition_boxes $quadrant $box
+    lappend macro_boxes $name $box {0 0 0 0}
+}
+
+# Channel between the rows and spine between the columns
+if {[dict size $partition_boxes] == 4} {
+    foreach side {west east} {
+        set channel [um [expr {[[dict get $partition_boxes north$side] yMin] - [[dict get $partition_boxes south$side] yMax]}]]
+        report [expr {$channel > 0 && $channel <= $check_channel_limit}] \
+            [format "channel on the %s side %.2f um, at most %.1f um" $side $channel $check_channel_limit]
+    }
+    set channel_box [list [$die xMin] [expr {max([[dict get $partition_boxes southwest] yMax], [[dict get $partition_boxes southeast] yMax])}] \
+        [$die xMax] [expr {min([[dict get $partition_boxes northwest] yMin], [[dict get $partition_boxes northeast] yMin])}]]
+    set spine_box [list [expr {max([[dict get $partition_boxes northwest] xMax], [[dict get $partition_boxes southwest] xMax])}] [$die yMin] \
+        [expr {min([[dict get $partition_boxes northeast] xMin], [[dict get $partition_boxes southeast] xMin])}] [$die yMax]]
+    set spine [um [expr {[lindex $spine_box 2] - [lindex $spine_box 0]}]]
+    lassign $check_spine_width low high
+    report [expr {$spine >= $low && $spine <= $high}] [format "spine %.2f um wide, target %s to %s um" $spine $low $high]
+    dict set place_boxes channel $channel_box
+    dict set place_boxes spine $spine_box
+} elseif {[llength $check_partitions] > 0} {
+    report 0 "channel and spine: [dict size $partition_boxes] of 4 partitions found"
+}
+
+# Macros found by master: orientation, place and halo
+foreach {master_name orientation place halo} $check_macro_masters {
+    set matches {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} { lappend matches $inst }
+    }
+    if {[llength $matches] != 1} {
+        report 0 "macro $master_name: [llength $matches] found, 1 expected"
+        continue
+    }
+    set inst [lindex $matches 0]
+    set name [$inst getName]
+    set box [$inst getBBox]
+    report [expr {[$inst getOrient] eq $orientation}] "macro $name ($master_name) orientation [$inst getOrient], expected $orientation"
+    if {![dict exists $place_boxes $place]} {
+        report 0 "macro $name: no $place to hold it"
+        continue
+    }
+    lassign [dict get $place_boxes $place] px1 py1 px2 py2
+    set margin [expr {round($halo * $dbu)}]
+    report [expr {[$box xMin] - $margin >= $px1 && [$box yMin] - $margin >= $py1 && [$box xMax] + $margin <= $px2 && [$box yMax] + $margin <= $py2}] \
+        "macro $name with its $halo um halo inside the $place at [box_um $box]"
+    report [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "macro $name fixed ([$inst getPlacementStatus])"
+    set keepout [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
     lappend macro_boxes $name $box $keepout
 }
 
@@ -313,6 +399,45 @@ foreach {edge patterns} $check_pin_edges {
         report [expr {[llength $far] == 0}] "pins on the $edge edge within $check_pin_corner_span um of the south-east corner ([llength $far] beyond)"
     }
 }
+
+# Signal pins on their edges, within a stretch of each
+foreach {edge patterns span} $check_pin_places {
+    if {[dict exists $place_boxes $span]} {
+        lassign [dict get $place_boxes $span] x1 y1 x2 y2
+        set range [expr {$edge in {west east} ? [list $y1 $y2] : [list $x1 $x2]}]
+        set span_text "the $span"
+    } else {
+        lassign $span low high
+        set origin [expr {$edge in {west east} ? [$die yMin] : [$die xMin]}]
+        set range [list [expr {$origin + round($low * $dbu)}] [expr {$origin + round($high * $dbu)}]]
+        set span_text "$low to $high um from the [expr {$edge in {west east} ? "south" : "west"}] end"
+    }
+    lassign $range low_end high_end
+    set wrong {}
+    set outside {}
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { set matched 1 }
+        }
+        if {!$matched || [$bterm getSigType] in {POWER GROUND}} { continue }
+        lappend grouped $name
+        incr count
+        set box [pin_box $bterm]
+        set on_edge [dict get [list east [expr {[$box xMax] == [$die xMax]}] west [expr {[$box xMin] == [$die xMin]}] \
+            south [expr {[$box yMin] == [$die yMin]}] north [expr {[$box yMax] == [$die yMax]}]] $edge]
+        if {!$on_edge} { lappend wrong $name }
+        set along [expr {$edge in {west east} ? [list [$box yMin] [$box yMax]] : [list [$box xMin] [$box xMax]]}]
+        if {[lindex $along 0] < $low_end || [lindex $along 1] > $high_end} { lappend outside $name }
+    }
+    report [expr {$count > 0 && [llength $wrong] == 0}] "$count pins of $patterns on the $edge edge ([llength $wrong] elsewhere[expr {[llength $wrong] ? ": [lrange $wrong 0 4]" : ""}])"
+    report [expr {$count > 0 && [llength $outside] == 0}] \
+        [format "pins of %s within %s, %.2f to %.2f um (%d outside%s)" $patterns $span_text [um $low_end] [um $high_end] \
+            [llength $outside] [expr {[llength $outside] ? ": [lrange $outside 0 4]" : ""}]]
+}
+
 set stray {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -360,7 +485,48 @@ foreach bterm [$block getBTerms] {
 if {$check_corridor_layer ne ""} {
     report [expr {$corridor_shapes == 0}] "no $check_corridor_layer within [expr {$check_corridor_width / 2}] um of the centre line ($corridor_shapes shapes)"
 }
-report [expr {$forbidden_shapes == 0}] "nothing on $check_forbidden_layers ($forbidden_shapes shapes)"
+if {[llength $check_forbidden_layers] > 0} {
+    report [expr {$forbidden_shapes == 0}] "nothing on $check_forbidden_layers ($forbidden_shapes shapes)"
+}
+
+# Supply pins on their layer alone, with vias down into each partition
+if {$check_supply_layer ne ""} {
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} { continue }
+        set layers {}
+        set shapes 0
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                dict incr layers [[$box getTechLayer] getName]
+                incr shapes
+            }
+        }
+        report [expr {$shapes > 0 && [dict keys $layers] eq $check_supply_layer}] \
+            "supply pin [$bterm getName]: $shapes shapes on [dict keys $layers], expected $check_supply_layer alone"
+        set net [$bterm getNet]
+        foreach {name quadrant orientation} $check_partitions {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { continue }
+            set box [$inst getBBox]
+            set vias 0
+            foreach swire [$net getSWires] {
+                foreach wire [$swire getWires] {
+                    if {![$wire isVia]} { continue }
+                    set via [$wire getTechVia]
+                    if {$via eq "NULL"} { set via [$wire getBlockVia] }
+                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                    if {[lindex $layers 1] ne $check_supply_layer} { continue }
+                    if {[$wire xMin] >= [$box xMin] && [$wire xMax] <= [$box xMax] && [$wire yMin] >= [$box yMin] && [$wire yMax] <= [$box yMax]} {
+                        incr vias
+                    }
+                }
+            }
+            set pin_net [[$inst findITerm [$bterm getName]] getNet]
+            report [expr {$vias > 0 && $pin_net ne "NULL" && [$pin_net getName] eq [$net getName]}] \
+                "[$net getName] reaches $name through $vias vias from $check_supply_layer"
+        }
+    }
+}
 
 # Routing layers in the flow settings and at the signal pins
 set config [open $check_config]
@@ -373,14 +539,14 @@ report [expr {$setting eq $check_max_routing_layer}] "MAX_ROUTING_LAYER is '$set
 set top_level [[$tech findLayer $check_max_routing_layer] getRoutingLevel]
 set high_pins 0
 foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} { continue }
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $check_high_pins} { continue }
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             if {[[$box getTechLayer] getRoutingLevel] > $top_level} { incr high_pins }
         }
     }
 }
-report [expr {$high_pins == 0}] "signal pins at or below $check_max_routing_layer ($high_pins above)"
+report [expr {$high_pins == 0}] "signal pins at or below $check_max_routing_layer ($high_pins above[expr {[llength $check_high_pins] ? ", $check_high_pins excepted" : ""}])"
 
 # Scan: every flop a scan flop, chains from scan_in[i] to scan_out[i]
 set plain_flops 0
@@ -393,7 +559,7 @@ foreach inst [$block getInsts] {
 report [expr {$plain_flops == 0}] "every flop is a scan flop ($plain_flops are not)"
 
 set lengths {}
-for {set chain 0} {$chain < $check_chains} {incr chain} {
+foreach {chain expected} $check_chain_list {
     set in_port [$block findBTerm "scan_in\[$chain\]"]
     if {$in_port eq "NULL" || [$in_port getNet] eq "NULL"} {
         report 0 "scan chain $chain: scan_in\[$chain\] missing or open"
@@ -429,10 +595,8 @@ for {set chain 0} {$chain < $check_chains} {incr chain} {
             break
         }
     }
-    lappend lengths $length
-    report [expr {$end eq "scan_out\[$chain\]"}] "scan chain $chain: $length flops from scan_in\[$chain\] to $end"
-    # One clock for all chains, or one for each
-    set expected [expr {[llength $check_chain_clocks] == $check_chains ? [lindex $check_chain_clocks $chain] : $check_chain_clocks}]
+    dict lappend lengths $expected $length
+    report [expr {$end eq "scan_out\[$chain\]"}] "scan chain $chain on $expected: $length flops from scan_in\[$chain\] to $end"
     report [expr {[dict keys $clocks] eq $expected}] "scan chain $chain clocked by [dict keys $clocks] alone, expected $expected"
     report [expr {$last ne "" && ![string match $check_first_stage_pattern [$last getName]]}] \
         "scan chain $chain does not end on a synchronizer's first stage"
@@ -442,10 +606,10 @@ dict for {name chained} $scan_flops {
     if {!$chained} { incr unchained }
 }
 report [expr {$unchained == 0}] "every scan flop on a chain ($unchained not)"
-if {[llength $lengths] > 0} {
-    set longest [tcl::mathfunc::max {*}$lengths]
-    set shortest [tcl::mathfunc::min {*}$lengths]
-    report [expr {$longest - $shortest <= 1}] "chain lengths balanced: $shortest to $longest"
+dict for {clock clock_lengths} $lengths {
+    set longest [tcl::mathfunc::max {*}$clock_lengths]
+    set shortest [tcl::mathfunc::min {*}$clock_lengths]
+    report [expr {$longest - $shortest <= 1}] "chain lengths on $clock balanced: $shortest to $longest"
 }
 
 # Scan enable through a buffer tree

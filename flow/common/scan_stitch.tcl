@@ -2,93 +2,138 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set chain_count 0
-while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
-    incr chain_count
+
+# Chains and their clocks, as pairs of chain number and clock port
+set chain_clocks {}
+foreach {chain clock} $::env(SCAN_CHAINS) {
+    if {[$block findBTerm "scan_in\[$chain\]"] eq "NULL" || [$block findBTerm "scan_out\[$chain\]"] eq "NULL"} {
+        error "scan chain $chain has no scan_in\[$chain\] or scan_out\[$chain\] port"
+    }
+    dict lappend chain_clocks $clock $chain
 }
 
-# Collect the scan flops with their places
+# Clock port behind a net, back through buffers, inverters and clock gates
+proc clock_port {net} {
+    for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match sg13g2_*lgcp* $master_name]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master_name]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Collect the scan flops with their places, by clock
 set flops {}
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        lassign [$inst getLocation] x y
-        lappend flops [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} { continue }
+    set clock [clock_port [[$inst findITerm CLK] getNet]]
+    if {![dict exists $chain_clocks $clock]} {
+        error "scan flop [$inst getName] is clocked by '$clock', which has no chain"
     }
+    lassign [$inst getLocation] x y
+    dict lappend flops $clock [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
-
-# Order them along horizontal stripes, alternating in direction
-set stripe_height 30.0
-set ordered {}
-foreach flop $flops {
-    lassign $flop inst x y
-    set stripe [expr {int($y / $stripe_height)}]
-    set key [expr {$stripe % 2 ? -$x : $x}]
-    lappend ordered [list $inst $stripe $key]
-}
-set ordered [lsort -real -index 2 $ordered]
-set ordered [lsort -integer -index 1 $ordered]
 
 proc net_of {iterm name} {
-    global block
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create [ord::get_db_block] $name]
         $iterm connect $net
     }
     return $net
 }
 
 # A synchronizer's first stage must not drive a scan output
-proc ends_on_first_stage {inst} {
+proc is_first_stage {inst} {
     string match *first_stage* [$inst getName]
 }
 
-# Cut the order into chains of equal length and stitch each
-set total [llength $ordered]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [expr {$chain * $total / $chain_count}]
-    set last [expr {($chain + 1) * $total / $chain_count - 1}]
-    set members {}
-    foreach entry [lrange $ordered $first $last] {
-        lappend members [lindex $entry 0]
-    }
-    if {[ends_on_first_stage [lindex $members end]]} {
-        set members [linsert [lrange $members 0 end-2] end [lindex $members end] [lindex $members end-1]]
+foreach {clock chains} $chain_clocks {
+    if {![dict exists $flops $clock]} {
+        error "no scan flop is clocked by $clock"
     }
 
-    # Scan input to the first flop
-    set in_port [$block findBTerm "scan_in\[$chain\]"]
-    set in_net [$in_port getNet]
-    if {$in_net eq "NULL"} {
-        set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
-        $in_port connect $in_net
+    # Order the flops along horizontal stripes, alternating in direction
+    set stripe_height 30.0
+    set ordered {}
+    foreach flop [dict get $flops $clock] {
+        lassign $flop inst x y
+        set stripe [expr {int($y / $stripe_height)}]
+        set key [expr {$stripe % 2 ? -$x : $x}]
+        lappend ordered [list $inst $stripe $key]
     }
-    set previous $in_net
+    set ordered [lsort -real -index 2 $ordered]
+    set ordered [lsort -integer -index 1 $ordered]
 
-    # Each flop's Q to the next flop's scan data
-    set index 0
-    foreach inst $members {
-        [$inst findITerm SCD] connect $previous
-        set previous [net_of [$inst findITerm Q] "scan_chain${chain}_$index"]
-        incr index
-    }
-
-    # Last flop to the scan output, dropping the tie that held it low
-    set out_port [$block findBTerm "scan_out\[$chain\]"]
-    set old_net [$out_port getNet]
-    if {$old_net ne "NULL"} {
-        $out_port disconnect
-        set loads 0
-        foreach iterm [$old_net getITerms] {
-            if {[$iterm isInputSignal]} { incr loads }
+    # Cut the order into chains of equal length and stitch each
+    set total [llength $ordered]
+    set count [llength $chains]
+    for {set index 0} {$index < $count} {incr index} {
+        set chain [lindex $chains $index]
+        set first [expr {$index * $total / $count}]
+        set last [expr {($index + 1) * $total / $count - 1}]
+        set members {}
+        foreach entry [lrange $ordered $first $last] {
+            lappend members [lindex $entry 0]
         }
-        if {$loads == 0 && [llength [$old_net getBTerms]] == 0} {
+
+        # Move the last flop that is no first stage to the end
+        for {set tail [expr {[llength $members] - 1}]} {$tail >= 0} {incr tail -1} {
+            if {![is_first_stage [lindex $members $tail]]} { break }
+        }
+        if {$tail < 0} {
+            error "scan chain $chain holds only synchronizer first stages"
+        }
+        set members [concat [lreplace $members $tail $tail] [list [lindex $members $tail]]]
+
+        # Scan input to the first flop
+        set in_port [$block findBTerm "scan_in\[$chain\]"]
+        set in_net [$in_port getNet]
+        if {$in_net eq "NULL"} {
+            set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+            $in_port connect $in_net
+        }
+        set previous $in_net
+
+        # Each flop's Q to the next flop's scan data
+        set position 0
+        foreach inst $members {
+            [$inst findITerm SCD] connect $previous
+            set previous [net_of [$inst findITerm Q] "scan_chain${chain}_$position"]
+            incr position
+        }
+
+        # Last flop to the scan output, dropping the tie that held it low
+        set out_port [$block findBTerm "scan_out\[$chain\]"]
+        set old_net [$out_port getNet]
+        if {$old_net ne "NULL"} {
+            $out_port disconnect
+            set loads 0
             foreach iterm [$old_net getITerms] {
-                odb::dbInst_destroy [$iterm getInst]
+                if {[$iterm isInputSignal]} { incr loads }
             }
-            odb::dbNet_destroy $old_net
+            if {$loads == 0 && [llength [$old_net getBTerms]] == 0} {
+                foreach iterm [$old_net getITerms] {
+                    odb::dbInst_destroy [$iterm getInst]
+                }
+                odb::dbNet_destroy $old_net
+            }
         }
+        $out_port connect $previous
+        puts "Scan chain $chain on $clock: [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
     }
-    $out_port connect $previous
-    puts "Scan chain $chain: [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
 }

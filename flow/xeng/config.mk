@@ -18,8 +18,7 @@ export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(XPART_LEF)
 export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(XPART_SLOW_LIB)
 export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(XPART_FAST_LIB)
-# The typical list only feeds the flow's file dependencies, so the partition's slow view stands in
-export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(XPART_SLOW_LIB)
+export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(XPART_TYP_LIB)
 
 # Floorplan
 include $(basename $(XENG_OUTLINE)).mk
@@ -43,5 +42,12 @@ export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Stitch the chains after global placement, since every pin is fixed from the floorplan on.
+# The partitions drive scan_out[0] to scan_out[15] themselves.
+export POST_GLOBAL_PLACE_TCL = $(XENG_FLOW_DIR)/scan.tcl
+export SCAN_STITCH_TCL = $(XENG_FLOW_DIR)/../common/scan_stitch.tcl
+export SCAN_CHAINS = 16 clk 17 clk 18 clk 19 hclk
+export PRE_DETAIL_PLACE_TCL = $(XENG_FLOW_DIR)/place_repair.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -26,3 +26,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -to [get_pins u_part*/*] -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay max -from [get_pins u_part*/*] -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
+
+# Repeat the setup summary in function mode, where test_mode and scan_en are held at 0
+read_sdc $::env(XENG_FUNC_SDC)
+puts "timing: function mode"
+report_wns
+report_tns
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end

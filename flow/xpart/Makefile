@@ -85,18 +85,19 @@ $(BUILD)/place/timing_%.rpt: $(ORFS_RESULTS)/3_place.odb $(ROOT)/flow/xpart/timi
 check: $(PLACED_DEF) $(FLOORPLAN_DEF)
 	CHECK_TARGETS=$(ROOT)/flow/xpart/check_targets.tcl XPART_CONFIG=$(ROOT)/flow/xpart/config.mk \
 	    PLACED_DEF=$(PLACED_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
-	    $(CHECKER) $(ROOT)/scripts/check_floorplan.tcl
+	    $(CHECKER) $(ROOT)/scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/place/check_floorplan.rpt
 
 # Abstract and timing views, each corner in a session of its own, from function-mode
 # constraints without driving cells, which would count into every arc
 ABSTRACT_DIR := $(BUILD)/abstract
 SRAM_LIB := $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
-abstract: $(ABSTRACT_DIR)/xpart_slow.lib $(ABSTRACT_DIR)/xpart_fast.lib $(ABSTRACT_DIR)/xpart.lef
+abstract: $(ABSTRACT_DIR)/xpart_slow.lib $(ABSTRACT_DIR)/xpart_typ.lib $(ABSTRACT_DIR)/xpart_fast.lib $(ABSTRACT_DIR)/xpart.lef
 $(ABSTRACT_DIR)/xpart.lef: $(ABSTRACT_DIR)/xpart_slow.lib
 $(ABSTRACT_DIR)/xpart_abstract.sdc: $(XPART_SDC) $(XPART_FUNC_SDC)
 	mkdir -p $(dir $@)
 	cat $(XPART_SDC) $(XPART_FUNC_SDC) | grep -v set_driving_cell > $@
 $(ABSTRACT_DIR)/xpart_slow.lib: CORNER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib
+$(ABSTRACT_DIR)/xpart_typ.lib: CORNER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)_typ_1p20V_25C.lib
 $(ABSTRACT_DIR)/xpart_fast.lib: CORNER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib
 $(ABSTRACT_DIR)/xpart_%.lib: $(ORFS_RESULTS)/3_place.odb $(ABSTRACT_DIR)/xpart_abstract.sdc $(ROOT)/flow/xpart/abstract.tcl $(XPART_OUTLINE)
 	CORNER=$* CORNER_LIBS="$(CORNER_LIBS)" ODB_FILE=$< ABSTRACT_SDC=$(ABSTRACT_DIR)/xpart_abstract.sdc \

@@ -43,8 +43,7 @@ set check_corridor_layer TopMetal1
 set check_corridor_width $outline_corridor_width
 
 # Scan
-set check_chains 4
-set check_chain_clocks {clk}
+set check_chain_list {0 clk 1 clk 2 clk 3 clk}
 set check_first_stage_pattern *first_stage*
 
 # Layers

@@ -36,6 +36,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(XPART_COMMON)/scan_stitch.tcl
+export SCAN_CHAINS = 0 clk 1 clk 2 clk 3 clk
 export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
 export PRE_DETAIL_PLACE_TCL = $(XPART_FLOW)/place_repair.tcl
 export XPART_FUNC_SDC
