@@ -12,3 +12,10 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Hardened partition, by its abstract and one timing view a corner
+[[macro]]
+name = "xpart"
+lef = "build/xpart/abstract/xpart.lef"
+gds = "build/xpart/final/xpart.gds"
+lib = { slow = "build/xpart/abstract/xpart_slow.lib", typical = "build/xpart/abstract/xpart_typ.lib", fast = "build/xpart/abstract/xpart_fast.lib" }
