@@ -83,7 +83,8 @@
   "model": "model/xeng_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "xpart"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

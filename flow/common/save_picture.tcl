@@ -12,5 +12,10 @@ read_def $::env(DEF_FILE)
 gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Nets/Clock" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width 1600 $::env(IMAGE_FILE)
+# Picture width in pixels
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width $::env(IMAGE_FILE)
 puts "Wrote $::env(IMAGE_FILE)"
