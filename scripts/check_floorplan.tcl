@@ -98,6 +98,7 @@ set check_corridor_layer ""
 set check_partitions {}
 set check_channel_limit ""
 set check_spine_width {}
+set check_aspect_limit ""
 set check_macro_masters {}
 set check_pin_places {}
 set check_supply_layer ""
@@ -127,6 +128,15 @@ set grid [$tech getManufacturingGrid]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 puts "Checking [$block getName] from $::env(PLACED_DEF)"
 puts "Die [box_um $die], core [box_um $core]"
+
+# Near-square outline
+if {$check_aspect_limit ne ""} {
+    set die_width [um [$die dx]]
+    set die_height [um [$die dy]]
+    set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
+    report [expr {$aspect <= $check_aspect_limit}] \
+        [format "outline %.2f x %.2f um, aspect %.3f, at most %.3f" $die_width $die_height $aspect $check_aspect_limit]
+}
 
 # Utilization at the floorplan, from its DEF
 set macro_area 0.0

@@ -16,6 +16,9 @@ set check_partitions {
     u_part3 northeast MY
 }
 set check_channel_limit 50.0
+
+# Near-square outline: the longer side at most 5% over the shorter
+set check_aspect_limit 1.05
 set check_spine_width {204.36 300.0}
 
 # Coefficient SRAM turned into the spine, with a 10 um halo

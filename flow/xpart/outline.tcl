@@ -130,6 +130,25 @@ foreach band {band_a band_b band_c} {
     dict set band_height $band [snap_up [expr {max($height, $band_floor)}] $row_height]
 }
 
+# Grow band C until the top is square: the top is two partition widths plus
+# the spine wide and two partition heights plus the channel tall, so the
+# partition must stand (spine - channel) / 2 taller than wide. The spine
+# and channel are the top's floors from its own outline.
+set top_spine 204.48
+set top_channel 49.68
+set macro_total [expr {$macro_count * $macro_width * $macro_height}]
+set needed [expr {$total_area / $utilization + $macro_total}]
+set offset [expr {($top_spine - $top_channel) / 2.0}]
+set square_height [expr {($offset + sqrt($offset * $offset + 4.0 * $needed)) / 2.0}]
+set stacked [expr {4 * $macro_height}]
+foreach band {band_a band_b band_c} {
+    set stacked [expr {$stacked + [dict get $band_height $band]}]
+}
+if {$square_height > $stacked} {
+    dict set band_height band_c [snap_up [expr {[dict get $band_height band_c] + $square_height - $stacked}] $row_height]
+}
+puts [format "square top: partition %.1f um tall, band C %.2f um" $square_height [dict get $band_height band_c]]
+
 # Stack from the south: ct0, band A, ct1, band C, acc0, band B, acc1
 set y 0.0
 foreach {item height} [list ct_bank0 $macro_height band_a [dict get $band_height band_a] \
@@ -147,7 +166,6 @@ foreach {item height} [list ct_bank0 $macro_height band_a [dict get $band_height
 set core_height [snap_up $y $row_height]
 
 # Width from the total at the target
-set macro_total [expr {$macro_count * $macro_width * $macro_height}]
 set core_width [snap_up [expr {($total_area / $utilization + $macro_total) / $core_height}] $site_width]
 set core_utilization [expr {$total_area / ($core_width * $core_height - $macro_total)}]
 
