@@ -7,7 +7,7 @@ SHELL := /bin/bash
 OUT := build/checks
 SIGNOFF_CORES ?= 8
 
-.PHONY: help ci model bench mutants sim4 xpart xeng layout equiv early check signoff views clean
+.PHONY: help ci model bench mutants sim4 xpart xeng layout equiv early check signoff views pictures clean
 
 help:
 	@echo "make ci        everything that CI runs, in order"
@@ -73,6 +73,14 @@ signoff:
 views:
 	@echo "Hand-off views need routed layouts, which the flow does not build yet." >&2
 	@exit 1
+
+# Small pictures of both placed levels for runs/
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+pictures:
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=640 PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/xpart/place/xpart_placed.def \
+	    IMAGE_FILE=$(CURDIR)/runs/xpart_placed.png openroad -exit -no_init -threads 4 flow/common/save_picture.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=640 PLATFORM_DIR=$(PLATFORM_DIR) XPART_LEF=$(CURDIR)/build/xpart/abstract/xpart.lef \
+	    DEF_FILE=build/xeng/xeng_placed.def IMAGE_FILE=$(CURDIR)/runs/xeng_placed.png openroad -exit -no_init -threads 4 flow/xeng/picture.tcl
 
 clean:
 	rm -rf build/xpart build/xeng $(OUT)

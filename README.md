@@ -1,0 +1,93 @@
+# Nottoway-XENG
+
+Nottoway-XENG is the delay-corrected X-engine of a 16-input radio-array
+correlator chip in IHP SG13G2 at 115 MHz. It takes 4+4-bit complex samples
+for 12 channels, rotates each sample by a phase that corrects its input's
+delay, and integrates the cross products of every input pair into
+32+32-bit visibilities. The top level `xeng` holds an AHB-Lite slave, the
+coefficient SRAM, the delay evaluator, the router and the collector, around
+four instances of one hardened partition `xpart`, each of which correlates
+three channels with an 8-cell multiply-accumulate array and four 512x64
+SRAMs.
+
+![Top level placed, run r05](runs/xeng_placed.png)
+
+The design is **not signed off**. Both levels are synthesized at full size,
+placed on the designed floorplan and meet setup at placement; the clock
+trees, routing, GDS and full sign-off are the next work, and every open
+sign-off item is listed in `signoff/pending`.
+
+## Targets and results
+
+Each figure names the run that made it; the records are in `runs/`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput, cycles a time sample | max(480 / cells, 24) = 60 | 59.977 (`sample_cycles`, 8 cells) | bench `test=workload` |
+| Partition cells, first synthesis | estimate 17,000, ceiling 34,000 | 27,697 with 16 array cells | r01 |
+| Partition cells, chosen size | nearest 17,000 | 22,557 with 8 array cells | r02 |
+| Top cells | estimate 13,000, ceiling 26,000 | 5,748 | r03 |
+| Partition utilization at the start | 52% | 51.7% at the floorplan after scan swap | r05 |
+| Partition outline | fixed at RTL freeze | 1201.92 x 1296.96 um | r05 |
+| Top outline | near-square | 2608.32 x 2646.00 um, aspect 1.014 | r05 |
+| Channel between rows | 50 um at most | 49.44 um | r05 |
+| Partition setup at placement, slow corner | WNS no worse than -0.43 ns | +0.736 ns, TNS 0 | r05 |
+| Top setup at placement, slow corner | WNS no worse than -0.43 ns | +0.54 ns, TNS 0 | r05 |
+| Hold, slow and fast corners | closed | not yet: -0.68 ns into SRAM data inputs at placement, ideal clocks | r05 |
+| New phase parameters after the strobe | 5 cycles at most, same cycle in all four | `ph_apply` 2 cycles after the strobe, armed on the next edge (by the RTL, not observable at the ports) | — |
+| Tap arrivals | within 100 ps | not built | — |
+| Insertion delay | 5.1 ns at most | not built | — |
+| Skew | 0.6 ns at most | not built | — |
+| Hold buffers | under 10% of cell area a level | not built | — |
+| Static IR drop | 1.5% a level | not run | — |
+| Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20; partition bars met, 3 survivors | `make mutants` |
+| Equivalence of placed netlists | proved | both levels proved | `make equiv` |
+| Early sign-off | constraints at both levels | lock, sdc, constrained, exceptions pass at both levels | `make early` |
+
+The array size was set after the first synthesis: 16 cells gave 27,697
+partition cells against the 17,000 estimate, so the partition is built with
+8 cells (4 rows by 2 columns), the nearest of the allowed sizes. The
+specification's section on sizes and the run record r01 give the figures.
+
+## Running it
+
+The project needs the machine's sign-off command `signoff`, which is the
+project's sign-off, and the team's tools, which `tools/README.rst` lists with
+their versions and the steps they run. The test command is
+
+    make ci
+
+which `.ci/run` calls. It runs the reference model's checks, the bench and
+mutants at both levels through `signoff`, the bench in the four-state
+simulator, both levels from synthesis to detailed placement, equivalence of
+both placed netlists with the RTL, early sign-off on the placed databases and
+the floorplan checks. It takes about 15 minutes. `make help` lists the
+single steps. Every result goes under `build/`.
+
+`make signoff` and `make views` stop with an error until the flow routes
+both levels.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of both levels, one module a file |
+| `tb/` | top-level testbench and the clock-gate cell model for simulation |
+| `model/` | Python reference model, its self-checks and the case generator |
+| `tests/cases/` | cases written by the model's generator |
+| `constraints/` | SDC by level and mode |
+| `flow/`, `scripts/` | floorplan, power grid, scan, placement and check scripts |
+| `tools/` | tool commands, synthesis scripts and tool versions |
+| `signoff/`, `designs/` | sign-off configurations, locked limits, pending list |
+| `doc/` | specification, interface, port budgets, verification, design review |
+| `runs/` | runs table, run records and layout pictures |
+
+## Documents
+
+- `doc/specification.rst`: the design, its sizes and margins, floorplan,
+  clocking and power plan.
+- `doc/interface.rst`: ports, registers, arithmetic and the outcome wherever
+  requests meet.
+- `doc/port_budgets.rst`: partition port budgets and the insertion split.
+- `doc/verification.rst`: bench runs, results and known weaknesses.
+- `doc/design_review.rst`: the review table.
