@@ -36,7 +36,7 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - medium
      - Enabling or resuming evaluation evaluates the set for the next block
        at once, and ``STATUS.SET_READY`` shows that it is loaded.
-     - bench ``test=first_block``: first frame after enable, and after pause
+     - bench ``test=first_frame``: first frame after enable, and after pause
        and resume with a new polynomial, against the model.
    * - R3
      - Pause set after an evaluation has started lets AHB halves land between
@@ -44,7 +44,7 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - medium
      - Pause takes effect between evaluations. Software waits for
        ``STATUS.PAUSED_IDLE`` before it rewrites coefficients.
-     - bench ``test=pause_race``: pause and rewrite at offsets 0 to 150
+     - bench ``test=pause_sweep``: pause and rewrite at offsets 0 to 150
        cycles after a strobe, every applied set checked.
    * - R4
      - A resynchronized ``hresetn`` holds the slave in reset for the first
@@ -53,10 +53,10 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - The ``hclk`` domain is reset directly by ``hresetn``, timed as
        recovery and removal against the AHB budget. ``rst_n`` keeps its
        synchronizer.
-     - bench ``test=resets``: a write in the first address phase after
+     - bench ``test=reset_first``: a write in the first address phase after
        ``hresetn`` rises, read back, and a strobe and a word in the first
        cycle after the ``clk`` domain leaves reset. Sign-off recovery and
-       removal slack.
+       removal slack (not run yet).
    * - R5
      - The second stage of the reset synchronizer is a scan cell, so a flush
        pattern resets the whole design during shift.
@@ -64,14 +64,14 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - In ``test_mode`` the synchronizer wrapper passes ``rst_n`` through,
        and the ``shift`` constraints hold both resets inactive.
      - scan shift simulation with a flush pattern through all 20 chains (not
-       yet run: scan chains are stitched only in the layout flow).
+       written yet; the chains exist only in the placed layout).
    * - R6
      - An accumulator swap without interlock overwrites a dump that is still
        draining while ``vis_ready`` is low.
      - high
      - A partition swaps only when its draining bank is empty. Until then its
        reader holds the next block, and back-pressure reaches ``in_ready``.
-     - bench ``test=dump_stall``: ``INTLEN`` 3 with ``vis_ready`` low for
+     - bench ``test=stall``: ``INTLEN`` 3 with ``vis_ready`` low for
        2,000 and 10,000 cycles, every beat checked, ``in_ready`` seen to fall.
    * - R7
      - ``hresetn`` alone during a pending coefficient write clears the held
@@ -80,7 +80,7 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - The held registers have no reset. The ``clk`` side copies them on
        accept and completes every accepted request. After ``hresetn`` a new
        request starts only once the acknowledge reads low.
-     - bench ``test=ahb_reset``: ``hresetn`` at each ``hclk`` cycle of a
+     - bench ``test=coef_reset``: ``hresetn`` at each ``hclk`` cycle of a
        coefficient write with the evaluator busy, then all 64 words read back.
    * - R8
      - The logic bands cannot hold their units and push the clock tap onto an
@@ -89,9 +89,9 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - Bands A and B hold only what must sit at the SRAM pins. Band C holds
        the array. The write side, adders, readout and port logic go in the
        spine-side column. Band heights come from the first synthesis.
-     - cell area per unit against each region after the first synthesis, and
-       the floorplan check after placement (utilization per region and tap
-       position).
+     - cell area per unit against each region (run record r05), and the
+       floorplan check after placement (utilization per region and the
+       centre inside band C).
    * - R9
      - Output budgets counted from the ``clk`` pin would cap insertion at
        about 3.4 to 3.8 ns.
@@ -109,8 +109,8 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - A strobe taken while paused or with no set ready releases the block
        with the set in use and sets the sticky ``STATUS.STROBE_ERR``. The
        interface specification states the rule.
-     - bench ``test=strobe_rules``: strobe during pause and before the set is
-       ready.
+     - bench ``test=first_frame``: a strobe during pause, after resume before
+       the set is ready, and a second strobe.
    * - S2
      - Strobes have no back-pressure, so during a long output stall a
        strobe could arrive before the next set exists.
@@ -118,14 +118,16 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - The strobe for block k must come after the last word of block k-1 has
        been accepted. By then every partition has changed sets and the next
        set is loaded. A strobe that breaks the rule is an error, as in S1.
-     - bench ``test=dump_stall`` with strobes given by the rule during a long
+     - bench ``test=stall`` with strobes given by the rule during a long
        ``vis_ready`` stall.
    * - S3
      - At the 5.1 ns insertion limit the ``vis_`` output budget would leave
        no time after the port register's clock.
-     - medium
-     - Port budgets count from the mean arrival at the port registers, so
-       insertion does not consume them. The insertion split between trunk,
+     - none
+     - Not a fault: port budgets count from the mean arrival at the port
+       registers, so insertion does not consume them. Clocking the port
+       registers 0.6 ns earlier than the rest, as the case suggests, would
+       fail sign-off's check that port registers sit near the mean. The insertion split between trunk,
        branches and partition tree is still budgeted in the port budget
        document.
      - sign-off port budget checks; flat timing at both corners.
@@ -136,7 +138,7 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - The ``clk`` domain captures the configuration at enable and holds it.
        ``hresetn`` reaches the datapath only as a synchronized disable,
        which stops all four partitions at the same block boundary.
-     - bench ``test=resets``: ``hresetn`` alone near a block end with
+     - bench ``test=reset_traffic``: ``hresetn`` alone near a block end with
        ``INTLEN`` 100.
    * - S5
      - ``rst_n`` asserted during a coefficient write can corrupt a word, and
@@ -145,5 +147,6 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - ``rst_n`` leaves the coefficient memory undefined, and the ``clk``
        domain acts on ``EVAL_EN`` and ``ENABLE`` only after it has seen them
        low, so software reloads the polynomials and enables again.
-     - bench ``test=resets``: ``rst_n`` during a coefficient write with
-       evaluation on.
+     - bench ``test=coef_reset``: ``rst_n`` during a coefficient write with
+       evaluation on. The run found that the ``clk`` domain restarted from a
+       ``CTRL`` value left high, which was fixed (run record r04).

@@ -52,3 +52,109 @@ runs at 62.9%, because the array's fence keeps the column's logic out of
 the band. The column's routing must be watched at global route. The top's
 floorplan check now holds the aspect to 1.05, and fails on a copy of the DEF
 widened to 3200 um.
+
+Cell area per unit against the regions
+--------------------------------------
+
+The outline script reports each unit's area after the scan swap, counting
+each flop at its scan twin's area, against the region that holds it
+(finding R8). Bands A and B hold the SRAM port and capture registers and the
+reader's staging register, band C the array.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Region
+     - Cells
+     - Flops
+     - Area (um2)
+   * - bank A port registers, ``u_ct_bank*``
+     - band A
+     - 866
+     - 406
+     - 29,118
+   * - bank B port registers, ``u_acc_bank*``
+     - band B
+     - 630
+     - 278
+     - 20,205
+   * - ``u_array``
+     - band C
+     - 5,709
+     - 861
+     - 99,222
+   * - ``u_sets``
+     - column
+     - 3,732
+     - 1,063
+     - 89,552
+   * - ``u_ramp``
+     - column
+     - 2,821
+     - 396
+     - 48,085
+   * - four rotators
+     - column
+     - 4,568
+     - 352
+     - 61,420
+   * - ``u_readout``
+     - column
+     - 2,244
+     - 426
+     - 42,898
+   * - ``u_fifo``
+     - column
+     - 1,217
+     - 280
+     - 25,302
+   * - ``u_reader``
+     - column, staging in band A
+     - 1,291
+     - 249
+     - 25,015
+   * - ``u_accum``
+     - column
+     - 1,192
+     - 176
+     - 20,759
+   * - ``u_writer``
+     - column
+     - 571
+     - 148
+     - 13,241
+   * - other top-level logic and clock gates
+     - column
+     - 1,139
+     - 45
+     - 13,053
+   * - total
+     -
+     - 25,980
+     -
+     - 487,869
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Height (um)
+     - Cells (um2)
+     - Utilization
+   * - band A
+     - 83.16
+     - 33,646
+     - 51.6%
+   * - band C
+     - 381.78
+     - 99,222
+     - 33.1%
+   * - band B
+     - 52.92
+     - 20,205
+     - 48.7%
+   * - logic column (409 um wide)
+     - full height
+     - 334,795
+     - 63.5%
