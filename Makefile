@@ -7,7 +7,7 @@ SHELL := /bin/bash
 OUT := build/checks
 SIGNOFF_CORES ?= 8
 
-.PHONY: help ci model bench mutants sim4 xpart xeng layout equiv early check signoff views pictures clean
+.PHONY: help ci model bench mutants sim4 dft xpart xeng layout equiv early check signoff views pictures clean
 
 help:
 	@echo "make ci        everything that CI runs, in order"
@@ -19,6 +19,7 @@ help:
 	@echo "make equiv     equivalence of both placed netlists with the RTL"
 	@echo "make early     early sign-off of constraints on the placed databases"
 	@echo "make check     floorplan and scan targets of both placed levels"
+	@echo "make dft       scan flush through all 20 chains and reset from an unknown state, with their bad-input runs"
 	@echo "make signoff   full sign-off of both levels (outside CI)"
 
 # Reference model
@@ -62,7 +63,11 @@ check: layout
 	$(MAKE) -f flow/xpart/Makefile check
 	$(MAKE) -f tools/flow_xeng.mk xeng-check-floorplan
 
-CI_STEPS := model bench mutants sim4 layout equiv early check
+# Scan flush through all 20 chains and reset from an unknown state, on the placed netlists
+dft: layout
+	$(MAKE) -f tools/dft.mk scan-flush reset-x dft-mutants
+
+CI_STEPS := model bench mutants sim4 layout equiv early check dft
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 

@@ -63,8 +63,10 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - high
      - In ``test_mode`` the synchronizer wrapper passes ``rst_n`` through,
        and the ``shift`` constraints hold both resets inactive.
-     - scan shift simulation with a flush pattern through all 20 chains (not
-       written yet; the chains exist only in the placed layout).
+     - ``make dft``: scan flush of the placed netlists through all 20 chains,
+       watching every partition's reset during shift. A copy with the
+       synchronizer's bypass held off shows the failing case (every ``clk``
+       chain returns zeros).
    * - R6
      - An accumulator swap without interlock overwrites a dump that is still
        draining while ``vis_ready`` is low.
