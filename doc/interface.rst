@@ -355,7 +355,8 @@ The ``clk`` domain runs once it sees ``CTRL.ENABLE`` rise. It then captures
 all four partitions have no block in flight, and then discards the partial
 integration. A frame already complete still drains, including one that the
 last block of the run completed. ``STATUS.RUNNING`` is
-high from the start until the stop completes. Write ``INTLEN`` only while
+high from the start until the stop completes. With no block in flight, it
+falls within 40 ``hclk`` cycles of the write that clears ``ENABLE``. Write ``INTLEN`` only while
 ``RUNNING`` reads low.
 
 AHB-Lite slave

@@ -54,8 +54,12 @@ Bench runs
        strobe and a word in the first cycle after ``rst_n``, both resets at
        their minimum length
    * - ``test=reset_traffic``
-     - each reset alone in mid-traffic, both together, and case S4:
-       ``hresetn`` alone near a block end with ``INTLEN`` 100
+     - each reset alone in mid-traffic, both together, case S4
+       (``hresetn`` alone near a block end with ``INTLEN`` 100), and a sweep
+       of 55 minimum-length ``rst_n`` pulses: 1 to 12 cycles after each
+       partition's last word of a block, and across the last accumulation of
+       an integration, each followed by a strobe and a word in the first
+       cycle and frames checked beat by beat
    * - ``test=coef_reset``
      - finding R7: ``hresetn`` in each ``hclk`` cycle of a coefficient write
        with the evaluator busy and all 64 words read back; ``rst_n`` in each
@@ -88,7 +92,7 @@ gives the commands.
      - 30 of 30 and 20 of 20 in control logic caught
      - ``make mutants``
    * - mutants, partition level
-     - bars met, 3 survivors (listed below)
+     - 30 of 30 and 19 of 20 in control logic caught, 1 survivor (below)
      - ``make mutants``
    * - four-state runs
      - 12 passed, 0 failed, one from a random start state
@@ -110,10 +114,13 @@ gives the commands.
 Weaknesses
 ----------
 
-* Three mutants of the partition survive the bench: a lost reset of the
-  writer's stage valid bit, a lost reset of the accumulator's active bit, and
-  an accumulator bank enable stuck at 1. The first two show only when the
-  register holds a non-reset value at the moment of ``rst_n``.
+* One mutant of the partition survives: accumulator bank 0's enable stuck
+  at 1. The write enable still follows real requests, so the bank's contents
+  never change, and the extra reads refresh an output register that both of
+  its users sample only one cycle after a read of their own. No output
+  differs in any cycle, so no port-level test can see it; sign-off's own
+  analysis did not settle it either. The two lost-reset survivors of the
+  first mutant run are now caught by the reset sweep of ``test=reset_traffic``.
 * The assertions that the ramp stage changes sets only on a marked word, and
   that ``ph_apply`` arrives within its bound, are in the RTL and are not
   observable at the top's ports. The frames cover their effect.

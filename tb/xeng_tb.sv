@@ -344,6 +344,8 @@ module xeng_tb;
   int first_word_delay_max;
   int double_strobe_delay;
   bit strobe_after_reset;
+  bit word_hold;
+  int watch_word;
   int ready_percent;
   int stall_next_frame;
   bit stall_frame_armed;
@@ -368,6 +370,8 @@ module xeng_tb;
   bit clk_domain_up;
   int release_count;
   bit strobe_after_reset_due;
+  bit watch_seen;
+  longint frame_first_cycle;
 
   // Visibility side
   longint ready_low_until;
@@ -435,6 +439,7 @@ module xeng_tb;
         block_first_accept[stream_block % 4096] = clock_count;
         if (trace) note($sformatf("block %0d first word at cycle %0d", stream_block, clock_count));
       end
+      if (stream_word == watch_word) watch_seen = 1;
       in_valid = 1'b0;
       stream_word++;
       if (gap_percent > 0 && random_below(100) < gap_percent) gap_until = now + 1 + random_below(4);
@@ -515,7 +520,7 @@ module xeng_tb;
     end
 
     // Words
-    if (block_open && !in_valid && now >= word_available(stream_word) && now >= gap_until) begin
+    if (block_open && !in_valid && !word_hold && now >= word_available(stream_word) && now >= gap_until) begin
       in_valid = 1'b1;
       in_data = stream_words[stream_word];
     end
@@ -575,6 +580,7 @@ module xeng_tb;
       fail($sformatf("beat %08h with no frame expected", vis_data));
       return;
     end
+    if (beat_index == 0) frame_first_cycle = clock_count;
     expected = frame_ring[frame_head % 8][beat_index];
     if (vis_data !== expected)
       fail($sformatf("frame %0d beat %0d is %08h, expected %08h", frames_checked, beat_index, vis_data, expected));
@@ -1446,6 +1452,90 @@ module xeng_tb;
     stop_running();
   endtask
 
+  // A stop with no block in flight has nothing to wait for, so RUNNING must
+  // fall well within one block time (3,840 clk cycles, about 2,000 hclk cycles)
+  localparam int StopIdleLimit = 40;
+
+  task automatic stop_empty();
+    realtime written;
+    write_ctrl(reg_ctrl & 3'b110);
+    written = $realtime;
+    wait_status(StatusRunning, 1'b0, "stop with no block in flight");
+    model_running = 0;
+    if ($realtime - written > StopIdleLimit * HclkPeriod)
+      fail($sformatf("RUNNING fell %0.0f ns after ENABLE was cleared, with no block in flight", $realtime - written));
+    if (trace) note($sformatf("stop with no block in flight took %0.0f ns", $realtime - written));
+  endtask
+
+  // Restart after rst_n alone, without evaluation
+  task automatic restart_plain(bit stop_first);
+    write_ctrl(3'b000);
+    if (stop_first) begin
+      start_running();
+      stop_empty();
+    end
+    start_running();
+  endtask
+
+  localparam int BlockCycles = 3840;
+  localparam int BlockEndDelays = 12;
+  localparam int AccumLeads = 7;
+  localparam int AccumLeadFirst = 40;
+  localparam int AccumLeadStep = 8;
+
+  // Pulse rst_n at the end of each partition's block and in the last accumulation
+  task automatic reset_sweep();
+    int frames_before;
+    longint target;
+
+    note("rst_n just after each partition's last word of a block");
+    write_ctrl(3'b000);
+    model_eval_on = 0;
+    start_running();
+    stream_go = 1;
+    for (int trial = 0; trial < 4 * BlockEndDelays; trial++) begin
+      int part;
+      int delay;
+      part = trial % 4;
+      delay = trial / 4;
+      watch_word = WordsPerBlock - WordsPerSample + 6 * part + 5;
+      watch_seen = 0;
+      wait (watch_seen);
+      watch_word = -1;
+      wait_clk(delay);
+      if (trace) note($sformatf("rst_n %0d cycles after the last word of partition %0d", delay + 1, part));
+      word_hold = 1;
+      strobe_after_reset = 1;
+      pulse_rst_n(3);
+      restart_plain(1);
+      word_hold = 0;
+      stream_go = 1;
+    end
+    note($sformatf("%0d resets at block ends, each followed by a stop with no block in flight", 4 * BlockEndDelays));
+
+    // Frame 1 of a run follows frame 0 by exactly one integration while the input keeps up
+    note("rst_n in the last accumulation of the second integration");
+    for (int trial = 0; trial < AccumLeads; trial++) begin
+      int lead;
+      lead = AccumLeadFirst - AccumLeadStep * trial;
+      frames_before = frames_checked;
+      wait (frames_checked == frames_before + 1);
+      target = frame_first_cycle + longint'(model_intlen * BlockCycles - lead);
+      while (clock_count < target) @(posedge clk);
+      note($sformatf("rst_n at %0d cycles from the expected first beat of frame 1", -lead));
+      strobe_after_reset = 1;
+      pulse_rst_n(3);
+      restart_plain(0);
+      stream_go = 1;
+    end
+
+    note("first frames after the last rst_n");
+    frames_before = frames_checked;
+    wait (frames_checked == frames_before + 2);
+    stop_running();
+    wait_frames();
+  endtask
+
   // Each reset alone in mid-traffic
   task automatic test_reset_traffic();
     int blocks_before;
@@ -1521,6 +1611,8 @@ module xeng_tb;
     wait_frames();
     expect_status(5'b01011, "after restart");
     stop_running();
+
+    reset_sweep();
   endtask
 
   // Resets in each cycle of a coefficient write
@@ -1719,6 +1811,8 @@ module xeng_tb;
     first_word_delay_max = 0;
     double_strobe_delay = 0;
     strobe_after_reset = 0;
+    word_hold = 0;
+    watch_word = -1;
     ready_percent = 100;
     stall_next_frame = 0;
     stall_frame_armed = 0;
@@ -1741,6 +1835,8 @@ module xeng_tb;
     clk_domain_up = 0;
     release_count = 0;
     strobe_after_reset_due = 0;
+    watch_seen = 0;
+    frame_first_cycle = 0;
     ready_low_until = 0;
     vis_stall = 0;
     stall_data = '0;
@@ -1796,6 +1892,7 @@ module xeng_tb;
       "workload": watchdog_us = 400;
       "pause_sweep": watchdog_us = 8000;
       "coef_reset": watchdog_us = 3000;
+      "reset_traffic": watchdog_us = 6000;
       default: watchdog_us = 1500;
     endcase
     fork
