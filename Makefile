@@ -12,7 +12,7 @@ SIGNOFF_CORES ?= 8
 help:
 	@echo "make ci        everything that CI runs, in order"
 	@echo "make model     reference model self-checks and the sine table check against the RTL"
-	@echo "make bench     lock, design and bench checks at both levels"
+	@echo "make bench     lock, design, bench and coverage checks at both levels"
 	@echo "make mutants   mutant runs of the bench at both levels"
 	@echo "make sim4      the bench in the four-state simulator, with one run from a random start state"
 	@echo "make layout    both levels from synthesis to detailed placement, with views and pictures"
@@ -30,8 +30,8 @@ model:
 # Function checks
 bench:
 	mkdir -p $(OUT)
-	signoff run signoff/xpart.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(OUT)/xpart_bench
-	signoff run signoff/xeng.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(OUT)/xeng_bench
+	signoff run signoff/xpart.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(OUT)/xpart_bench
+	signoff run signoff/xeng.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(OUT)/xeng_bench
 
 mutants:
 	mkdir -p $(OUT)

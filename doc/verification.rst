@@ -85,6 +85,9 @@ gives the commands.
    * - bench, partition through the top
      - 14 of 14 items
      - ``make bench``
+   * - coverage, RTL lines and branches
+     - 99.3% of lines (915 of 921) and 98.5% of branches (406 of 412)
+     - ``make bench``
    * - ``sample_cycles``
      - 59.977 with 8 array cells, against 480 / 8 = 60
      - ``test=workload``
@@ -124,7 +127,7 @@ Weaknesses
 * The assertions that the ramp stage changes sets only on a marked word, and
   that ``ph_apply`` arrives within its bound, are in the RTL and are not
   observable at the top's ports. The frames cover their effect.
-* Coverage is not yet measured. Gate-level runs of the bench and the
+* Gate-level runs of the bench and the
   clock-domain crossing check need the routed layout and are not run. The
   scan flush and the reset check run on placed netlists, before the clock
   tree, and must be repeated on the routed ones.

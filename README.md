@@ -40,7 +40,8 @@ Each figure names the run that made it; the records are in `runs/`.
 | Skew | 0.6 ns at most | not built | — |
 | Hold buffers | under 10% of cell area a level | not built | — |
 | Static IR drop | 1.5% a level | not run | — |
-| Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20; partition bars met, 3 survivors | `make mutants` |
+| Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20; partition 30 of 30 and 19 of 20 | `make mutants` |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | `make bench` |
 | Equivalence of placed netlists | proved | both levels proved | `make equiv` |
 | Early sign-off | constraints at both levels | lock, sdc, constrained, exceptions pass at both levels | `make early` |
 
@@ -57,11 +58,12 @@ their versions and the steps they run. The test command is
 
     make ci
 
-which `.ci/run` calls. It runs the reference model's checks, the bench and
+which `.ci/run` calls. It runs the reference model's checks, the bench, coverage and
 mutants at both levels through `signoff`, the bench in the four-state
 simulator, both levels from synthesis to detailed placement, equivalence of
-both placed netlists with the RTL, early sign-off on the placed databases and
-the floorplan checks. It took 8 minutes 51 seconds on a clean clone of this machine. `make help` lists the
+both placed netlists with the RTL, early sign-off on the placed databases,
+the floorplan checks, and the scan flush and reset checks of the placed
+netlists. It took 8 minutes 51 seconds on a clean clone of this machine. `make help` lists the
 single steps. Every result goes under `build/`.
 
 `make signoff` and `make views` stop with an error until the flow routes
