@@ -46,7 +46,7 @@ distributed RC net between buffers. It is an estimate until the top is
 routed.
 
 The runs follow from the floorplan. The four partitions' pin corners face
-the centre of the die across the 260 um spine and the 50 um channel, and
+the centre of the die across the 204 um spine and the 49 um channel (run r05), and
 each partition's pins spread up to about 400 um from its corner along both
 edges.
 

@@ -274,8 +274,29 @@ SRAMs block Metal1 to Metal4, so no signal crosses an SRAM vertically.
 Utilization means standard-cell area over the core area not covered by
 macros, taken on the netlist after scan replacement and before placement
 buffering. It starts at 52% in the partition, and the outline follows from
-the synthesized area. The figures of each run are in the README and in
-runs/.
+the synthesized area. The SRAM column is one macro wide (784.8 um) and four
+macros tall (765.4 um) plus the bands. Bands A and B are sized from the area
+of what they hold at 52%. The top is two partition widths plus the spine
+wide and two partition heights plus the channel tall, so for a square top
+the partition must stand (spine - channel) / 2 taller than wide, and band C
+grows until it does. The logic column takes the rest of the area at 52%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Derivation (run r05)
+   * - ``xpart``
+     - 1201.92 x 1296.96
+     - 487,869 um2 of cells at 52% plus four SRAMs, 77 um taller than wide
+   * - ``xeng``
+     - 2608.32 x 2646.00
+     - two partitions and a 204.48 um spine wide, two partitions and a
+       49.44 um channel tall
+
+The spine is held at its floor: the turned SRAM, two 10 um halos and a
+120 um logic column. The top's own logic needs about 81 um of it.
 
 The spine holds the top's logic near the centre of the die and the 64x64 SRAM
 turned R90 (64 x 784 um). Samples enter at the west end of the channel and
