@@ -1,4 +1,4 @@
-# Partition flow: synthesis to detailed placement
+# Partition flow: synthesis to GDS
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 include $(ROOT)/tools/flow.mk
@@ -19,19 +19,24 @@ ORFS_HOME := $(BUILD)/orfs
 ORFS_RESULTS := $(ORFS_HOME)/results/ihp-sg13g2/xpart/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/xpart/config.mk \
     WORK_HOME=$(ORFS_HOME) -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
-FLOW_SCRIPTS := $(addprefix $(ROOT)/flow/xpart/,config.mk floorplan.tcl pins.tcl macro_place.tcl pdn.tcl place_repair.tcl) \
-    $(addprefix $(ROOT)/flow/common/,scan_swap.tcl scan_stitch.tcl)
+FLOW_SCRIPTS := $(addprefix $(ROOT)/flow/xpart/,config.mk floorplan.tcl pins.tcl macro_place.tcl pdn.tcl place_repair.tcl fence_cells.tcl fence_feeders.tcl pin_registers.tcl) \
+    $(addprefix $(ROOT)/flow/common/,scan_swap.tcl scan_stitch.tcl tracks.tcl fastroute.tcl)
+
+ROUTE_SCRIPTS := $(addprefix $(ROOT)/flow/xpart/,release_fences.tcl cts_repair.tcl global_route.tcl) $(ROUTED_REPAIR_TCL)
 
 PLACED_DEF := $(BUILD)/place/xpart_placed.def
 FLOORPLAN_DEF := $(BUILD)/place/xpart_floorplan.def
+FINAL_DIR := $(BUILD)/final
 
-.PHONY: all synth outline place def picture check layout_check timing abstract
-all: synth outline place def picture timing layout_check check abstract
+.PHONY: all synth outline place def picture check layout_check timing route final abstract
+all: synth outline place def picture timing layout_check check route final abstract
 synth: $(XPART_NETLIST)
 outline: $(XPART_OUTLINE)
 place: $(ORFS_RESULTS)/3_place.odb
 def: $(PLACED_DEF) $(FLOORPLAN_DEF)
-picture: $(BUILD)/xpart_placed.png
+picture: $(BUILD)/xpart_placed.png $(BUILD)/xpart_routed.png
+route: $(ORFS_RESULTS)/5_route.odb
+final: $(FINAL_DIR)/xpart.def $(FINAL_DIR)/xpart.gds
 
 # Synthesis
 $(XPART_NETLIST): $(XPART_RTL) $(XPART_SDC) $(ROOT)/tools/synth_xpart.tcl
@@ -63,8 +68,24 @@ $(FLOORPLAN_DEF): $(ORFS_RESULTS)/3_place.odb
 	mkdir -p $(dir $@)
 	ODB_FILE=$(ORFS_RESULTS)/2_floorplan.odb DEF_FILE=$@ $(LAYOUT) $(ROOT)/flow/common/write_def.tcl
 
-# Picture of the placed partition
+# Clock tree, global and detailed route, and fill
+$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/3_place.odb $(ROUTE_SCRIPTS)
+	$(ORFS) do-cts do-route
+
+# Final database, DEF and GDS with the SRAM layout merged
+$(ORFS_RESULTS)/6_final.odb: $(ORFS_RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+	test -s $(ORFS_RESULTS)/6_final.gds
+
+$(FINAL_DIR)/xpart.def $(FINAL_DIR)/xpart.gds &: $(ORFS_RESULTS)/6_final.odb
+	mkdir -p $(FINAL_DIR)
+	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DIR)/xpart.def
+	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_DIR)/xpart.gds
+
+# Pictures of the placed and the routed partition
 $(BUILD)/xpart_placed.png: $(PLACED_DEF)
+	DEF_FILE=$< IMAGE_FILE=$@ $(VIEWER) $(ROOT)/flow/common/save_picture.tcl
+$(BUILD)/xpart_routed.png: $(FINAL_DIR)/xpart.def
 	DEF_FILE=$< IMAGE_FILE=$@ $(VIEWER) $(ROOT)/flow/common/save_picture.tcl
 
 # Legal placement and connected supplies
@@ -87,8 +108,8 @@ check: $(PLACED_DEF) $(FLOORPLAN_DEF)
 	    PLACED_DEF=$(PLACED_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
 	    $(CHECKER) $(ROOT)/scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/place/check_floorplan.rpt
 
-# Abstract and timing views, each corner in a session of its own, from function-mode
-# constraints without driving cells, which would count into every arc
+# Abstract and timing views of the routed partition, each corner in a session of its own,
+# from function-mode constraints without driving cells, which would count into every arc
 ABSTRACT_DIR := $(BUILD)/abstract
 SRAM_LIB := $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
 abstract: $(ABSTRACT_DIR)/xpart_slow.lib $(ABSTRACT_DIR)/xpart_typ.lib $(ABSTRACT_DIR)/xpart_fast.lib $(ABSTRACT_DIR)/xpart.lef
@@ -99,6 +120,32 @@ $(ABSTRACT_DIR)/xpart_abstract.sdc: $(XPART_SDC) $(XPART_FUNC_SDC)
 $(ABSTRACT_DIR)/xpart_slow.lib: CORNER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib
 $(ABSTRACT_DIR)/xpart_typ.lib: CORNER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)_typ_1p20V_25C.lib
 $(ABSTRACT_DIR)/xpart_fast.lib: CORNER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib
-$(ABSTRACT_DIR)/xpart_%.lib: $(ORFS_RESULTS)/3_place.odb $(ABSTRACT_DIR)/xpart_abstract.sdc $(ROOT)/flow/xpart/abstract.tcl $(XPART_OUTLINE)
-	CORNER=$* CORNER_LIBS="$(CORNER_LIBS)" ODB_FILE=$< ABSTRACT_SDC=$(ABSTRACT_DIR)/xpart_abstract.sdc \
+$(ABSTRACT_DIR)/xpart_%.lib: $(ORFS_RESULTS)/6_final.odb $(ABSTRACT_DIR)/xpart_abstract.sdc $(ROOT)/flow/xpart/abstract.tcl $(XPART_OUTLINE)
+	CORNER=$* CORNER_LIBS="$(CORNER_LIBS)" ODB_FILE=$< SPEF_FILE=$(ORFS_RESULTS)/6_final.spef \
+	    ABSTRACT_SDC=$(ABSTRACT_DIR)/xpart_abstract.sdc \
 	    ABSTRACT_DIR=$(ABSTRACT_DIR) $(LAYOUT) $(ROOT)/flow/xpart/abstract.tcl
+
+# Timing, insertion, skew and hold buffers after the tree and after routing, one corner a session
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib
+CTS_TREE_REPORTS := $(BUILD)/cts/tree_slow.rpt $(BUILD)/cts/tree_fast.rpt
+FINAL_TREE_REPORTS := $(BUILD)/final/tree_slow.rpt $(BUILD)/final/tree_fast.rpt
+.PHONY: tree_reports
+tree_reports: $(CTS_TREE_REPORTS) $(FINAL_TREE_REPORTS)
+
+# The route rule writes the tree's database on its way
+$(CTS_TREE_REPORTS): ODB_FILE = $(ORFS_RESULTS)/4_cts.odb
+$(CTS_TREE_REPORTS): $(ORFS_RESULTS)/5_route.odb
+
+# Read the final report's extraction: a fresh one in a session of its own gave 0.4 ns
+# less insertion than sign-off
+$(FINAL_TREE_REPORTS): ODB_FILE = $(ORFS_RESULTS)/6_final.odb
+$(FINAL_TREE_REPORTS): export SPEF_FILE = $(ORFS_RESULTS)/6_final.spef
+$(FINAL_TREE_REPORTS): $(ORFS_RESULTS)/6_final.odb
+$(BUILD)/%/tree_slow.rpt: CORNER_LIBS = $(SLOW_LIBS)
+$(BUILD)/%/tree_fast.rpt: CORNER_LIBS = $(FAST_LIBS)
+$(CTS_TREE_REPORTS) $(FINAL_TREE_REPORTS): $(ROOT)/flow/xpart/tree_report.tcl
+	mkdir -p $(dir $@)
+	CORNER=$(basename $(subst tree_,,$(notdir $@))) CORNER_LIBS="$(CORNER_LIBS)" ODB_FILE=$(ODB_FILE) \
+	    SDC_FILES="$(XPART_SDC) $(XPART_FUNC_SDC)" \
+	    $(LAYOUT) $(ROOT)/flow/xpart/tree_report.tcl 2>&1 | tee $@

@@ -1,4 +1,4 @@
-# Partition abstract and timing view, one corner a session
+# Partition abstract and timing view of the routed layout, one corner a session
 
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
@@ -9,9 +9,13 @@ foreach lib $::env(CORNER_LIBS) {
 read_db $::env(ODB_FILE)
 read_sdc $::env(ABSTRACT_SDC)
 source $platform/setRC.tcl
-estimate_parasitics -placement
 
-# The top adds its own latency to the clock pin
+# Read the final report's extraction: a fresh one in this session gave the tree 0.4 ns less
+# insertion than sign-off reads
+read_spef $::env(SPEF_FILE)
+
+# The tree's own latency goes into the view, and the top adds its own to the clock pin
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name xpart_$corner $out_dir/xpart_$corner.lib
 

@@ -30,6 +30,8 @@ export PDN_TCL = $(XPART_FLOW)/pdn.tcl
 export SCAN_SWAP_TCL = $(XPART_COMMON)/scan_swap.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS = $(XPART_COMMON)/tracks.tcl
+export FASTROUTE_TCL = $(XPART_COMMON)/fastroute.tcl
 
 # Placement, stitched after the first global placement and repaired before legalization
 export PLACE_DENSITY = 0.62
@@ -42,6 +44,23 @@ export PRE_DETAIL_PLACE_TCL = $(XPART_FLOW)/place_repair.tcl
 export XPART_FUNC_SDC
 export OR_SEED = 1
 
-# Clock tree and routing
+# Clock tree, with timing repaired once the budgets follow the tree. The fanout
+# limit of 8 binds the leaves too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) -repair_clock_nets $(CTS_SKEW_ARGS)
+export PRE_CTS_TCL = $(XPART_FLOW)/release_fences.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(XPART_FLOW)/cts_repair.tcl
 # Hold into the SRAM data inputs needs about 1 ns at the slow corner: repair with margin
 export HOLD_SLACK_MARGIN = 0.1
+
+# Global route, with boundary antennas and antenna repair
+export PRE_GLOBAL_ROUTE_TCL = $(XPART_FLOW)/global_route.tcl
+
+# Detailed route, hold repaired again on extracted wires, and fill. Decap cells break
+# rule M1.b, so fill with fill cells alone.
+export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Final, with the SRAM layout merged into the stream
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds

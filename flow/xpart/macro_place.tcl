@@ -64,3 +64,13 @@ foreach {band patterns} $outline_band_units {
     }
     puts "Region $band holds $members cells"
 }
+
+# Pull in the gates that feed one band alone, such as the enable multiplexers of the port
+# registers. Left in the column, each such register's output and input both cross the band's
+# mouth, which holds 2.4 tracks per um on each of Metal3 and Metal5, and band A then needed
+# 812 crossings against 396 tracks.
+set feeder_levels 2
+source [file join [file dirname [info script]] fence_feeders.tcl]
+
+# Hold the port registers beside their SRAM pins
+source [file join [file dirname [info script]] pin_registers.tcl]

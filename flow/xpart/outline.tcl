@@ -125,8 +125,14 @@ proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 set utilization 0.52
 set band_floor 30.0
 set column_left [snap_up $macro_width $site_width]
+
+# The SRAM port bands also take the gates that feed them alone, the leaves of the clock,
+# reset and scan enable trees and the hold buffers into the SRAMs. These took band A
+# from 33,600 to 55,900 um2, 86% of a band sized at the target. Size these bands at
+# 32% of their own units' area.
+set band_utilization [dict create band_a 0.32 band_b 0.32 band_c $utilization]
 foreach band {band_a band_b band_c} {
-    set height [expr {[value_or $band_area $band 0.0] / $utilization / $column_left}]
+    set height [expr {[value_or $band_area $band 0.0] / [dict get $band_utilization $band] / $column_left}]
     dict set band_height $band [snap_up [expr {max($height, $band_floor)}] $row_height]
 }
 

@@ -1,0 +1,71 @@
+# Timing, clock tree and hold buffers of one corner
+
+set platform $::env(PLATFORM_DIR)
+foreach lib $::env(CORNER_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(ODB_FILE)
+set ::clock_tree_built 1
+foreach sdc_file $::env(SDC_FILES) {
+    read_sdc $sdc_file
+}
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+if {[info exists ::env(SPEF_FILE)]} {
+    read_spef $::env(SPEF_FILE)
+} else {
+    estimate_parasitics -placement
+}
+puts "Corner $::env(CORNER), [expr {[info exists ::env(SPEF_FILE)] ? "extracted" : "placement"}] parasitics"
+
+# Slack
+puts [format "Setup: WNS %.3f ns, TNS %.3f ns" [worst_slack -max] [total_negative_slack -max]]
+puts [format "Hold: WNS %.3f ns, TNS %.3f ns" [worst_slack -min] [total_negative_slack -min]]
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+# Clock arrival at each register and SRAM clock pin, early and late, from the clock pin
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match sg13g2_*lgcp* $master]} { continue }
+    set kind [expr {[string match RM_IHPSG13_* $master] ? "sram" : "flop"}]
+    with_output_to_variable text { report_arrival -digits 4 $pin }
+    if {[regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+        dict lappend arrivals $kind [list $early $late]
+    }
+}
+set all_early {}
+set all_late {}
+foreach kind {flop sram} {
+    set early [lmap pair [dict get $arrivals $kind] { lindex $pair 0 }]
+    set late [lmap pair [dict get $arrivals $kind] { lindex $pair 1 }]
+    lappend all_early {*}$early
+    lappend all_late {*}$late
+    set middle [lmap pair [dict get $arrivals $kind] { expr {([lindex $pair 0] + [lindex $pair 1]) / 2} }]
+    puts [format "Insertion to %d %s clock pins: %.3f to %.3f ns, mean %.3f ns" [llength $early] $kind \
+        [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] \
+        [expr {[tcl::mathop::+ {*}$middle] / [llength $middle]}]]
+}
+puts [format "Skew over flops and SRAMs: %.3f ns, derates included" \
+    [expr {[tcl::mathfunc::max {*}$all_late] - [tcl::mathfunc::min {*}$all_early]}]]
+report_clock_skew
+
+# Hold buffers against the cell area, macros and fill left out
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK" || [string match sg13g2_fill_* [$master getName]]} { continue }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^hold[0-9]+$} [lindex [split [$inst getName] /] end]]} {
+        set hold_area [expr {$hold_area + $area}]
+        incr hold_count
+    }
+}
+puts [format "Hold buffers: %d, %.0f um2, %.2f%% of %.0f um2 cell area" $hold_count $hold_area \
+    [expr {100 * $hold_area / $cell_area}] $cell_area]
