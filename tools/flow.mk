@@ -14,5 +14,11 @@ LAYOUT := $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES)
 VIEWER := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES)
 CHECKER := openroad -exit -no_init -threads $(NUM_CORES)
 
+# The router's tree builder spends skew on timing unless this bounds it
+export CTS_SKEW_ARGS := -max_skew 0.15
+
+# Hold repair on extracted wires after detailed routing, in the router's own command
+export ROUTED_REPAIR_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/routed_repair.tcl
+
 # Synthesis of one partition: $(call synthesize,TCL,OUT_DIR,SDC,RTL_FILES)
 synthesize = $(SYNTHESIS) $(1) $(2) $(3) $(4)
