@@ -13,3 +13,16 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # The top's coefficient SRAM, for the top-level bench that tests the partition where it stands
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Scan flops are swapped in after the floorplan and stitched after the first global
+# placement, and the RTL ties the scan outputs low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and are stitched by place after the first global placement; the RTL declares the scan ports and ties the outputs low"
+
+# The kit's extra rules run on one core and add most of an hour at this size; over
+# 10,000 cells the release deck leaves them out too
+[decks]
+extra_rules = false
