@@ -269,14 +269,18 @@ corner-turn bank 0 (MX) on the channel side. Bands A and B hold only what
 must sit at the SRAM pins. Band C holds the array and the clock tap. A column
 of logic on the spine side holds the write side, the accumulate adders, the
 readout and the port logic, and carries every connection between bands. The
-SRAMs block Metal1 to Metal4, so no signal crosses an SRAM vertically.
+SRAMs block Metal1 and Metal3 fully and most of Metal4, so no signal
+crosses an SRAM vertically below Metal5.
 
 Utilization means standard-cell area over the core area not covered by
 macros, taken on the netlist after scan replacement and before placement
 buffering. It starts at 52% in the partition, and the outline follows from
 the synthesized area. The SRAM column is one macro wide (784.8 um) and four
-macros tall (765.4 um) plus the bands. Bands A and B are sized from the area
-of what they hold at 52%. The top is two partition widths plus the spine
+macros tall (765.4 um) plus the bands. Bands A and B are sized at 32% of
+the area of what they hold, below the 52% of the whole, because every
+signal of band A or B leaves it through its mouth onto the logic column,
+and the clock tree and the hold buffers into the SRAM data inputs must fit
+beside their loads (run r06). The top is two partition widths plus the spine
 wide and two partition heights plus the channel tall, so for a square top
 the partition must stand (spine - channel) / 2 taller than wide, and band C
 grows until it does. The logic column takes the rest of the area at 52%.

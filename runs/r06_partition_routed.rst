@@ -167,3 +167,13 @@ Not checked: the kit's extra DRC rules, metal density, the stricter
 antenna deck of the closing notes on the top's GDS, and the top level,
 whose floorplan and timing still read the placed partition's views until
 it is run again on these.
+
+Whole sign-off
+--------------
+
+With the scan declared and the stale pending rows removed, the whole run
+with ``--record`` gave ``SIGNOFF PASS xpart: 28 passed`` in 10 minutes 47
+seconds, and wrote the figures to ``runs/signoff.csv``. The verdict lines
+are in ``r06_signoff_xpart.txt``. The kit's extra DRC rules and the density
+rules were not run (``extra_rules = false``, as at a release over 10,000
+cells), and 184 of 15,220 RTL compare points rest on 20,000 random cycles.
