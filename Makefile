@@ -15,12 +15,12 @@ help:
 	@echo "make bench     lock, design, bench and coverage checks at both levels"
 	@echo "make mutants   mutant runs of the bench at both levels"
 	@echo "make sim4      the bench in the four-state simulator, with one run from a random start state"
-	@echo "make layout    both levels from synthesis to detailed placement, with views and pictures"
+	@echo "make layout    the partition to GDS and the top to detailed placement, with views and pictures"
 	@echo "make equiv     equivalence of both placed netlists with the RTL"
 	@echo "make early     early sign-off of constraints on the placed databases"
 	@echo "make check     floorplan and scan targets of both placed levels"
 	@echo "make dft       scan flush through all 20 chains and reset from an unknown state, with their bad-input runs"
-	@echo "make signoff   full sign-off of both levels (outside CI)"
+	@echo "make signoff   whole sign-off of both levels (outside CI)"
 
 # Reference model
 model:
@@ -71,9 +71,10 @@ CI_STEPS := model bench mutants sim4 layout equiv early check dft
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-signoff:
-	@echo "Full sign-off needs routed layouts and GDS, which the flow does not build yet." >&2
-	@exit 1
+# Whole sign-off of both levels; the top is not routed yet, so its run ends on its pending list
+signoff: layout dft
+	signoff run signoff/xpart.toml -j $(SIGNOFF_CORES) --out build/signoff/xpart
+	signoff run signoff/xeng.toml -j $(SIGNOFF_CORES) --out build/signoff/xeng
 
 views:
 	@echo "Hand-off views need routed layouts, which the flow does not build yet." >&2

@@ -12,10 +12,12 @@ SRAMs.
 
 ![Top level placed, run r05](runs/xeng_placed.png)
 
-The design is **not signed off**. Both levels are synthesized at full size,
-placed on the designed floorplan and meet setup at placement; the clock
-trees, routing, GDS and full sign-off are the next work, and every open
-sign-off item is listed in `signoff/pending`.
+The design is **not signed off**. The partition `xpart` is routed to GDS
+and passes its whole sign-off (`SIGNOFF PASS xpart`, run r06). The top is
+synthesized at full size and placed on the designed floorplan, where it
+meets setup; its H-tree, routing, GDS assembly and sign-off, and the flat
+timing across both levels, are the next work. Every open sign-off item is
+listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -33,13 +35,19 @@ Each figure names the run that made it; the records are in `runs/`.
 | Channel between rows | 50 um at most | 49.44 um | r05 |
 | Partition setup at placement, slow corner | WNS no worse than -0.43 ns | +0.736 ns, TNS 0 | r05 |
 | Top setup at placement, slow corner | WNS no worse than -0.43 ns | +0.54 ns, TNS 0 | r05 |
-| Hold, slow and fast corners | closed | not yet: -0.68 ns into SRAM data inputs at placement, ideal clocks | r05 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | r06 |
+| Partition setup and hold after extraction | slack not negative at slow and fast corners | setup +0.866 ns, hold +0.090 ns | r06 |
+| Partition clock skew | 0.6 ns over both levels | 0.130 ns inside the partition; both levels not measured | r06 |
+| Partition insertion | 5.1 ns from the top's `clk` pin | 1.267 ns mean from the partition pin (slow); the top's share not built | r06 |
+| Partition hold buffers | under 10% of cell area | 2.8% | r06 |
+| Partition IR drop | 1.5% | 0.07% | r06 |
+| Top hold | closed flat at both corners | not yet: +0.24 ns at placement, ideal clocks | r05 |
 | New phase parameters after the strobe | 5 cycles at most, same cycle in all four | `ph_apply` 2 cycles after the strobe, armed on the next edge (by the RTL, not observable at the ports) | — |
 | Tap arrivals | within 100 ps | not built | — |
-| Insertion delay | 5.1 ns at most | not built | — |
-| Skew | 0.6 ns at most | not built | — |
-| Hold buffers | under 10% of cell area a level | not built | — |
-| Static IR drop | 1.5% a level | not run | — |
+| Insertion delay, both levels | 5.1 ns at most | not built at the top | — |
+| Skew, both levels | 0.6 ns at most | not built at the top | — |
+| Top hold buffers | under 10% of cell area | not built | — |
+| Top static IR drop | 1.5% | not run | — |
 | Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20; partition 30 of 30 and 19 of 20 | `make mutants` |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | `make bench` |
 | Equivalence of placed netlists | proved | both levels proved | `make equiv` |
@@ -66,8 +74,9 @@ the floorplan checks, and the scan flush and reset checks of the placed
 netlists. It took 9 minutes 52 seconds on a clean clone of this machine. `make help` lists the
 single steps. Every result goes under `build/`.
 
-`make signoff` and `make views` stop with an error until the flow routes
-both levels.
+`make signoff` runs the whole sign-off of both levels outside CI; the top's
+run ends on its pending list until the top is routed. `make views` stops
+with an error until then.
 
 ## Layout of the repository
 
