@@ -51,3 +51,19 @@ export SCAN_CHAINS = 16 clk 17 clk 18 clk 19 hclk
 export PRE_DETAIL_PLACE_TCL = $(XENG_FLOW_DIR)/place_repair.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Clock tree. The H-tree is drawn first, and the tree builder then takes only the nets that
+# the H-tree script lists, so that the trunk is not buffered again.
+export XENG_SDC XPART_SLOW_LIB XPART_FAST_LIB
+export CTS_CLUSTER_SIZE = 8
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) -repair_clock_nets $(CTS_SKEW_ARGS)
+export PRE_CTS_TCL = $(XENG_FLOW_DIR)/htree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(XENG_FLOW_DIR)/cts_repair.tcl
+export XENG_CLOCK_TCL = $(XENG_FLOW_DIR)/clock_common.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global route, with boundary antennas, and detailed route. Decap cells break rule M1.b, so
+# fill with fill cells alone.
+export PRE_GLOBAL_ROUTE_TCL = $(XENG_FLOW_DIR)/global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

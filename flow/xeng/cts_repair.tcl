@@ -1,0 +1,100 @@
+# Timing repair after the clock tree
+
+source $::env(XENG_CLOCK_TCL)
+
+# Read the budgets again against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(XENG_SDC)
+estimate_parasitics -placement
+annotate_htree "" 1
+
+# Aim the top's own flops at the partitions' mean insertion behind the taps, at the slow corner
+set taps [tap_pins]
+set tap_slew [get_property [lindex $taps 0] slew_max]
+lassign [partition_insertion $::env(XPART_SLOW_LIB) $tap_slew] inside_early inside_late
+set target [expr {[mean_arrival $taps slow] + ($inside_early + $inside_late) / 2}]
+puts [format "htree: partition tree %.3f to %.3f ns at a tap slew of %.3f ns, top aim %.3f ns" \
+    $inside_early $inside_late $tap_slew $target]
+
+# Delay each root of the top's trees one buffer at a time, until its sinks' mean is within
+# half a buffer of the aim
+proc delay_root {root target} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set box [[$block findInst $root] getBBox]
+    set sinks [get_pins [tree_sinks $root X]]
+    set previous ""
+    set step 0.0
+    for {set count 0} {$count < 30} {incr count} {
+        set mean [mean_arrival $sinks slow]
+        if {$previous ne ""} { set step [expr {$mean - $previous}] }
+        set short [expr {$target - $mean}]
+        puts [format "htree: %s, %d sinks at a mean of %.3f ns, %.3f ns short of the aim, %d delay buffers" \
+            $root [llength $sinks] $mean $short $count]
+        if {$short <= $step / 2 || $short < 0.02} break
+        set net [[[$block findInst $root] findITerm X] getNet]
+        insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 \
+            -location [list [expr {double([$box xMax]) / $dbu + 4.0 * ($count + 1)}] [expr {double([$box yMin]) / $dbu + 1.0}]] \
+            -buffer_name ${root}_delay -net_name ${root}_delay
+        estimate_parasitics -placement
+        annotate_htree
+        set previous $mean
+    }
+}
+delay_root clk_htree_top $target
+delay_root clk_htree_gates $target
+
+# Pull buffers, inverters and tie cells whose loads all stand in a port-register fence into
+# that fence. The tree builder and repair leave them outside, and their nets then crowd the
+# channel at the fence's edge, which global routing could not pass.
+proc pull_into_fences {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach group [$block getGroups] {
+        if {[$group getRegion] eq "NULL"} continue
+        set members [dict create]
+        foreach inst [$group getInsts] { dict set members [$inst getName] 1 }
+        set changed 1
+        while {$changed} {
+            set changed 0
+            foreach inst [$block getInsts] {
+                if {[dict exists $members [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+                if {![regexp {^sg13g2_(buf|inv|tie)} [[$inst getMaster] getName]] || [$inst isFixed]} continue
+                set loads 0
+                set inside 1
+                foreach iterm [$inst getITerms] {
+                    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                    foreach load [[$iterm getNet] getITerms] {
+                        if {[$load isOutputSignal]} continue
+                        incr loads
+                        if {![dict exists $members [[$load getInst] getName]]} { set inside 0 }
+                    }
+                    if {[llength [[$iterm getNet] getBTerms]]} { set inside 0 }
+                }
+                if {$loads > 0 && $inside} {
+                    $group addInst $inst
+                    dict set members [$inst getName] 1
+                    incr moved
+                    set changed 1
+                }
+            }
+        }
+        puts "htree: [$group getName] holds [dict size $members] cells"
+    }
+    puts "htree: $moved buffers and tie cells pulled into the fences"
+}
+pull_into_fences
+detailed_placement
+estimate_parasitics -placement
+annotate_htree
+puts [format "htree: top mean %.3f ns against the aim of %.3f ns at the slow corner, fast corner %.3f ns against taps %.3f ns" \
+    [mean_arrival [sink_pins] slow] $target [mean_arrival [sink_pins] fast] [mean_arrival $taps fast]]
+
+# Repair setup, then hold with margin
+repair_timing_helper -setup
+repair_timing_helper -hold
+pull_into_fences
+detailed_placement
+estimate_parasitics -placement
+annotate_htree
+puts [format "htree: after repair setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
