@@ -1,4 +1,4 @@
-# Top-level flow through detailed placement
+# Top-level flow
 
 include tools/flow.mk
 
@@ -24,7 +24,8 @@ XENG_ORFS = $(PINNED) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath f
     XENG_OUTLINE=$(XENG_OUTLINE) XPART_LEF=$(XPART_LEF) XPART_SLOW_LIB=$(XPART_SLOW_LIB) \
     XPART_FAST_LIB=$(XPART_FAST_LIB) XPART_TYP_LIB=$(XPART_TYP_LIB)
 
-.PHONY: xeng-synth xeng-outline xeng-place xeng-def xeng-check xeng-check-floorplan xeng-timing xeng-picture xeng-clean
+.PHONY: xeng-synth xeng-outline xeng-place xeng-def xeng-check xeng-check-floorplan xeng-timing xeng-picture xeng-clean \
+    xeng-cts xeng-grt xeng-route xeng-clock-report
 
 # Synthesis, with the partition as a macro
 xeng-synth: $(XENG_NETLIST)
@@ -76,6 +77,45 @@ xeng-timing:
 xeng-picture: $(XENG_BUILD)/xeng_placed.def
 	PLATFORM_DIR=$(PLATFORM_DIR) XPART_LEF=$(XPART_LEF) DEF_FILE=$< IMAGE_FILE=$(XENG_BUILD)/xeng_placed.png \
 	    $(VIEWER) flow/xeng/picture.tcl
+
+# H-tree and clock tree, from the placed database
+XENG_KEEP = -o $(XENG_RESULTS)/1_2_yosys.v -o $(XENG_RESULTS)/1_2_yosys.sdc
+xeng-cts:
+	rm -f $(XENG_RESULTS)/4_* $(XENG_RESULTS)/5_* $(XENG_RESULTS)/6_*
+	set -o pipefail; $(XENG_ORFS) $(XENG_KEEP) cts 2>&1 | tee $(XENG_BUILD)/cts.log
+
+# Global route from the clock tree, read before any detailed route
+xeng-grt:
+	rm -f $(XENG_RESULTS)/5_* $(XENG_RESULTS)/6_*
+	set -o pipefail; $(XENG_ORFS) $(XENG_KEEP) grt 2>&1 | tee $(XENG_BUILD)/grt.log
+
+# Detailed route and fill, from a global route without overflow
+XENG_CONGESTION = $(XENG_BUILD)/orfs/reports/ihp-sg13g2/xeng/base/congestion_post_recover_power.rpt
+xeng-route:
+	@test -f $(XENG_CONGESTION) || { echo "Error: no global route, run xeng-grt first"; exit 1; }
+	@if grep -q "violation type" $(XENG_CONGESTION); then \
+	    echo "Error: global route overflows on $$(grep -c 'violation type' $(XENG_CONGESTION)) gcell edges ($(XENG_CONGESTION))"; \
+	    exit 1; \
+	fi
+	set -o pipefail; $(XENG_ORFS) $(XENG_KEEP) route 2>&1 | tee $(XENG_BUILD)/route.log
+
+# Tap arrivals, insertion and skew at both corners, flat where the partition's routed netlist exists
+XPART_FINAL ?= $(abspath build/xpart/orfs/results/ihp-sg13g2/xpart/base)
+XENG_CLOCK_STAGE ?= 4_1_cts
+XENG_CLOCK_PARASITICS ?= placement
+XENG_CLOCK_DIR = $(XENG_BUILD)/clock/$(XENG_CLOCK_STAGE)
+xeng-clock-report:
+	mkdir -p $(XENG_CLOCK_DIR)
+	set -o pipefail; (status=0; for corner in slow fast; do \
+	    lib=$(XPART_SLOW_LIB); [ $$corner = fast ] && lib=$(XPART_FAST_LIB); \
+	    for level in top flat; do \
+	        PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(XENG_RESULTS) STAGE=$(XENG_CLOCK_STAGE) CORNER=$$corner \
+	        LEVEL=$$level OUT_DIR=$(XENG_CLOCK_DIR) PARASITICS=$(XENG_CLOCK_PARASITICS) XENG_SDC=$(XENG_SDC) \
+	        XENG_FUNC_SDC=$(abspath constraints/xeng_func.sdc) \
+	        XPART_LIB=$$lib XPART_NETLIST=$(XPART_FINAL)/6_final.v XPART_SPEF=$(XPART_FINAL)/6_final.spef \
+	        XENG_CLOCK_TCL=$(abspath flow/xeng/clock_common.tcl) $(LAYOUT) scripts/clock_report.tcl || status=1; \
+	    done; \
+	done; exit $$status) 2>&1 | tee $(XENG_CLOCK_DIR)/clock_report.txt
 
 xeng-clean:
 	rm -rf $(XENG_BUILD)
