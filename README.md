@@ -14,9 +14,11 @@ SRAMs.
 
 The design is **not signed off**. The partition `xpart` is routed to GDS
 and passes its whole sign-off (`SIGNOFF PASS xpart`, run r06). The top is
-synthesized at full size and placed on the designed floorplan, where it
-meets setup; its H-tree, routing, GDS assembly and sign-off, and the flat
-timing across both levels, are the next work. Every open sign-off item is
+synthesized at full size and placed on the designed floorplan, and its
+scripted H-tree and clock tree meet every clock target at global route
+(run r07); its global route still overflows in the channel, so its
+routing, GDS assembly and sign-off, and flat timing on extracted
+parasitics, are the next work. Every open sign-off item is
 listed in `signoff/pending`.
 
 ## Targets and results
@@ -43,10 +45,11 @@ Each figure names the run that made it; the records are in `runs/`.
 | Partition IR drop | 1.5% | 0.07% | r06 |
 | Top hold | closed flat at both corners | not yet: +0.24 ns at placement, ideal clocks | r05 |
 | New phase parameters after the strobe | 5 cycles at most, same cycle in all four | `ph_apply` 2 cycles after the strobe, armed on the next edge (by the RTL, not observable at the ports) | — |
-| Tap arrivals | within 100 ps | not built | — |
-| Insertion delay, both levels | 5.1 ns at most | not built at the top | — |
-| Skew, both levels | 0.6 ns at most | not built at the top | — |
-| Top hold buffers | under 10% of cell area | not built | — |
+| Tap arrivals | within 100 ps, slow and fast | spread 0 ps at both corners, at global route | r07 |
+| Insertion delay, both levels | 5.1 ns at most | 2.170 ns slow, 0.995 ns fast, flat at global route | r07 |
+| Skew, both levels | 0.6 ns at most | 0.465 ns slow, 0.273 ns fast, flat at global route | r07 |
+| Top hold buffers | under 10% of cell area | 0.93%, before routing | r07 |
+| Top routing | no overflow | global route overflows by 1,483 tracks in the channel's west half | r07 |
 | Top static IR drop | 1.5% | not run | — |
 | Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20; partition 30 of 30 and 19 of 20 | `make mutants` |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | `make bench` |
