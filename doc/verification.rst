@@ -1,7 +1,7 @@
 Nottoway-XENG verification
 ==========================
 
-The design is verified at the top level by one self-checking testbench,
+The design is tested at the top level by one self-checking testbench,
 ``tb/xeng_tb.sv``, written from the interface specification. It carries its
 own reference model of the evaluation, rotation, correlation, integration and
 frame order, and checks every beat of every frame, ``vis_last`` on beat
