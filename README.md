@@ -39,11 +39,11 @@ Each figure names the run that made it; the records are in `runs/`.
 | Top setup at placement, slow corner | WNS no worse than -0.43 ns | +0.54 ns, TNS 0 | r05 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | r06 |
 | Partition setup and hold after extraction | slack not negative at slow and fast corners | setup +0.866 ns, hold +0.090 ns | r06 |
-| Partition clock skew | 0.6 ns over both levels | 0.130 ns inside the partition; both levels not measured | r06 |
-| Partition insertion | 5.1 ns from the top's `clk` pin | 1.267 ns mean from the partition pin (slow); the top's share not built | r06 |
+| Partition clock skew | 0.6 ns over both levels | 0.130 ns inside the partition | r06 |
+| Partition insertion | part of the 5.1 ns from the top's `clk` pin | 1.267 ns mean from the partition pin (slow) | r06 |
 | Partition hold buffers | under 10% of cell area | 2.8% | r06 |
 | Partition IR drop | 1.5% | 0.07% | r06 |
-| Top hold | closed flat at both corners | not yet: +0.24 ns at placement, ideal clocks | r05 |
+| Top hold | closed flat at both corners | not yet: flat at global route, fast corner, -0.050 ns on 60 paths from `in_data` (+0.043 ns with the partition views) | r07 |
 | New phase parameters after the strobe | 5 cycles at most, same cycle in all four | `ph_apply` 2 cycles after the strobe, armed on the next edge (by the RTL, not observable at the ports) | — |
 | Tap arrivals | within 100 ps, slow and fast | spread 0 ps at both corners, at global route | r07 |
 | Insertion delay, both levels | 5.1 ns at most | 2.170 ns slow, 0.995 ns fast, flat at global route | r07 |
