@@ -61,6 +61,17 @@ partition cells against the 17,000 estimate, so the partition is built with
 8 cells (4 rows by 2 columns), the nearest of the allowed sizes. The
 specification's section on sizes and the run record r01 give the figures.
 
+## RTL freeze
+
+The RTL is frozen at the commit that adds this section. Later RTL changes
+need a reason from a report, a review or a failing test. The outlines that
+the 52% starting utilization gives are these (run r05, unchanged by r06):
+
+| Level | Die width (um) | Die height (um) | Die area (mm2) |
+|---|---|---|---|
+| `xpart` | 1201.92 | 1296.96 | 1.5588 |
+| `xeng` | 2608.32 | 2646.00 | 6.9016 |
+
 ## Running it
 
 The project needs the machine's sign-off command `signoff`, which is the
