@@ -54,6 +54,7 @@ proc pull_into_fences {} {
         if {[$group getRegion] eq "NULL"} continue
         set members [dict create]
         foreach inst [$group getInsts] { dict set members [$inst getName] 1 }
+        set pulled {}
         set changed 1
         while {$changed} {
             set changed 0
@@ -74,12 +75,41 @@ proc pull_into_fences {} {
                 if {$loads > 0 && $inside} {
                     $group addInst $inst
                     dict set members [$inst getName] 1
+                    lappend pulled $inst
                     incr moved
                     set changed 1
                 }
             }
         }
         puts "htree: [$group getName] holds [dict size $members] cells"
+
+        # Stand each pulled cell at the centre of its loads, inside the fence. Legalizing
+        # from where it stood would leave it at the fence's edge, and its net would then
+        # cross the fence to reach loads at the far end.
+        set box [lindex [[$group getRegion] getBoundaries] 0]
+        for {set pass 0} {$pass < 3} {incr pass} {
+            foreach inst $pulled {
+                set sum_x 0.0
+                set sum_y 0.0
+                set count 0
+                foreach iterm [$inst getITerms] {
+                    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                    foreach load [[$iterm getNet] getITerms] {
+                        if {[$load isOutputSignal]} continue
+                        set load_box [$load getBBox]
+                        set sum_x [expr {$sum_x + ([$load_box xMin] + [$load_box xMax]) / 2.0}]
+                        set sum_y [expr {$sum_y + ([$load_box yMin] + [$load_box yMax]) / 2.0}]
+                        incr count
+                    }
+                }
+                set master [$inst getMaster]
+                set x [expr {round($sum_x / $count - [$master getWidth] / 2.0)}]
+                set y [expr {round($sum_y / $count - [$master getHeight] / 2.0)}]
+                set x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+                set y [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+                $inst setLocation $x $y
+            }
+        }
     }
     puts "htree: $moved buffers and tie cells pulled into the fences"
 }

@@ -86,6 +86,45 @@ lassign $outline_channel_rows rows_low rows_high
 set fence_fill 0.75
 foreach {end patterns} {west {in_data* in_ready} east {vis_*}} {
     set members [port_logic $block $patterns]
+
+    # Add every gate whose loads all stand in the fence. The registers' hold muxes and the
+    # select and enable inverters lie off the ports' paths, and left outside they stand at
+    # the fence's edge, where each bit's loop back to its register crosses the whole fence.
+    set member_names [dict create]
+    foreach inst $members { dict set member_names [$inst getName] 1 }
+    set added 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {[dict exists $member_names [$inst getName]]} continue
+            set master [$inst getMaster]
+            if {[$master isSequential] || [$master getType] eq "BLOCK"} continue
+            set loads 0
+            set inside 1
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [llength [$net getBTerms]]} {
+                    set inside 0
+                    continue
+                }
+                foreach load [$net getITerms] {
+                    if {[$load isOutputSignal]} continue
+                    incr loads
+                    if {![dict exists $member_names [[$load getInst] getName]]} { set inside 0 }
+                }
+            }
+            if {$loads > 0 && $inside} {
+                lappend members $inst
+                dict set member_names [$inst getName] 1
+                incr added
+                set changed 1
+            }
+        }
+    }
+    puts "floorplan: $added gates that feed only the $end port registers join their fence"
+
     set area 0.0
     foreach inst $members {
         set master [$inst getMaster]
@@ -107,3 +146,4 @@ foreach {end patterns} {west {in_data* in_ready} east {vis_*}} {
     puts [format "floorplan: %d cells of the %s port registers (%.0f um2) fenced in x %.1f to %.1f" \
         [llength $members] $end $area [lindex $box 0] [lindex $box 2]]
 }
+
