@@ -153,8 +153,11 @@ partition inputs each left 1 to 241 tracks.
 Not reached
 -----------
 
-No variant was free of overflow before the end of the run, so the flow was
-left as committed and changes 1 to 4 are not in it. Detailed routing was
-not started. The flat hold at the fast corner after global route with
+No variant was free of overflow. Changes 1 to 4 went into the flow
+afterwards, since they cut the overflow to one track and improve every
+timing figure, and the floorplan check, equivalence, early sign-off, the
+scan flush and the reset check pass on the placement they give. Detailed
+routing was not started, because global route still overflows by one
+track. The flat hold at the fast corner after global route with
 changes 1 to 4 is -0.031 ns (TNS -0.551 ns), from the same ``in_data``
 input paths as in run r07, where it was -0.050 ns.

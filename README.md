@@ -16,7 +16,7 @@ The design is **not signed off**. The partition `xpart` is routed to GDS
 and passes its whole sign-off (`SIGNOFF PASS xpart`, run r06). The top is
 synthesized at full size and placed on the designed floorplan, and its
 scripted H-tree and clock tree meet every clock target at global route
-(run r07); its global route still overflows in the channel, so its
+(run r07); its global route still overflows by one track (run r08), so its
 routing, GDS assembly and sign-off, and flat timing on extracted
 parasitics, are the next work. Every open sign-off item is
 listed in `signoff/pending`.
@@ -36,20 +36,20 @@ Each figure names the run that made it; the records are in `runs/`.
 | Top outline | near-square | 2608.32 x 2646.00 um, aspect 1.014 | r05 |
 | Channel between rows | 50 um at most | 49.44 um | r05 |
 | Partition setup at placement, slow corner | WNS no worse than -0.43 ns | +0.736 ns, TNS 0 | r05 |
-| Top setup at placement, slow corner | WNS no worse than -0.43 ns | +0.54 ns, TNS 0 | r05 |
+| Top setup at placement, slow corner | WNS no worse than -0.43 ns | +1.49 ns, TNS 0 | r08 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | r06 |
 | Partition setup and hold after extraction | slack not negative at slow and fast corners | setup +0.866 ns, hold +0.090 ns | r06 |
 | Partition clock skew | 0.6 ns over both levels | 0.130 ns inside the partition | r06 |
 | Partition insertion | part of the 5.1 ns from the top's `clk` pin | 1.267 ns mean from the partition pin (slow) | r06 |
 | Partition hold buffers | under 10% of cell area | 2.8% | r06 |
 | Partition IR drop | 1.5% | 0.07% | r06 |
-| Top hold | closed flat at both corners | not yet: flat at global route, fast corner, -0.050 ns on 60 paths from `in_data` (+0.043 ns with the partition views) | r07 |
+| Top hold | closed flat at both corners | not yet: flat at global route, fast corner, -0.031 ns on paths from `in_data` (+0.048 ns with the partition views) | r08 |
 | New phase parameters after the strobe | 5 cycles at most, same cycle in all four | `ph_apply` 2 cycles after the strobe, armed on the next edge (by the RTL, not observable at the ports) | — |
 | Tap arrivals | within 100 ps, slow and fast | spread 0 ps at both corners, at global route | r07 |
 | Insertion delay, both levels | 5.1 ns at most | 2.170 ns slow, 0.995 ns fast, flat at global route | r07 |
 | Skew, both levels | 0.6 ns at most | 0.465 ns slow, 0.273 ns fast, flat at global route | r07 |
 | Top hold buffers | under 10% of cell area | 0.93%, before routing | r07 |
-| Top routing | no overflow | global route overflows by 1,483 tracks in the channel's west half | r07 |
+| Top routing | no overflow | global route overflows by 1 track on one gcell edge beside `u_part1` (1,483 tracks in r07) | r08 |
 | Top static IR drop | 1.5% | not run | — |
 | Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20; partition 30 of 30 and 19 of 20 | `make mutants` |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | `make bench` |
