@@ -85,7 +85,7 @@ mutants at both levels through `signoff`, the bench in the four-state
 simulator, both levels from synthesis to detailed placement, equivalence of
 both placed netlists with the RTL, early sign-off on the placed databases,
 the floorplan checks, and the scan flush and reset checks of the placed
-netlists. It took 9 minutes 52 seconds on a clean clone of this machine. `make help` lists the
+netlists. It took 8 minutes 41 seconds on a clean clone of this machine, with the partition routed to GDS on the way. `make help` lists the
 single steps. Every result goes under `build/`.
 
 `make signoff` runs the whole sign-off of both levels outside CI; the top's
