@@ -63,7 +63,14 @@ export POST_CTS_TCL = $(XENG_FLOW_DIR)/cts_repair.tcl
 export XENG_CLOCK_TCL = $(XENG_FLOW_DIR)/clock_common.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
-# Global route, with boundary antennas, and detailed route. Decap cells break rule M1.b, so
-# fill with fill cells alone.
+# Global route, with boundary antennas, and a fresh route after its repairs
 export PRE_GLOBAL_ROUTE_TCL = $(XENG_FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(XENG_FLOW_DIR)/post_global_route.tcl
+
+# Detailed route, hold repaired again on extracted wires, and fill. Decap cells break
+# rule M1.b, so fill with fill cells alone.
+export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Final, with the SRAM's and the partition's layouts merged into the stream
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds $(XPART_GDS)

@@ -227,6 +227,20 @@ set in_x [lindex [pin_point $trunk_buffer A $trunk_x] 0]
 draw_wire $clk_net TopMetal2 $pin_x $pin_y $in_x $pin_y $wide
 join_pin $clk_net $trunk_buffer A $in_x $pin_y TopMetal2
 
+# The 1.3 mm of TopMetal2 from the pin breaks the antenna rule at the trunk buffer's input,
+# and the router repairs no special net: put a diode in the row below, under the stub
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_row [row_at $in_x [expr {1.5 * $cell_height}]]
+set row_box [$diode_row getBBox]
+set site [um [[$diode_row getSite] getWidth]]
+set diode_x [expr {[um [$row_box xMin]] + round(($in_x - 0.7 - [um [$row_box xMin]]) / $site) * $site}]
+set diode [odb::dbInst_create $block $diode_master clk_htree_diode]
+$diode setOrient [$diode_row getOrient]
+$diode setLocation [dbu $diode_x] [$row_box yMin]
+$diode setPlacementStatus FIRM
+join_pin $clk_net $diode A $in_x $pin_y TopMetal1
+puts [format "htree: clk_htree_diode at (%.2f, %.2f)" $diode_x [um [$row_box yMin]]]
+
 # Trunk north on TopMetal1 to the junction
 set trunk_net [tree_net clk_htree_trunk]
 set trunk_low [lindex [pin_point $trunk_buffer X $trunk_x] 1]
