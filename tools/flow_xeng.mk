@@ -15,6 +15,7 @@ XPART_LEF ?= $(abspath build/xpart/abstract/xpart.lef)
 XPART_SLOW_LIB ?= $(abspath build/xpart/abstract/xpart_slow.lib)
 XPART_FAST_LIB ?= $(abspath build/xpart/abstract/xpart_fast.lib)
 XPART_TYP_LIB ?= $(abspath build/xpart/abstract/xpart_typ.lib)
+XPART_GDS ?= $(abspath build/xpart/final/xpart.gds)
 
 XENG_NETLIST = $(XENG_BUILD)/synth/xeng_synth.v
 XENG_OUTLINE = $(XENG_BUILD)/outline/outline.tcl
@@ -22,10 +23,10 @@ XENG_RESULTS = $(XENG_BUILD)/orfs/results/ihp-sg13g2/xeng/base
 XENG_ORFS = $(PINNED) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/xeng/config.mk) \
     WORK_HOME=$(XENG_BUILD)/orfs XENG_NETLIST=$(XENG_NETLIST) XENG_SDC=$(XENG_SDC) \
     XENG_OUTLINE=$(XENG_OUTLINE) XPART_LEF=$(XPART_LEF) XPART_SLOW_LIB=$(XPART_SLOW_LIB) \
-    XPART_FAST_LIB=$(XPART_FAST_LIB) XPART_TYP_LIB=$(XPART_TYP_LIB)
+    XPART_FAST_LIB=$(XPART_FAST_LIB) XPART_TYP_LIB=$(XPART_TYP_LIB) XPART_GDS=$(XPART_GDS)
 
 .PHONY: xeng-synth xeng-outline xeng-place xeng-def xeng-check xeng-check-floorplan xeng-timing xeng-picture xeng-clean \
-    xeng-cts xeng-grt xeng-route xeng-clock-report
+    xeng-cts xeng-grt xeng-route xeng-final xeng-clock-report xeng-flat-timing
 
 # Synthesis, with the partition as a macro
 xeng-synth: $(XENG_NETLIST)
@@ -89,15 +90,27 @@ xeng-grt:
 	rm -f $(XENG_RESULTS)/5_* $(XENG_RESULTS)/6_*
 	set -o pipefail; $(XENG_ORFS) $(XENG_KEEP) grt 2>&1 | tee $(XENG_BUILD)/grt.log
 
-# Detailed route and fill, from a global route without overflow
-XENG_CONGESTION = $(XENG_BUILD)/orfs/reports/ihp-sg13g2/xeng/base/congestion_post_recover_power.rpt
+# Detailed route and fill, from a global route without overflow. The last table of the
+# global route log is the fresh route after the repairs.
+XENG_GRT_LOG = $(XENG_BUILD)/grt.log
 xeng-route:
-	@test -f $(XENG_CONGESTION) || { echo "Error: no global route, run xeng-grt first"; exit 1; }
-	@if grep -q "violation type" $(XENG_CONGESTION); then \
-	    echo "Error: global route overflows on $$(grep -c 'violation type' $(XENG_CONGESTION)) gcell edges ($(XENG_CONGESTION))"; \
-	    exit 1; \
+	@test -f $(XENG_GRT_LOG) || { echo "Error: no global route, run xeng-grt first"; exit 1; }
+	@overflow=$$(grep -E '^Total +[0-9]+ +[0-9]+ ' $(XENG_GRT_LOG) | tail -1 | awk '{print $$5 $$6 $$7 $$8 $$9}'); \
+	if [ "$$overflow" != "0/0/0" ]; then \
+	    echo "Error: the last global route overflows ($${overflow:-no table} in $(XENG_GRT_LOG))"; exit 1; \
 	fi
+	rm -f $(XENG_RESULTS)/5_2_* $(XENG_RESULTS)/5_3_* $(XENG_RESULTS)/5_route.* $(XENG_RESULTS)/6_*
 	set -o pipefail; $(XENG_ORFS) $(XENG_KEEP) route 2>&1 | tee $(XENG_BUILD)/route.log
+
+# Final database, extraction, DEF and GDS with the SRAM and the four partitions merged
+XENG_FINAL = $(XENG_BUILD)/final
+xeng-final:
+	rm -f $(XENG_RESULTS)/6_*
+	set -o pipefail; $(XENG_ORFS) $(XENG_KEEP) do-finish do-gds 2>&1 | tee $(XENG_BUILD)/final.log
+	test -s $(XENG_RESULTS)/6_final.gds
+	mkdir -p $(XENG_FINAL)
+	cp $(XENG_RESULTS)/6_final.def $(XENG_FINAL)/xeng.def
+	cp $(XENG_RESULTS)/6_final.gds $(XENG_FINAL)/xeng.gds
 
 # Tap arrivals, insertion and skew at both corners, flat where the partition's routed netlist exists
 XPART_FINAL ?= $(abspath build/xpart/orfs/results/ihp-sg13g2/xpart/base)
@@ -116,6 +129,22 @@ xeng-clock-report:
 	        XENG_CLOCK_TCL=$(abspath flow/xeng/clock_common.tcl) $(LAYOUT) scripts/clock_report.tcl || status=1; \
 	    done; \
 	done; exit $$status) 2>&1 | tee $(XENG_CLOCK_DIR)/clock_report.txt
+
+# Flat timing over both levels at both corners and modes, from the top's files that the clock
+# report writes for the final database and the partition's final netlist and extraction
+XENG_FLAT_DIR = $(XENG_BUILD)/flat_timing
+XENG_FLAT_IN = $(XENG_BUILD)/clock/6_final
+xeng-flat-timing:
+	mkdir -p $(XENG_FLAT_DIR)
+	set -o pipefail; (status=0; for corner in slow fast; do for mode in func shift; do \
+	    sdc="$(XENG_SDC) $(abspath constraints/xeng_func.sdc)"; \
+	    [ $$mode = shift ] && sdc=$(abspath constraints/xeng_shift.sdc); \
+	    log=$(XENG_FLAT_DIR)/flat_$${corner}_$${mode}.log; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner MODE=$$mode IN_DIR=$(XENG_FLAT_IN) SDC_FILES="$$sdc" \
+	        XPART_NETLIST=$(XPART_FINAL)/6_final.v XPART_SPEF=$(XPART_FINAL)/6_final.spef \
+	        $(LAYOUT) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(flat timing|FAIL|  |Found)' $$log; \
+	done; done; exit $$status) 2>&1 | tee $(XENG_FLAT_DIR)/summary.txt
 
 xeng-clean:
 	rm -rf $(XENG_BUILD)
