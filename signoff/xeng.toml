@@ -19,3 +19,8 @@ name = "xpart"
 lef = "build/xpart/abstract/xpart.lef"
 gds = "build/xpart/final/xpart.gds"
 lib = { slow = "build/xpart/abstract/xpart_slow.lib", typical = "build/xpart/abstract/xpart_typ.lib", fast = "build/xpart/abstract/xpart_fast.lib" }
+
+# The kit's extra rules run on one core and add most of an hour at this size; over
+# 10,000 cells the release deck leaves them out too
+[decks]
+extra_rules = false

@@ -1,0 +1,126 @@
+# Flat timing across both levels
+
+set platform $::env(PLATFORM_DIR)
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set in_dir $::env(IN_DIR)
+set sram_top RM_IHPSG13_1P_64x64_c2_bm_bist
+set sram_partition RM_IHPSG13_1P_512x64_c2_bm_bist
+set corner_files {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
+lassign [dict get $corner_files $corner] cell_corner sram_corner
+set failures 0
+
+proc fail {text} {
+    incr ::failures
+    puts "FAIL  $text"
+}
+
+# Inputs: the top's routed netlist, its extraction and the H-tree's annotation, which the
+# clock report writes, and the partition's final netlist and extraction
+set top_netlist $in_dir/xeng.v
+set top_spef $in_dir/xeng_$corner.spef
+set htree $in_dir/htree_parasitics.tcl
+foreach file [list $top_netlist $top_spef $htree $::env(XPART_NETLIST) $::env(XPART_SPEF) {*}$::env(SDC_FILES)] {
+    if {![file exists $file]} {
+        fail "no input $file"
+        exit 1
+    }
+}
+
+# Link both levels flat
+puts "flat timing: $corner corner, $mode mode"
+read_liberty $platform/lib/sg13g2_stdcell_${cell_corner}.lib
+read_liberty $platform/lib/${sram_top}_${sram_corner}.lib
+read_liberty $platform/lib/${sram_partition}_${sram_corner}.lib
+read_verilog $top_netlist
+read_verilog $::env(XPART_NETLIST)
+link_design xeng
+set ::clock_tree_built 1
+foreach sdc $::env(SDC_FILES) {
+    read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+
+# Parasitics: the top's, each partition's by its path, and the H-tree's wide wires.
+# The partition's SPEF names its boundary diodes, which its netlist leaves out.
+suppress_message STA 1647
+suppress_message STA 1654
+read_spef $top_spef
+set partitions [lsort [lmap cell [get_cells -filter "ref_name == xpart" *] {get_full_name $cell}]]
+if {[llength $partitions] != 4} {
+    fail "expected four partitions, found [llength $partitions]"
+    exit 1
+}
+foreach partition $partitions {
+    read_spef -path $partition $::env(XPART_SPEF)
+}
+source $htree
+
+# Nets without parasitics
+report_parasitic_annotation -report_unannotated
+
+# Whole design
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns [worst_slack -min]
+set hold_tns [total_negative_slack -min]
+puts [format "  whole design: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" \
+    $setup_wns $setup_tns $hold_wns $hold_tns]
+if {$setup_wns < 0} { fail [format "setup misses by %.3f ns" $setup_wns] }
+if {$hold_wns < 0} { fail [format "hold misses by %.3f ns" $hold_wns] }
+
+# Worst hold path through a set of pins, as slack, start and end
+proc worst_hold {pins} {
+    set ends [find_timing_paths -path_delay min -through $pins -group_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} { return {} }
+    set end [lindex $ends 0]
+    return [list [get_property $end slack] [get_full_name [get_property $end startpoint]] \
+        [get_full_name [get_property $end endpoint]]]
+}
+proc print_hold {label pins} {
+    if {[llength $pins] == 0} {
+        fail "$label: no pins"
+        return
+    }
+    set worst [worst_hold $pins]
+    if {$worst eq ""} {
+        puts [format "  %-34s no timed hold path" $label]
+        return
+    }
+    lassign $worst slack start end
+    puts [format "  %-34s hold %7.3f ns  %s -> %s" $label $slack $start $end]
+    if {$slack < 0} { fail "$label: hold misses by [format %.3f $slack] ns" }
+}
+
+# Partition to partition: the readout chain
+puts "  partition to partition (readout chain)"
+foreach partition $partitions {
+    print_hold "$partition rdi_* in" [get_pins $partition/rdi_*]
+    print_hold "$partition rdo_ready in" [get_pins $partition/rdo_ready]
+}
+
+# Top to partition: phase words and apply, sample words, configuration and reset
+puts "  top to partition"
+foreach partition $partitions {
+    foreach {label pattern} {ph_apply ph_apply "ph_* words" {ph_valid ph_addr* ph_data*} \
+            "smp_* words" {smp_valid smp_data* smp_chan* smp_half smp_first} \
+            "cfg_*" {cfg_enable cfg_intlen*} rst_n rst_n} {
+        set pins {}
+        foreach name $pattern {
+            foreach pin [get_pins -quiet $partition/$name] { lappend pins $pin }
+        }
+        print_hold "$partition $label" $pins
+    }
+}
+
+# Partition to top
+puts "  partition to top"
+foreach partition $partitions {
+    print_hold "$partition outputs" [get_pins -quiet $partition/* -filter "direction == output"]
+}
+
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay min -fields {slew cap input_pins} -digits 3
+puts "flat timing: $corner $mode done, $failures failed"
+exit [expr {$failures > 0}]
