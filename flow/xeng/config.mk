@@ -36,8 +36,8 @@ export PDN_TCL = $(XENG_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(XENG_FLOW_DIR)/supply_pins.tcl
 
 # Placement
-# Leave the ports unbuffered: the sample and visibility ports are registered inside fences
-# next to their pins, and a port buffer would stand outside the fence
+# Buffer the ports at global route, not before placement: buffers placed with the rest
+# moved the whole placement and crowded the channel (run r09)
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
@@ -67,9 +67,10 @@ export HOLD_SLACK_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(XENG_FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(XENG_FLOW_DIR)/post_global_route.tcl
 
-# Detailed route, hold repaired again on extracted wires, and fill. Decap cells break
-# rule M1.b, so fill with fill cells alone.
-export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
+# Detailed route, hold repaired again on extracted wires, the H-tree rewritten as ordinary
+# wires for extraction, and fill. Decap cells break rule M1.b, so fill with fill cells alone.
+export POST_DETAIL_ROUTE_TCL = $(XENG_FLOW_DIR)/post_detail_route.tcl
+export HTREE_WIRES_TCL = $(XENG_FLOW_DIR)/htree_wires.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Final, with the SRAM's and the partition's layouts merged into the stream

@@ -35,7 +35,7 @@ proc delay_root {root target} {
         set net [[[$block findInst $root] findITerm X] getNet]
         insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 \
             -location [list [expr {double([$box xMax]) / $dbu + 4.0 * ($count + 1)}] [expr {double([$box yMin]) / $dbu + 1.0}]] \
-            -buffer_name ${root}_delay -net_name ${root}_delay
+            -buffer_name ${root}_delay -net_name ${root}_delayed
         estimate_parasitics -placement
         annotate_htree
         set previous $mean

@@ -1,4 +1,4 @@
-# Global route: layer capacity and boundary antennas
+# Global route: layer capacity
 
 # Reserve more of Metal2 than of the layers above, since crowding it slows detailed routing most.
 # Metal3 keeps 0.3, since the channel's west end carries the sample bus on Metal3 and Metal5 alone.
@@ -8,51 +8,44 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.15
 
-# The partition's abstract gives the top no antenna areas inside it, so a long top wire into
-# a partition input, or from a partition output into a top gate, can break the rule while the
-# check here passes. Put a diode beside each partition input and beside each such gate.
-# The flow sources this inside a procedure, so share these with the procedure below
-global block diode_master diode_count
+# A buffer at each port, which sign-off asks for. A buffer of a fenced port register joins
+# that fence at its pin, where the far side is that fence alone; left out, legalizing put
+# it beyond the fence's far edge.
+buffer_ports
 set block [ord::get_db_block]
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diode_count 0
-proc add_diode {net x y} {
-    set name [regsub -all {[][/.]} "boundary_diode_$::diode_count" _]
-    set diode [odb::dbInst_create $::block $::diode_master $name]
-    [$diode findITerm A] connect $net
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    incr ::diode_count
-
-    # Join the fence that holds the spot, if any
-    foreach group [$::block getGroups] {
-        set region [$group getRegion]
-        if {$region eq "NULL"} continue
-        foreach box [$region getBoundaries] {
-            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-                $group addInst $diode
+set fenced 0
+foreach bterm [$block getBTerms] {
+    set port_net [$bterm getNet]
+    if {$port_net eq "NULL"} continue
+    foreach iterm [$port_net getITerms] {
+        set buffer [$iterm getInst]
+        if {![string match sg13g2_buf* [[$buffer getMaster] getName]] || [$buffer getGroup] ne "NULL"} continue
+        # The registers on the buffer's far side
+        set far_net ""
+        foreach other [$buffer getITerms] {
+            if {[$other getNet] ne "NULL" && [$other getNet] ne $port_net && [$other getSigType] eq "SIGNAL"} {
+                set far_net [$other getNet]
             }
         }
-    }
-}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "xpart"} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        if {[$iterm isInputSignal]} {
-            set box [$iterm getBBox]
-            add_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-        } elseif {[$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                if {![$load isInputSignal] || [[[$load getInst] getMaster] getType] eq "BLOCK"} continue
-                lassign [[$load getInst] getLocation] x y
-                add_diode $net $x $y
-            }
+        if {$far_net eq ""} continue
+        set groups {}
+        foreach far [$far_net getITerms] {
+            if {[$far getInst] eq $buffer} continue
+            lappend groups [[$far getInst] getGroup]
         }
+        set groups [lsort -unique $groups]
+        if {[llength $groups] != 1} continue
+        set group [lindex $groups 0]
+        if {$group eq "NULL" || [$group getRegion] eq "NULL"} continue
+        $group addInst $buffer
+        set box [lindex [[$group getRegion] getBoundaries] 0]
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        set master [$buffer getMaster]
+        set x [expr {min(max([$pin xMin], [$box xMin]), [$box xMax] - [$master getWidth])}]
+        set y [expr {min(max([$pin yMin], [$box yMin]), [$box yMax] - [$master getHeight])}]
+        $buffer setLocation $x $y
+        incr fenced
     }
 }
-puts "global route: $diode_count boundary diodes"
-global_connect
+puts "global route: $fenced port buffers join the port-register fences"
 detailed_placement
-check_placement -verbose

@@ -183,7 +183,8 @@ proc join_pin {net inst pin_name x y layer} {
     [$inst findITerm $pin_name] connect $net
 }
 
-# Make a tree net special, so that the router leaves its wide wires alone
+# Make a tree net special, so that the router leaves its wide wires alone. A net takes no
+# buffer's name, since a netlist reader may not hold a net and a cell of one name.
 proc tree_net {name} {
     set net [$::block findNet $name]
     if {$net eq "NULL"} { set net [odb::dbNet_create $::block $name] }
@@ -242,7 +243,7 @@ join_pin $clk_net $diode A $in_x $pin_y TopMetal1
 puts [format "htree: clk_htree_diode at (%.2f, %.2f)" $diode_x [um [$row_box yMin]]]
 
 # Trunk north on TopMetal1 to the junction
-set trunk_net [tree_net clk_htree_trunk]
+set trunk_net [tree_net clk_trunk]
 set trunk_low [lindex [pin_point $trunk_buffer X $trunk_x] 1]
 set trunk_high [lindex [pin_point $junction_buffer A $trunk_x] 1]
 join_pin $trunk_net $trunk_buffer X $trunk_x $trunk_low TopMetal1
@@ -250,7 +251,7 @@ join_pin $trunk_net $junction_buffer A $trunk_x $trunk_high TopMetal1
 draw_wire $trunk_net TopMetal1 $trunk_x $trunk_low $trunk_x $trunk_high $wide
 
 # Cross bar on TopMetal2 from the junction to both branch buffers and the top's root
-set junction_net [tree_net clk_htree_junction]
+set junction_net [tree_net clk_junction]
 set bar_y [lindex [pin_point $junction_buffer X $centre_x] 1]
 join_pin $junction_net $junction_buffer X $centre_x $bar_y TopMetal2
 set bar_west [expr {$west_x + $trunk_offset}]
@@ -266,7 +267,7 @@ puts [format "htree: cross bar at y %.2f from %.2f to %.2f, junction at %.2f" $b
 
 # Tap lines on TopMetal1 down the centre columns, through the corridor in each partition's grid
 foreach {side buffer column names} [list west $west_buffer $west_x $west_taps east $east_buffer $east_x $east_taps] {
-    set tap_net [tree_net clk_htree_$side]
+    set tap_net [tree_net clk_tap_$side]
     set out_y [lindex [pin_point $buffer X $column] 1]
     join_pin $tap_net $buffer X $column $out_y TopMetal1
     set low $out_y
