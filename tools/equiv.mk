@@ -1,4 +1,4 @@
-# Equivalence of the placed netlists against the RTL
+# Equivalence of the final netlists against the RTL
 
 EQUIV_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(EQUIV_ROOT)/tools/flow.mk
@@ -16,18 +16,18 @@ EQUIV_TIMEOUT ?= 900
 resolve = $(shell realpath -m $(1))
 EQUIV_BUILD := $(call resolve,$(EQUIV_ROOT)/build)
 
-# A netlist named here is checked in place of the one written from the placed database
+# A netlist named here is checked in place of the one written from the final database
 EQUIV_NETLIST ?=
 
 # Partition
 XPART_RTL ?= $(sort $(wildcard $(EQUIV_ROOT)/rtl/xpart*.sv))
-XPART_EQUIV_ODB ?= $(EQUIV_BUILD)/xpart/orfs/results/ihp-sg13g2/xpart/base/3_place.odb
+XPART_EQUIV_ODB ?= $(EQUIV_BUILD)/xpart/orfs/results/ihp-sg13g2/xpart/base/6_final.odb
 XPART_EQUIV_DIR ?= $(EQUIV_BUILD)/xpart/equiv
 
 # Top, with the partition as a box
 XENG_EQUIV_RTL ?= $(sort $(wildcard $(EQUIV_ROOT)/rtl/xeng*.sv)) $(EQUIV_ROOT)/rtl/xpart_clock_gate.sv
 XPART_EQUIV_LIB ?= $(EQUIV_BUILD)/xpart/abstract/xpart_slow.lib
-XENG_EQUIV_ODB ?= $(EQUIV_BUILD)/xeng/orfs/results/ihp-sg13g2/xeng/base/3_place.odb
+XENG_EQUIV_ODB ?= $(EQUIV_BUILD)/xeng/orfs/results/ihp-sg13g2/xeng/base/6_final.odb
 XENG_EQUIV_DIR ?= $(EQUIV_BUILD)/xeng/equiv
 
 .PHONY: xpart-equiv xeng-equiv
@@ -62,7 +62,7 @@ xpart-equiv xeng-equiv:
 
 	@echo "$@: netlist of the last stage"
 	@if [ -n "$(EQUIV_NETLIST)" ]; then \
-	    echo "$@: checking $(EQUIV_NETLIST) in place of the placed database"; \
+	    echo "$@: checking $(EQUIV_NETLIST) in place of the final database"; \
 	    cp $(abspath $(EQUIV_NETLIST)) $(CHECK_DIR)/$(TOP)_final.v; \
 	else \
 	    echo "$@: writing the netlist of $(call resolve,$(ODB_FILE))"; \
