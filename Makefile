@@ -15,12 +15,13 @@ help:
 	@echo "make bench     lock, design, bench and coverage checks at both levels"
 	@echo "make mutants   mutant runs of the bench at both levels"
 	@echo "make sim4      the bench in the four-state simulator, with one run from a random start state"
-	@echo "make layout    the partition to GDS and the top to detailed placement, with views and pictures"
-	@echo "make equiv     equivalence of both placed netlists with the RTL"
+	@echo "make layout    both levels to GDS, with the top's clock report and flat timing at both corners"
+	@echo "make equiv     equivalence of both final netlists with the RTL"
 	@echo "make early     early sign-off of constraints on the placed databases"
 	@echo "make check     floorplan and scan targets of both placed levels"
 	@echo "make dft       scan flush through all 20 chains and reset from an unknown state, with their bad-input runs"
-	@echo "make signoff   whole sign-off of both levels (outside CI)"
+	@echo "make views     hand-off views of both levels in build/views"
+	@echo "make signoff   whole sign-off of both levels and the boundary antenna check (outside CI)"
 
 # Reference model
 model:
@@ -42,12 +43,15 @@ mutants:
 sim4:
 	tools/poppy_bench.sh 1
 
-# Layout through placement
+# Layout of both levels to GDS, then the top's clock targets and flat timing over both levels
 xpart:
 	$(MAKE) -f flow/xpart/Makefile all
 
 xeng: xpart
-	$(MAKE) -f tools/flow_xeng.mk xeng-synth xeng-outline xeng-place xeng-check xeng-timing xeng-picture
+	$(MAKE) -f tools/flow_xeng.mk xeng-synth xeng-outline xeng-place xeng-check xeng-timing xeng-picture \
+	    xeng-cts xeng-grt xeng-route xeng-final
+	$(MAKE) -f tools/flow_xeng.mk XENG_CLOCK_STAGE=6_final XENG_CLOCK_PARASITICS=extracted xeng-clock-report
+	$(MAKE) -f tools/flow_xeng.mk xeng-flat-timing
 
 layout: xeng
 
@@ -71,14 +75,27 @@ CI_STEPS := model bench mutants sim4 layout equiv early check dft
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# Whole sign-off of both levels; the top is not routed yet, so its run ends on its pending list
+# Whole sign-off of both levels, and the boundary antenna check of the top's GDS
 signoff: layout dft
 	signoff run signoff/xpart.toml -j $(SIGNOFF_CORES) --out build/signoff/xpart
 	signoff run signoff/xeng.toml -j $(SIGNOFF_CORES) --out build/signoff/xeng
+	scripts/boundary_antenna.sh build/xeng/final/xeng.gds xeng build/antenna
 
-views:
-	@echo "Hand-off views need routed layouts, which the flow does not build yet." >&2
-	@exit 1
+# Hand-off views: GDS, DEF, LEF, one Liberty view a corner, netlist, SPEF and constraints
+VIEWS := build/views
+XPART_RESULTS := build/xpart/orfs/results/ihp-sg13g2/xpart/base
+views: layout
+	$(MAKE) -f tools/flow_xeng.mk xeng-views
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/xpart $(VIEWS)/xeng
+	cp build/xpart/final/xpart.gds build/xpart/final/xpart.def build/xpart/abstract/xpart.lef \
+	    build/xpart/abstract/xpart_slow.lib build/xpart/abstract/xpart_typ.lib build/xpart/abstract/xpart_fast.lib \
+	    constraints/xpart.sdc constraints/xpart_func.sdc constraints/xpart_shift.sdc $(VIEWS)/xpart/
+	cp $(XPART_RESULTS)/6_final.v $(VIEWS)/xpart/xpart.v
+	cp $(XPART_RESULTS)/6_final.spef $(VIEWS)/xpart/xpart.spef
+	cp build/xeng/views/xeng.gds build/xeng/views/xeng.def build/xeng/views/xeng.lef build/xeng/views/xeng_*.lib \
+	    build/xeng/views/xeng.v build/xeng/views/xeng.spef build/xeng/views/xeng*.sdc $(VIEWS)/xeng/
+	@ls -l $(VIEWS)/xpart $(VIEWS)/xeng
 
 # Small pictures of both placed levels for runs/
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
