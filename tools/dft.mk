@@ -1,4 +1,4 @@
-# Scan flush and reset checks of the placed netlists
+# Scan flush and reset checks of the final netlists
 
 DFT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(DFT_ROOT)/tools/flow.mk
@@ -13,10 +13,10 @@ DFT_SEED ?= 1
 # Stop a run that hangs, which then counts as a failure
 DFT_TIMEOUT ?= 300
 
-XPART_DFT_ODB ?= $(DFT_ROOT)/build/xpart/orfs/results/ihp-sg13g2/xpart/base/3_place.odb
-XENG_DFT_ODB ?= $(DFT_ROOT)/build/xeng/orfs/results/ihp-sg13g2/xeng/base/3_place.odb
-XPART_NETLIST := $(DFT_DIR)/xpart_placed.v
-XENG_NETLIST := $(DFT_DIR)/xeng_placed.v
+XPART_DFT_ODB ?= $(DFT_ROOT)/build/xpart/orfs/results/ihp-sg13g2/xpart/base/6_final.odb
+XENG_DFT_ODB ?= $(DFT_ROOT)/build/xeng/orfs/results/ihp-sg13g2/xeng/base/6_final.odb
+XPART_NETLIST := $(DFT_DIR)/xpart_final.v
+XENG_NETLIST := $(DFT_DIR)/xeng_final.v
 
 # Kit models of the cells and SRAMs
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -64,7 +64,7 @@ mutate = \
 
 .PHONY: scan-flush scan-flush-two-state reset-x dft-mutants dft-netlists
 
-# Netlists of the placed databases
+# Netlists of the final databases
 dft-netlists: $(XPART_NETLIST) $(XENG_NETLIST)
 
 $(XPART_NETLIST): $(XPART_DFT_ODB)
@@ -118,7 +118,10 @@ reset-x: $(XPART_NETLIST) $(XENG_NETLIST)
 
 # Edits that each bench must catch
 MUTANT_DIR := $(DFT_DIR)/mutants
-SCAN_IN_OPEN := s/\.SCD\(scan_in\[17\]\)/.SCD()/
+# The flop may see the port through its port buffer: follow one
+SCAN_IN_OPEN := my $$n = "scan_in[17]"; \
+    $$n = $$1 if /sg13g2_buf_\d+\s+\S+\s+\(\.A\(scan_in\[17\]\),\s*\.X\(([^)]+)\)\)/; \
+    s/\.SCD\(\Q$$n\E\)/.SCD()/
 SCAN_ENABLE_LOW := s/(\\acc0_rdata_q\[0\]\$$_DFF_P_\s+\([^;]*?\.SCE\()[^)]*\)/$${1}1\x27b0)/
 CHAIN_SHORT := s/\.SCD\(\\u_reset_sync\.first_stage \)/.SCD(scan_in[16])/
 # The mux may see the second stage through a repair buffer: follow one
