@@ -67,7 +67,7 @@ check: layout
 	$(MAKE) -f flow/xpart/Makefile check
 	$(MAKE) -f tools/flow_xeng.mk xeng-check-floorplan
 
-# Scan flush through all 20 chains and reset from an unknown state, on the placed netlists
+# Scan flush through all 20 chains and reset from an unknown state, on the final netlists
 dft: layout
 	$(MAKE) -f tools/dft.mk scan-flush reset-x dft-mutants
 
