@@ -20,6 +20,47 @@ lef = "build/xpart/abstract/xpart.lef"
 gds = "build/xpart/final/xpart.gds"
 lib = { slow = "build/xpart/abstract/xpart_slow.lib", typical = "build/xpart/abstract/xpart_typ.lib", fast = "build/xpart/abstract/xpart_fast.lib" }
 
+# Scan flops are swapped in after the floorplan and stitched after the first global
+# placement, and the RTL ties the scan outputs low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and are stitched by place after the first global placement; the RTL declares the scan ports and ties the outputs low"
+
+# AHB-Lite inputs that the slave has no use for
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hmastlock", "htrans[0]"]
+reason = "the interface specification's section on the AHB-Lite slave ignores them, so bursts act as runs of single accesses, and NONSEQ and SEQ act alike, so only htrans[1] is read; the ports stay for the bus's port list"
+
+# Crossings between hclk and clk, by the interface specification's section on clocks and resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.ctrl_enable", "u_ahb.ctrl_eval_en", "u_ahb.ctrl_pause", "u_coef_bridge.req", "u_coef_port.ack", "u_control.eval_on", "u_control.paused_idle", "u_control.running", "u_control.set_ready", "u_control.strobe_error"]
+reason = "single-bit levels and request and acknowledge toggles, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+reason = "rst_n asserts asynchronously and leaves reset through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.intlen", "u_ahb.skychan", "u_ahb.epoch"]
+reason = "configuration words, taken by the clk domain only on the synchronized rise of ENABLE or EVAL_EN; the specification lets software write INTLEN only while RUNNING reads low, and EPOCH and SKYCHAN only while EVAL_EN is low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_coef_bridge.held_write", "u_coef_bridge.held_word", "u_coef_bridge.held_wdata", "u_coef_bridge.held_upper"]
+reason = "the bridge holds the request from its start until the acknowledge, and the coefficient port takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_coef_port.ack_rdata"]
+reason = "the port holds the read word from before its acknowledge toggles until the next request, and the bridge takes it on the synchronized acknowledge"
+
 # The kit's extra rules run on one core and add most of an hour at this size; over
 # 10,000 cells the release deck leaves them out too
 [decks]
