@@ -97,13 +97,17 @@ views: layout
 	    build/xeng/views/xeng.v build/xeng/views/xeng.spef build/xeng/views/xeng*.sdc $(VIEWS)/xeng/
 	@ls -l $(VIEWS)/xpart $(VIEWS)/xeng
 
-# Small pictures of both placed levels for runs/
+# Small pictures of both levels, placed and routed, for runs/
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 pictures:
 	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=640 PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/xpart/place/xpart_placed.def \
 	    IMAGE_FILE=$(CURDIR)/runs/xpart_placed.png openroad -exit -no_init -threads 4 flow/common/save_picture.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=640 PLATFORM_DIR=$(PLATFORM_DIR) XPART_LEF=$(CURDIR)/build/xpart/abstract/xpart.lef \
 	    DEF_FILE=build/xeng/xeng_placed.def IMAGE_FILE=$(CURDIR)/runs/xeng_placed.png openroad -exit -no_init -threads 4 flow/xeng/picture.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=640 PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/xpart/final/xpart.def \
+	    IMAGE_FILE=$(CURDIR)/runs/xpart_routed.png openroad -exit -no_init -threads 4 flow/common/save_picture.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=640 PLATFORM_DIR=$(PLATFORM_DIR) XPART_LEF=$(CURDIR)/build/xpart/abstract/xpart.lef \
+	    DEF_FILE=build/xeng/final/xeng.def IMAGE_FILE=$(CURDIR)/runs/xeng_routed.png openroad -exit -no_init -threads 4 flow/xeng/picture.tcl
 
 clean:
 	rm -rf build/xpart build/xeng $(OUT)
