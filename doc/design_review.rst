@@ -63,7 +63,7 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - high
      - In ``test_mode`` the synchronizer wrapper passes ``rst_n`` through,
        and the ``shift`` constraints hold both resets inactive.
-     - ``make dft``: scan flush of the placed netlists through all 20 chains,
+     - ``make dft``: scan flush of the final netlists through all 20 chains,
        watching every partition's reset during shift. A copy with the
        synchronizer's bypass held off shows the failing case (every ``clk``
        chain returns zeros).

@@ -75,9 +75,41 @@ a strobe that broke these rules or found no set ready.
 Views
 -----
 
-The flow writes, for each level, the synthesized netlist, the placed
-DEF and a layout picture, and for the partition its LEF abstract and one
-Liberty timing view for each of the slow, typical and fast corners, each
-written in a session of its own from constraints without driving cells.
-The routed GDS, the assembled top GDS, the SPEF, the H-tree script and the
-hand-off views of the top are not built yet.
+``make views`` writes the hand-off views of both levels into
+``build/views/xpart`` and ``build/views/xeng``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``xpart``
+     - ``xeng``
+   * - GDS
+     - ``xpart.gds``, with its SRAMs
+     - ``xeng.gds``, with the four partitions and the coefficient SRAM
+   * - DEF
+     - ``xpart.def``
+     - ``xeng.def``
+   * - LEF abstract
+     - ``xpart.lef``, with a TopMetal1 corridor and a Metal5 window over the
+       clock pin
+     - ``xeng.lef``
+   * - Liberty, one a corner
+     - ``xpart_slow.lib``, ``xpart_typ.lib``, ``xpart_fast.lib``
+     - ``xeng_slow.lib``, ``xeng_typ.lib``, ``xeng_fast.lib``
+   * - netlist
+     - ``xpart.v``
+     - ``xeng.v``, with the partitions as instances
+   * - SPEF
+     - ``xpart.spef``
+     - ``xeng.spef``, the top alone
+   * - SDC
+     - ``xpart.sdc``, ``xpart_func.sdc``, ``xpart_shift.sdc``
+     - ``xeng.sdc``, ``xeng_func.sdc``, ``xeng_shift.sdc``, and
+       ``xeng_views.sdc``, from which the Liberty views were written
+
+Each Liberty view is written in a session with that corner's libraries
+alone, from the function-mode constraints without ``set_driving_cell``, with
+the clock tree's latency inside the view. To time the chip flat, read both
+netlists, link ``xeng``, read ``xeng.spef`` and ``xpart.spef`` once for each
+partition with ``-path u_partN``, as ``scripts/flat_timing.tcl`` does.

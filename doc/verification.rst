@@ -103,11 +103,11 @@ gives the commands.
    * - reference model self-checks
      - 14 passed, 0 failed
      - ``make model``
-   * - scan flush, placed netlists
+   * - scan flush, final netlists
      - all 20 chains at their lengths (16 x 1,170, 353, 353, 354, 153), no
        reset during shift
      - ``make dft``
-   * - reset from an unknown state, placed netlists
+   * - reset from an unknown state, final netlists
      - 29 control outputs known after the minimum resets and 64 idle cycles
      - ``make dft``
    * - bad-input runs of those two checks
@@ -127,10 +127,10 @@ Weaknesses
 * The assertions that the ramp stage changes sets only on a marked word, and
   that ``ph_apply`` arrives within its bound, are in the RTL and are not
   observable at the top's ports. The frames cover their effect.
-* Gate-level runs of the bench and the
-  clock-domain crossing check need the routed layout and are not run. The
-  scan flush and the reset check run on placed netlists, before the clock
-  tree, and must be repeated on the routed ones.
+* Sign-off's gate-level runs of the bench and its crossing check run on
+  the final netlists of both levels (runs r06 and r10). The scan flush and
+  the reset check run on the final netlists too, with the clock trees and
+  the port buffers, in zero-delay cell models.
 * The reset check from an unknown state sees only registers whose unknown
   value lasts: a lost reset on a register that idle clocking makes known,
   such as the ``vis_valid`` flop, goes unseen.
