@@ -10,16 +10,18 @@ four instances of one hardened partition `xpart`, each of which correlates
 three channels with an 8-cell multiply-accumulate array and four 512x64
 SRAMs.
 
-![Top level placed, run r05](runs/xeng_placed.png)
+![Top level routed, run r09](runs/xeng_routed.png)
 
-The design is **not signed off**. The partition `xpart` is routed to GDS
-and passes its whole sign-off (`SIGNOFF PASS xpart`, run r06). The top is
-synthesized at full size and placed on the designed floorplan, and its
-scripted H-tree and clock tree meet every clock target at global route
-(run r07); its global route still overflows by one track (run r08), so its
-routing, GDS assembly and sign-off, and flat timing on extracted
-parasitics, are the next work. Every open sign-off item is
-listed in `signoff/pending`.
+The design is **signed off**: the whole sign-off gives `SIGNOFF PASS xpart`
+(29 checks) and `SIGNOFF PASS xeng` (30 checks) on the routed layouts and
+GDS of both levels (run r10), and the project's own checks pass on the same
+layouts: the clock targets and flat timing over both levels at both corners
+and modes, the boundary antenna check, the scan flush through all 20 chains
+and the reset check from an unknown state (runs r09 and r10). The pending
+list `signoff/pending` is empty. The known weaknesses of the tests are in
+the verification document, and the one exception of the flow (global route
+2 tracks over its reserve on one edge, clean after detailed routing) is in
+run r09.
 
 ## Targets and results
 
@@ -43,17 +45,20 @@ Each figure names the run that made it; the records are in `runs/`.
 | Partition insertion | part of the 5.1 ns from the top's `clk` pin | 1.267 ns mean from the partition pin (slow) | r06 |
 | Partition hold buffers | under 10% of cell area | 2.8% | r06 |
 | Partition IR drop | 1.5% | 0.07% | r06 |
-| Top hold | closed flat at both corners | not yet: flat at global route, fast corner, -0.031 ns on paths from `in_data` (+0.048 ns with the partition views) | r08 |
+| Top setup and hold after extraction | slack not negative at slow and fast corners | setup +1.331 ns, hold +0.068 ns with the partition views | r10 |
+| Flat timing over both levels | setup and hold met in `func` and `shift`, both corners | setup +1.290 ns (slow, `func`), hold +0.096 ns (fast); partition to partition +0.559 ns, top to partition +0.291 ns, partition to top +0.278 ns at the fast corner | r09 |
 | New phase parameters after the strobe | 5 cycles at most, same cycle in all four | `ph_apply` 2 cycles after the strobe, armed on the next edge (by the RTL, not observable at the ports) | — |
-| Tap arrivals | within 100 ps, slow and fast | spread 0 ps at both corners, at global route | r07 |
-| Insertion delay, both levels | 5.1 ns at most | 2.170 ns slow, 0.995 ns fast, flat at global route | r07 |
-| Skew, both levels | 0.6 ns at most | 0.465 ns slow, 0.273 ns fast, flat at global route | r07 |
-| Top hold buffers | under 10% of cell area | 0.93%, before routing | r07 |
-| Top routing | no overflow | global route overflows by 1 track on one gcell edge beside `u_part1` (1,483 tracks in r07) | r08 |
-| Top static IR drop | 1.5% | not run | — |
+| Tap arrivals | within 100 ps, slow and fast | spread 0 ps at both corners, extracted | r09 |
+| Insertion delay, both levels | 5.1 ns at most | 2.109 ns slow, 0.893 ns fast, flat, extracted | r09 |
+| Skew, both levels | 0.6 ns at most | 0.453 ns slow, 0.191 ns fast, flat, extracted | r09 |
+| Top hold buffers | under 10% of cell area | 1.16% | r09 |
+| Top routing | no violation | 0 router violations, 0 antenna violations; global route 2 tracks over its reserve on one edge | r09 |
+| Boundary antennas | ratio 220 at most with the stricter deck | 0 violations | r09 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | r10 |
+| Top static IR drop | 1.5% | 0.87%, supplies ideal at the TopMetal2 pins | r10 |
 | Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20; partition 30 of 30 and 19 of 20 | `make mutants` |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | `make bench` |
-| Equivalence of placed netlists | proved | both levels proved | `make equiv` |
+| Equivalence of final netlists | proved | both levels proved | `make equiv` |
 | Early sign-off | constraints at both levels | lock, sdc, constrained, exceptions pass at both levels | `make early` |
 
 The array size was set after the first synthesis: 16 cells gave 27,697
@@ -82,15 +87,16 @@ their versions and the steps they run. The test command is
 
 which `.ci/run` calls. It runs the reference model's checks, the bench, coverage and
 mutants at both levels through `signoff`, the bench in the four-state
-simulator, both levels from synthesis to detailed placement, equivalence of
-both placed netlists with the RTL, early sign-off on the placed databases,
-the floorplan checks, and the scan flush and reset checks of the placed
-netlists. It took 8 minutes 41 seconds on a clean clone of this machine, with the partition routed to GDS on the way. `make help` lists the
-single steps. Every result goes under `build/`.
+simulator, both levels from synthesis to GDS with the top's clock report and
+flat timing, equivalence of both final netlists with the RTL, early sign-off
+on the placed databases, the floorplan checks, and the scan flush and reset
+checks of the final netlists. It took 12 minutes 21 seconds on a clean clone
+of this machine, beside a sign-off run. `make help` lists the single steps.
+Every result goes under `build/`.
 
-`make signoff` runs the whole sign-off of both levels outside CI; the top's
-run ends on its pending list until the top is routed. `make views` stops
-with an error until then.
+`make signoff` rebuilds both levels and runs the whole sign-off of each and
+the boundary antenna check, outside CI. `make views` writes the hand-off
+views of both levels into `build/views`, as the integration document lists.
 
 ## Layout of the repository
 
@@ -101,7 +107,7 @@ with an error until then.
 | `model/` | Python reference model, its self-checks and the case generator |
 | `tests/cases/` | cases written by the model's generator |
 | `constraints/` | SDC by level and mode |
-| `flow/`, `scripts/` | floorplan, power grid, scan, placement and check scripts |
+| `flow/`, `scripts/` | floorplan, power grid, scan, placement, clock, routing, view and check scripts, flat timing |
 | `tools/` | tool commands, synthesis scripts and tool versions |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, pending list |
 | `doc/` | specification, interface, port budgets, verification, design review |
@@ -115,4 +121,5 @@ with an error until then.
   requests meet.
 - `doc/port_budgets.rst`: partition port budgets and the insertion split.
 - `doc/verification.rst`: bench runs, results and known weaknesses.
+- `doc/integration.rst`: how the block is brought up, and its hand-off views.
 - `doc/design_review.rst`: the review table.
