@@ -56,7 +56,8 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - bench ``test=reset_first``: a write in the first address phase after
        ``hresetn`` rises, read back, and a strobe and a word in the first
        cycle after the ``clk`` domain leaves reset. Sign-off recovery and
-       removal slack (not run yet).
+       removal slack of the routed top at every corner, worst removal
+       +0.154 ns from ``hresetn`` at the fast corner (run r10).
    * - R5
      - The second stage of the reset synchronizer is a scan cell, so a flush
        pattern resets the whole design during shift.

@@ -131,6 +131,13 @@ Weaknesses
   the final netlists of both levels (runs r06 and r10). The scan flush and
   the reset check run on the final netlists too, with the clock trees and
   the port buffers, in zero-delay cell models.
+* Sign-off's crossing check proves the held words between ``hclk`` and
+  ``clk`` only by structure (each is taken on a synchronized edge). That
+  software holds ``INTLEN``, ``EPOCH`` and ``SKYCHAN`` while they are taken
+  rests on the specification's rules and on the bench runs that keep them.
+* The scan flush and the reset check run in zero-delay cell models, so they
+  show the chains' order and the resets' reach, not their timing; shift
+  timing is sign-off's ``shift`` mode and the flat timing script's.
 * The reset check from an unknown state sees only registers whose unknown
   value lasts: a lost reset on a register that idle clocking makes known,
   such as the ``vis_valid`` flop, goes unseen.
