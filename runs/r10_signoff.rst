@@ -88,3 +88,15 @@ Figures
 The top's slack is sign-off's with the partitions' timing views; the flat
 figures of run r09 read both netlists and are the ones to judge hold across
 the boundary by (+0.096 ns at the fast corner).
+
+Clean rebuild
+-------------
+
+``make signoff`` on a fresh clone, with an empty home folder, rebuilt both
+levels from the RTL to GDS and ran everything in 28 minutes 44 seconds:
+``SIGNOFF PASS xpart: 29 passed``, ``SIGNOFF PASS xeng: 31 passed`` (the
+record check now compares with the row above and passes), the clock report
+and flat timing with 0 failed at both corners and modes, the scan flush and
+the reset check, and the boundary antenna check with 0 violations. The top's
+synthesized netlist, abstract inputs, placed database and global-route
+figures are the same as those of run r09.

@@ -17,7 +17,9 @@ The design is **signed off**: the whole sign-off gives `SIGNOFF PASS xpart`
 GDS of both levels (run r10), and the project's own checks pass on the same
 layouts: the clock targets and flat timing over both levels at both corners
 and modes, the boundary antenna check, the scan flush through all 20 chains
-and the reset check from an unknown state (runs r09 and r10). The pending
+and the reset check from an unknown state (runs r09 and r10). `make signoff`
+on a fresh clone rebuilds both levels and gives the same verdicts in 29
+minutes (run r10). The pending
 list `signoff/pending` is empty. The known weaknesses of the tests are in
 the verification document, and the one exception of the flow (global route
 2 tracks over its reserve on one edge, clean after detailed routing) is in
