@@ -41,7 +41,7 @@ mutants:
 
 # Four-state runs of the bench, one from a random start state
 sim4:
-	tools/poppy_bench.sh 1
+	tools/sim4_bench.sh 1
 
 # Layout of both levels to GDS, then the top's clock targets and flat timing over both levels
 xpart:
