@@ -1,6 +1,6 @@
 #!/bin/bash
 # Top-level bench in Poppy
-# Usage: tools/poppy_bench.sh [SEED]
+# Usage: tools/sim4_bench.sh [SEED]
 set -u
 cd "$(dirname "$0")/.."
 
