@@ -92,8 +92,8 @@ mutants at both levels through `signoff`, the bench in the four-state
 simulator, both levels from synthesis to GDS with the top's clock report and
 flat timing, equivalence of both final netlists with the RTL, early sign-off
 on the placed databases, the floorplan checks, and the scan flush and reset
-checks of the final netlists. It took 12 minutes 21 seconds on a clean clone
-of this machine, beside a sign-off run. `make help` lists the single steps.
+checks of the final netlists. It took 9 minutes 50 seconds on a clean clone
+of this machine. `make help` lists the single steps.
 Every result goes under `build/`.
 
 `make signoff` rebuilds both levels and runs the whole sign-off of each and
