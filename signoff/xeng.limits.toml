@@ -80,3 +80,8 @@ load_ff = 20.0
 figure = "sample_period_ratio"
 value = "bench_sample_cycles / max(480 / bench_array_cells, 24)"
 max = 1.0
+
+# Outline fixed at RTL freeze: 2608.32 x 2646.00 um around the four partitions
+[[goal]]
+figure = "die_area_um2"
+max = 6901620

@@ -27,3 +27,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# Outline fixed at RTL freeze: 1201.92 x 1296.96 um from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1558850
