@@ -22,7 +22,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(RO
 FLOW_SCRIPTS := $(addprefix $(ROOT)/flow/xpart/,config.mk floorplan.tcl pins.tcl macro_place.tcl pdn.tcl place_repair.tcl fence_cells.tcl fence_feeders.tcl pin_registers.tcl) \
     $(addprefix $(ROOT)/flow/common/,scan_swap.tcl scan_stitch.tcl tracks.tcl fastroute.tcl)
 
-ROUTE_SCRIPTS := $(addprefix $(ROOT)/flow/xpart/,release_fences.tcl cts_repair.tcl global_route.tcl) $(ROUTED_REPAIR_TCL)
+ROUTE_SCRIPTS := $(addprefix $(ROOT)/flow/xpart/,release_fences.tcl cts_repair.tcl global_route.tcl post_global_route.tcl) $(ROUTED_REPAIR_TCL)
 
 PLACED_DEF := $(BUILD)/place/xpart_placed.def
 FLOORPLAN_DEF := $(BUILD)/place/xpart_floorplan.def
@@ -68,9 +68,11 @@ $(FLOORPLAN_DEF): $(ORFS_RESULTS)/3_place.odb
 	mkdir -p $(dir $@)
 	ODB_FILE=$(ORFS_RESULTS)/2_floorplan.odb DEF_FILE=$@ $(LAYOUT) $(ROOT)/flow/common/write_def.tcl
 
-# Clock tree, global and detailed route, and fill
-$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/3_place.odb $(ROUTE_SCRIPTS)
-	$(ORFS) do-cts do-route
+# Clock tree and global route, then detailed route and fill once the global route has no overflow
+$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/3_place.odb $(ROUTE_SCRIPTS) $(ROOT)/scripts/check_global_route.sh
+	$(ORFS) do-cts do-grt
+	$(ROOT)/scripts/check_global_route.sh $(ORFS_HOME)/logs/ihp-sg13g2/xpart/base/5_1_grt.log
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, DEF and GDS with the SRAM layout merged
 $(ORFS_RESULTS)/6_final.odb: $(ORFS_RESULTS)/5_route.odb

@@ -56,6 +56,7 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # Global route, with boundary antennas and antenna repair
 export PRE_GLOBAL_ROUTE_TCL = $(XPART_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(XPART_FLOW)/post_global_route.tcl
 
 # Detailed route, hold repaired again on extracted wires, and fill. Decap cells break
 # rule M1.b, so fill with fill cells alone.

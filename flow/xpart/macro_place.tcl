@@ -65,6 +65,19 @@ foreach {band patterns} $outline_band_units {
     puts "Region $band holds $members cells"
 }
 
+# Keep cells out of the column's corners beside the mouths of bands A and B, two routing
+# cells wide and three tall. Each band's wires that serve logic above or below it turn there,
+# beside the SRAMs, and the local nets of cells in those corners overflowed them by a track.
+set corner_width 14.4
+set corner_reach 21.6
+foreach band {band_a band_b} {
+    lassign [set outline_$band] band_bottom band_top
+    foreach {low high} [list [expr {$band_bottom - $corner_reach}] $band_bottom $band_top [expr {$band_top + $corner_reach}]] {
+        set box [list $outline_column_x $low [expr {$outline_column_x + $corner_width}] $high]
+        odb::dbBlockage_create $block {*}[lmap value $box {expr {round($value * $dbu)}}]
+    }
+}
+
 # Pull in the gates that feed one band alone, such as the enable multiplexers of the port
 # registers. Left in the column, each such register's output and input both cross the band's
 # mouth, which holds 2.4 tracks per um on each of Metal3 and Metal5, and band A then needed

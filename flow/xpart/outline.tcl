@@ -129,8 +129,9 @@ set column_left [snap_up $macro_width $site_width]
 # The SRAM port bands also take the gates that feed them alone, the leaves of the clock,
 # reset and scan enable trees and the hold buffers into the SRAMs. These took band A
 # from 33,600 to 55,900 um2, 86% of a band sized at the target. Size these bands at
-# 32% of their own units' area.
-set band_utilization [dict create band_a 0.32 band_b 0.32 band_c $utilization]
+# 28% of their own units' area. Each band's mouth carries about 250 signals on Metal3 and
+# Metal5 alone, and at 32% global routing overflowed both mouths by a track.
+set band_utilization [dict create band_a 0.28 band_b 0.28 band_c $utilization]
 foreach band {band_a band_b band_c} {
     set height [expr {[value_or $band_area $band 0.0] / [dict get $band_utilization $band] / $column_left}]
     dict set band_height $band [snap_up [expr {max($height, $band_floor)}] $row_height]
@@ -205,9 +206,16 @@ if {$centre_y - $margin_y <= $low || $centre_y - $margin_y >= $high} {
     exit 1
 }
 
+# Widen the core's west margin to one global-routing cell (15 sites, 7.2 um), so that the
+# SRAMs, which stand against the core's west edge, end 0.32 um short of a routing cell's edge.
+# With 3.84 um, the routing cell at each band's mouth straddled the SRAM's east end and kept
+# 7 of its 17 vertical tracks, where the band's wires turn into the column, and global
+# routing overflowed there.
+set west_margin [expr {15 * $site_width}]
+
 # Write the outline for the flow
 proc um {value} { format %.3f $value }
-set core_box [list [um $margin_x] [um $margin_y] [um [expr {$margin_x + $core_width}]] [um [expr {$margin_y + $core_height}]]]
+set core_box [list [um $west_margin] [um $margin_y] [um [expr {$margin_x + $core_width}]] [um [expr {$margin_y + $core_height}]]]
 file mkdir [file dirname $out_file]
 set out [open $out_file w]
 puts $out "# Derived by outline.tcl from the synthesized netlist"
@@ -215,7 +223,7 @@ puts $out "set outline_die {0 0 [um $die_width] [um $die_height]}"
 puts $out "set outline_core {$core_box}"
 puts $out "set outline_centre {[um $centre_x] [um $centre_y]}"
 puts $out "set outline_corridor_width $corridor_width"
-puts $out "set outline_column_x [um [expr {$margin_x + $column_left}]]"
+puts $out "set outline_column_x [um [expr {$west_margin + $column_left}]]"
 foreach band {band_a band_c band_b} {
     lassign [dict get $band_range $band] low high
     puts $out "set outline_$band {[um [expr {$margin_y + $low}]] [um [expr {$margin_y + $high}]]}"

@@ -18,11 +18,16 @@ proc ports_matching {patterns} {
 place_pin -pin_name clk -layer Metal5 -location [list $centre_x $centre_y] -pin_size {0.5 0.5}
 
 # Pin pitches allow a quarter more than the placer's minimum of four tracks
-# Spine side: sample words, phase load, configuration, status, reset and test, from the corner up
+# Spine side: sample words, phase load, configuration, status, reset and test, starting 80 um
+# from the corner. Facing partitions' nearest pins then stand 209 um apart across the top's
+# 49 um channel, more than the spine's 204 um width, so each net that the top broadcasts to
+# all four partitions crosses the junction on one wire that may lie anywhere across the
+# spine. From 10 um, those wires ran along the partitions' corners and overflowed there.
 set spine_ports [ports_matching {smp_* ph_* cfg_* sts_* part_id* rst_n test_mode scan_en scan_in* scan_out*}]
 set spine_pitch [expr {1.25 * 4 * 0.42}]
-set spine_top [expr {$die_bottom + 10 + [llength $spine_ports] * $spine_pitch}]
-set_io_pin_constraint -pin_names $spine_ports -region right:[expr {$die_bottom + 10}]-$spine_top
+set spine_bottom [expr {$die_bottom + 80}]
+set spine_top [expr {$spine_bottom + [llength $spine_ports] * $spine_pitch}]
+set_io_pin_constraint -pin_names $spine_ports -region right:$spine_bottom-$spine_top
 
 # Channel side: readout chain, from the corner west
 set channel_ports [ports_matching {rdi_* rdo_*}]

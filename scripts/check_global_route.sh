@@ -1,0 +1,23 @@
+#!/bin/bash
+# Global route gate
+
+# The last congestion table of a global route log is the route that detailed routing takes.
+# Its total overflow must be zero.
+set -o pipefail
+log=$1
+if [ ! -s "$log" ]; then
+    echo "global route gate: FAIL, no log $log"
+    exit 1
+fi
+line=$(grep -E '^Total +[0-9]+ +[0-9]+ +[0-9.]+% +[0-9]+ +/ +[0-9]+ +/ +[0-9]+ *$' "$log" | tail -1)
+if [ -z "$line" ]; then
+    echo "global route gate: FAIL, no congestion table in $log"
+    exit 1
+fi
+overflow=$(echo "$line" | awk '{print $9}')
+echo "global route gate: last table of $log: $line"
+if [ "$overflow" -ne 0 ]; then
+    echo "global route gate: FAIL, $overflow tracks of overflow"
+    exit 1
+fi
+echo "global route gate: PASS, no overflow"
