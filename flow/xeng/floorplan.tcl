@@ -147,3 +147,15 @@ foreach {end patterns} {west {in_data* in_ready} east {vis_*}} {
         [llength $members] $end $area [lindex $box 0] [lindex $box 2]]
 }
 
+
+# Keep cells out of the spine's four corners at the junction, 60 um square. Cells there drew
+# the sample bus registers' inputs from the channel down beside u_part1's corner, and with
+# the partitions' broadcast wires the column of routing cells along that corner overflowed.
+lassign $outline_spine spine_left spine_right
+set corner 60.0
+foreach {x0 x1} [list $spine_left [expr {$spine_left + $corner}] [expr {$spine_right - $corner}] $spine_right] {
+    foreach {y0 y1} [list [expr {$channel_low - $corner}] $channel_low $channel_high [expr {$channel_high + $corner}]] {
+        odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    }
+}
+puts "floorplan: spine corners at the junction kept free, $corner um square"
