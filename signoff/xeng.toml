@@ -60,8 +60,3 @@ reason = "the bridge holds the request from its start until the acknowledge, and
 scheme = "qualified"
 from = ["u_coef_port.ack_rdata"]
 reason = "the port holds the read word from before its acknowledge toggles until the next request, and the bridge takes it on the synchronized acknowledge"
-
-# The kit's extra rules run on one core and add most of an hour at this size; over
-# 10,000 cells the release deck leaves them out too
-[decks]
-extra_rules = false

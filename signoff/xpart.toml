@@ -21,8 +21,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and are stitched by place after the first global placement; the RTL declares the scan ports and ties the outputs low"
-
-# The kit's extra rules run on one core and add most of an hour at this size; over
-# 10,000 cells the release deck leaves them out too
-[decks]
-extra_rules = false

@@ -1,0 +1,6 @@
+# Top sign-off with the kit's full DRC deck
+include = ["signoff/xeng.toml"]
+
+# The kit's extra rules, set on explicitly
+[decks]
+extra_rules = true

@@ -1,0 +1,6 @@
+# Partition sign-off with the kit's full DRC deck
+include = ["signoff/xpart.toml"]
+
+# The kit's extra rules, set on explicitly
+[decks]
+extra_rules = true
