@@ -14,6 +14,14 @@ if [ -z "$line" ]; then
     echo "global route gate: FAIL, no congestion table in $log"
     exit 1
 fi
+# A later global route without a table of its own, such as an incremental one after a
+# repair, leaves the table stale
+table_line=$(grep -n -E '^Total +[0-9]+ +[0-9]+ +[0-9.]+% ' "$log" | tail -1 | cut -d: -f1)
+later=$(tail -n +"$table_line" "$log" | grep -c -E '^global_route( |$)')
+if [ "$later" -ne 0 ]; then
+    echo "global route gate: FAIL, $later global routes after the last congestion table in $log"
+    exit 1
+fi
 overflow=$(echo "$line" | awk '{print $9}')
 echo "global route gate: last table of $log: $line"
 if [ "$overflow" -ne 0 ]; then
