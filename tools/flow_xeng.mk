@@ -26,7 +26,7 @@ XENG_ORFS = $(PINNED) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath f
     XPART_FAST_LIB=$(XPART_FAST_LIB) XPART_TYP_LIB=$(XPART_TYP_LIB) XPART_GDS=$(XPART_GDS)
 
 .PHONY: xeng-synth xeng-outline xeng-place xeng-def xeng-check xeng-check-floorplan xeng-timing xeng-picture xeng-clean \
-    xeng-cts xeng-grt xeng-route xeng-final xeng-clock-report xeng-flat-timing xeng-views
+    xeng-cts xeng-grt xeng-route xeng-final xeng-clock-report xeng-flat-timing xeng-views views-check
 
 # Synthesis, with the partition as a macro
 xeng-synth: $(XENG_NETLIST)
@@ -91,22 +91,10 @@ xeng-grt:
 	set -o pipefail; $(XENG_ORFS) $(XENG_KEEP) grt 2>&1 | tee $(XENG_BUILD)/grt.log
 
 # Detailed route and fill, from a global route without overflow. The last table of the
-# global route log is the fresh route after the repairs. A few tracks over the adjusted
-# capacity may stand where the router reports free tracks on every such edge: the
-# detailed route then shows whether they fit.
+# global route log is the fresh route after the repairs.
 XENG_GRT_LOG = $(XENG_BUILD)/grt.log
-XENG_GRT_SPARE ?= 5
 xeng-route:
-	@test -f $(XENG_GRT_LOG) || { echo "Error: no global route, run xeng-grt first"; exit 1; }
-	@overflow=$$(grep -E '^Total +[0-9]+ +[0-9]+ ' $(XENG_GRT_LOG) | tail -1 | awk '{print $$9}'); \
-	free=$$(grep 'GRT-9010' $(XENG_GRT_LOG) | tail -1); \
-	if [ -z "$$overflow" ]; then echo "Error: no congestion table in $(XENG_GRT_LOG)"; exit 1; fi; \
-	if [ "$$overflow" -gt 0 ]; then \
-	    if [ "$$overflow" -gt $(XENG_GRT_SPARE) ] || ! echo "$$free" | grep -q 'all have free tracks'; then \
-	        echo "Error: the last global route overflows by $$overflow tracks ($(XENG_GRT_LOG))"; exit 1; \
-	    fi; \
-	    echo "Warning: the last global route is $$overflow tracks over the adjusted capacity, with free tracks: $$free"; \
-	fi
+	scripts/check_global_route.sh $(XENG_GRT_LOG)
 	rm -f $(XENG_RESULTS)/5_2_* $(XENG_RESULTS)/5_3_* $(XENG_RESULTS)/5_route.* $(XENG_RESULTS)/6_*
 	set -o pipefail; $(XENG_ORFS) $(XENG_KEEP) route 2>&1 | tee $(XENG_BUILD)/route.log
 
@@ -154,9 +142,9 @@ xeng-flat-timing:
 	    grep -E '^(flat timing|FAIL|  |Found)' $$log; \
 	done; done; exit $$status) 2>&1 | tee $(XENG_FLAT_DIR)/summary.txt
 
-# Hand-off views of the top: netlist, extraction, DEF, GDS, constraints, abstract and one timing
-# view a corner, each in a session of its own, from function-mode constraints without the
-# driving cells, which would count into every arc
+# Hand-off views of the top: netlist, extraction, DEF, GDS, constraints, abstract, the H-tree's
+# geometry and one timing view a corner, each in a session of its own, from function-mode
+# constraints without the driving cells, which would count into every arc
 XENG_VIEWS = $(XENG_BUILD)/views
 XENG_CELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell
 XENG_SRAM_LIB = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -179,6 +167,20 @@ xeng-views:
 	cp $(XENG_RESULTS)/6_final.spef $(XENG_VIEWS)/xeng.spef
 	cp $(XENG_FINAL)/xeng.def $(XENG_FINAL)/xeng.gds $(XENG_VIEWS)/
 	cp $(XENG_SDC) constraints/xeng_func.sdc constraints/xeng_shift.sdc $(XENG_VIEWS)/
+	set -o pipefail; ODB_FILE=$(XENG_RESULTS)/6_final.odb HTREE_VIEW=$(XENG_VIEWS)/xeng_htree.csv \
+	    $(LAYOUT) scripts/htree_view.tcl 2>&1 | tee $(XENG_VIEWS)/htree_view.log
+
+# Read-back of the hand-off views of both levels, then the check of files, corners, GDS,
+# H-tree view and flat timing logs
+VIEWS_DIR ?= $(abspath build/views)
+VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+views-check:
+	set -o pipefail; (status=0; for level in xpart xeng; do for step in physical liberty timing; do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_DIR) LEVEL=$$level STEP=$$step \
+	        $(CHECKER) scripts/views_readback.tcl > $(VIEWS_DIR)/readback_$${level}_$$step.log 2>&1 || status=1; \
+	    grep -E '^(views|FAIL)' $(VIEWS_DIR)/readback_$${level}_$$step.log; \
+	done; done; \
+	$(VIEWS_PYTHON) scripts/check_views.py $(VIEWS_DIR) || status=1; exit $$status) 2>&1 | tee $(VIEWS_DIR)/check_views.txt
 
 xeng-clean:
 	rm -rf $(XENG_BUILD)
