@@ -7,7 +7,7 @@ SHELL := /bin/bash
 OUT := build/checks
 SIGNOFF_CORES ?= 8
 
-.PHONY: help ci model bench mutants sim4 dft xpart xeng layout equiv early check signoff views pictures clean
+.PHONY: help ci model bench mutants sim4 dft xpart xeng layout equiv early check signoff drc-full views pictures clean
 
 help:
 	@echo "make ci        everything that CI runs, in order"
@@ -22,6 +22,7 @@ help:
 	@echo "make dft       scan flush through all 20 chains and reset from an unknown state, with their bad-input runs"
 	@echo "make views     hand-off views of both levels in build/views"
 	@echo "make signoff   whole sign-off of both levels and the boundary antenna check (outside CI)"
+	@echo "make drc-full  the kit's DRC with its extra rules on both existing GDS files (outside CI, about 17 minutes)"
 
 # Reference model
 model:
@@ -81,23 +82,45 @@ signoff: layout dft
 	signoff run signoff/xeng.toml -j $(SIGNOFF_CORES) --out build/signoff/xeng
 	scripts/boundary_antenna.sh build/xeng/final/xeng.gds xeng build/antenna
 
-# Hand-off views: GDS, DEF, LEF, one Liberty view a corner, netlist, SPEF and constraints
+# Kit's full DRC deck on both existing GDS files
+# It depends on nothing, so that it checks the layout already built rather than
+# starting the whole flow again. Both levels run even when the first fails.
+drc-full:
+	signoff run signoff/xpart_full_drc.toml --only drc -j 4 --out build/signoff/xpart_full_drc; \
+	xpart=$$?; \
+	signoff run signoff/xeng_full_drc.toml --only drc -j 4 --out build/signoff/xeng_full_drc; \
+	xeng=$$?; \
+	exit $$((xpart | xeng))
+
+# Hand-off views of both levels, read back and checked. They read the built layout, and build it
+# only when a file is missing, since the layout target's steps always run again.
 VIEWS := build/views
 XPART_RESULTS := build/xpart/orfs/results/ihp-sg13g2/xpart/base
-views: layout
-	$(MAKE) -f tools/flow_xeng.mk xeng-views
+XENG_RESULTS := build/xeng/orfs/results/ihp-sg13g2/xeng/base
+XPART_VIEWS := build/xpart/final/xpart.gds build/xpart/final/xpart.def build/xpart/abstract/xpart.lef \
+    build/xpart/abstract/xpart_slow.lib build/xpart/abstract/xpart_typ.lib build/xpart/abstract/xpart_fast.lib \
+    build/xpart/abstract/xpart_abstract.sdc constraints/xpart.sdc constraints/xpart_func.sdc constraints/xpart_shift.sdc \
+    signoff/xpart_ports.toml
+VIEWS_INPUTS := $(XPART_VIEWS) $(XPART_RESULTS)/6_final.v $(XPART_RESULTS)/6_final.spef $(XENG_RESULTS)/6_final.odb \
+    $(XENG_RESULTS)/6_final.spef build/xeng/final/xeng.gds build/xeng/final/xeng.def build/xeng/clock/6_final/xeng.v
+views:
+	@for file in $(VIEWS_INPUTS); do test -s $$file || { echo "views: no $$file, building the layout"; exit 1; }; done \
+	    || $(MAKE) layout
+	$(MAKE) -f tools/flow_xeng.mk xeng-views xeng-flat-timing
 	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)/xpart $(VIEWS)/xeng
-	cp build/xpart/final/xpart.gds build/xpart/final/xpart.def build/xpart/abstract/xpart.lef \
-	    build/xpart/abstract/xpart_slow.lib build/xpart/abstract/xpart_typ.lib build/xpart/abstract/xpart_fast.lib \
-	    constraints/xpart.sdc constraints/xpart_func.sdc constraints/xpart_shift.sdc $(VIEWS)/xpart/
+	mkdir -p $(VIEWS)/xpart $(VIEWS)/xeng/htree $(VIEWS)/xeng/flat_timing
+	cp $(XPART_VIEWS) $(VIEWS)/xpart/
 	cp $(XPART_RESULTS)/6_final.v $(VIEWS)/xpart/xpart.v
 	cp $(XPART_RESULTS)/6_final.spef $(VIEWS)/xpart/xpart.spef
 	cp build/xeng/views/xeng.gds build/xeng/views/xeng.def build/xeng/views/xeng.lef build/xeng/views/xeng_*.lib \
 	    build/xeng/views/xeng.v build/xeng/views/xeng.spef build/xeng/views/xeng*.sdc $(VIEWS)/xeng/
-	@ls -l $(VIEWS)/xpart $(VIEWS)/xeng
+	cp flow/xeng/htree.tcl flow/xeng/htree_wires.tcl flow/xeng/clock_common.tcl build/xeng/views/xeng_htree.csv \
+	    $(VIEWS)/xeng/htree/
+	cp build/xeng/flat_timing/*.log build/xeng/flat_timing/summary.txt $(VIEWS)/xeng/flat_timing/
+	cp doc/port_budgets.rst $(VIEWS)/
+	$(MAKE) -f tools/flow_xeng.mk views-check
 
-# Small pictures of both levels, placed and routed, for runs/
+# Small pictures of both levels, placed and routed, and of the top's clock structure, for runs/
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 pictures:
 	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=640 PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/xpart/place/xpart_placed.def \
@@ -108,6 +131,11 @@ pictures:
 	    IMAGE_FILE=$(CURDIR)/runs/xpart_routed.png openroad -exit -no_init -threads 4 flow/common/save_picture.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=640 PLATFORM_DIR=$(PLATFORM_DIR) XPART_LEF=$(CURDIR)/build/xpart/abstract/xpart.lef \
 	    DEF_FILE=build/xeng/final/xeng.def IMAGE_FILE=$(CURDIR)/runs/xeng_routed.png openroad -exit -no_init -threads 4 flow/xeng/picture.tcl
+	rm -f runs/xeng_clock.png
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=800 PLATFORM_DIR=$(PLATFORM_DIR) XPART_LEF=$(CURDIR)/build/xpart/abstract/xpart.lef \
+	    DEF_FILE=build/xeng/final/xeng.def IMAGE_FILE=$(CURDIR)/runs/xeng_clock.png \
+	    timeout 300 openroad -gui -no_init -threads 4 flow/xeng/clock_picture.tcl
+	test -s runs/xeng_clock.png
 
 clean:
 	rm -rf build/xpart build/xeng $(OUT)

@@ -69,9 +69,9 @@ puts [format "  whole design: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, 
 if {$setup_wns < 0} { fail [format "setup misses by %.3f ns" $setup_wns] }
 if {$hold_wns < 0} { fail [format "hold misses by %.3f ns" $hold_wns] }
 
-# Worst hold path through a set of pins, as slack, start and end
-proc worst_hold {pins} {
-    set ends [find_timing_paths -path_delay min -through $pins -group_path_count 1 -sort_by_slack]
+# Worst setup or hold path through a set of pins, as slack, start and end
+proc worst_path {delay pins} {
+    set ends [find_timing_paths -path_delay $delay -through $pins -group_path_count 1 -sort_by_slack]
     if {[llength $ends] == 0} { return {} }
     set end [lindex $ends 0]
     return [list [get_property $end slack] [get_full_name [get_property $end startpoint]] \
@@ -82,7 +82,7 @@ proc print_hold {label pins} {
         fail "$label: no pins"
         return
     }
-    set worst [worst_hold $pins]
+    set worst [worst_path min $pins]
     if {$worst eq ""} {
         puts [format "  %-34s no timed hold path" $label]
         return
@@ -118,6 +118,47 @@ puts "  partition to top"
 foreach partition $partitions {
     print_hold "$partition outputs" [get_pins -quiet $partition/* -filter "direction == output"]
 }
+
+# Print the worst setup and hold path through a set of pins
+proc print_both {label pins} {
+    if {[llength $pins] == 0} {
+        fail "$label: no pins"
+        return
+    }
+    foreach {check delay} {setup max hold min} {
+        set worst [worst_path $delay $pins]
+        if {$worst eq ""} {
+            fail "$label: no timed $check path"
+            continue
+        }
+        lassign $worst slack start end
+        puts [format "  %-26s %-5s %7.3f ns  %s -> %s" $label $check $slack $start $end]
+        if {$slack < 0} { fail "$label: $check misses by [format %.3f $slack] ns" }
+    }
+}
+proc bus_pins {instance patterns} {
+    set pins {}
+    foreach pattern $patterns {
+        foreach pin [get_pins -quiet $instance/$pattern] { lappend pins $pin }
+    }
+    return $pins
+}
+
+# Phase broadcast and readout hops, setup and hold. The readout chain starts at u_part0,
+# whose rdi_* pins are tied off, and ends at the top's collector.
+puts "  broadcast and readout, setup and hold ($corner $mode)"
+set chain_head [lindex $partitions 0]
+set chain_tail [lindex $partitions end]
+foreach partition $partitions {
+    print_both "$partition ph_apply" [bus_pins $partition ph_apply]
+    print_both "$partition ph_bus" [bus_pins $partition {ph_valid ph_addr* ph_data*}]
+    if {$partition ne $chain_head} {
+        print_both "$partition rdi_in" [bus_pins $partition {rdi_valid rdi_data* rdi_last}]
+    }
+    print_both "$partition rdo_ready_in" [bus_pins $partition rdo_ready]
+}
+print_both "$chain_tail rdo_out_top" [bus_pins $chain_tail {rdo_valid rdo_data* rdo_last}]
+puts "  broadcast and readout done"
 
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end

@@ -1,0 +1,181 @@
+# Hand-off view check
+
+import re
+import sys
+from pathlib import Path
+
+CORNERS = {"slow": (1.08, 125.0), "typ": (1.20, 25.0), "fast": (1.32, -40.0)}
+CLOCKED_OUTPUT = {"xpart": "rdo_valid", "xeng": "vis_valid"}
+FLAT_RUNS = [f"flat_{corner}_{mode}.log" for corner in ("slow", "fast") for mode in ("func", "shift")]
+
+EXPECTED = {
+    "xpart": ["xpart.gds", "xpart.def", "xpart.lef", "xpart_slow.lib", "xpart_typ.lib", "xpart_fast.lib",
+              "xpart.v", "xpart.spef", "xpart.sdc", "xpart_func.sdc", "xpart_shift.sdc", "xpart_abstract.sdc",
+              "xpart_ports.toml"],
+    "xeng": ["xeng.gds", "xeng.def", "xeng.lef", "xeng_slow.lib", "xeng_typ.lib", "xeng_fast.lib",
+             "xeng.v", "xeng.spef", "xeng.sdc", "xeng_func.sdc", "xeng_shift.sdc", "xeng_views.sdc",
+             "htree/htree.tcl", "htree/htree_wires.tcl", "htree/clock_common.tcl", "htree/xeng_htree.csv",
+             "flat_timing/summary.txt"] + [f"flat_timing/{run}" for run in FLAT_RUNS],
+    ".": ["port_budgets.rst"],
+}
+
+failures = []
+
+
+def fail(text):
+    failures.append(text)
+    print(f"FAIL  {text}")
+
+
+# Check that every view is there and not empty
+def check_files(root):
+    print("views: files")
+    for level, names in EXPECTED.items():
+        for name in names:
+            path = root / level / name
+            if not path.is_file():
+                fail(f"{path}: missing")
+            elif path.stat().st_size == 0:
+                fail(f"{path}: empty")
+            else:
+                print(f"  {path.relative_to(root).as_posix():36s} {path.stat().st_size:>11,d} bytes")
+
+
+# Read a Liberty view's header and the first rise delay from clk to one output
+def liberty_arc(path, pin):
+    text = path.read_text()
+    name = re.search(r'library\s*\(\s*"?(\w+)"?\s*\)', text)
+    voltage = re.search(r"nom_voltage\s*:\s*([-\d.]+)", text)
+    temperature = re.search(r"nom_temperature\s*:\s*([-\d.]+)", text)
+    start = text.find(f'pin("{pin}")')
+    arc = None
+    if start >= 0:
+        arc = re.search(r'related_pin\s*:\s*"clk";\s*timing_type\s*:\s*rising_edge;.*?cell_rise\(\w+\)\s*\{\s*'
+                        r'values\("([-\d.eE]+)', text[start:start + 4000], re.S)
+    if not (name and voltage and temperature and arc):
+        return None
+    return name.group(1), float(voltage.group(1)), float(temperature.group(1)), float(arc.group(1))
+
+
+# Check each corner's header and that clock to output shrinks from slow to fast
+def check_liberty(root):
+    print("views: Liberty headers and one clock-to-output arc")
+    for level, pin in CLOCKED_OUTPUT.items():
+        delays = {}
+        for corner, (voltage, temperature) in CORNERS.items():
+            path = root / level / f"{level}_{corner}.lib"
+            if not path.is_file():
+                continue
+            found = liberty_arc(path, pin)
+            if found is None:
+                fail(f"{path}: no header or no clk -> {pin} arc")
+                continue
+            name, lib_voltage, lib_temperature, delay = found
+            print(f"  {path.name:16s} library {name}, {lib_voltage:.2f} V, {lib_temperature:.0f} C, "
+                  f"clk -> {pin} rise {delay:.3f} ns")
+            if name != f"{level}_{corner}":
+                fail(f"{path}: library {name}, not {level}_{corner}")
+            if abs(lib_voltage - voltage) > 1e-6 or abs(lib_temperature - temperature) > 1e-6:
+                fail(f"{path}: {lib_voltage} V, {lib_temperature} C, not the {corner} corner")
+            delays[corner] = delay
+        if len(delays) == 3 and not delays["slow"] > delays["typ"] > delays["fast"]:
+            fail(f"{level}: clk -> {pin} is not slowest at slow and fastest at fast: {delays}")
+
+
+def lef_size(path):
+    match = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", path.read_text()) if path.is_file() else None
+    return (float(match.group(1)), float(match.group(2))) if match else None
+
+
+# Stream both GDS files, and compare the partition inside the top with the partition's own
+def check_gds(root):
+    print("views: GDS")
+    try:
+        import klayout.db as kdb
+    except ImportError:
+        fail("no klayout module to read the GDS views")
+        return
+    counts = {}
+    for level in ("xpart", "xeng"):
+        path = root / level / f"{level}.gds"
+        if not path.is_file():
+            continue
+        layout = kdb.Layout()
+        layout.read(str(path))
+        tops = [cell.name for cell in layout.top_cells()]
+        if tops != [level]:
+            fail(f"{path}: top cells {tops}, not {level}")
+            continue
+        top = layout.top_cell()
+        size = lef_size(root / level / f"{level}.lef")
+        box = top.dbbox()
+        print(f"  {path.name}: top cell {level}, {box.width():.2f} x {box.height():.2f} um, LEF {size}")
+        if size is None or box.width() < size[0] - 0.01 or box.height() < size[1] - 0.01:
+            fail(f"{path}: the cell does not cover the abstract's outline {size}")
+        partition = layout.cell("xpart")
+        if partition is None:
+            fail(f"{path}: no xpart cell")
+            continue
+        shapes = sum(partition.shapes(layer).size() for layer in layout.layer_indexes())
+        counts[level] = (shapes, partition.child_instances())
+        if level == "xeng":
+            placed = sum(1 for inst in top.each_inst() if inst.cell.name == "xpart")
+            print(f"  xeng.gds: {placed} xpart instances, each {shapes} shapes and {partition.child_instances()} cells")
+            if placed != 4:
+                fail(f"{path}: {placed} xpart instances, not 4")
+    if len(counts) == 2 and counts["xpart"] != counts["xeng"]:
+        fail(f"the xpart cell in xeng.gds differs from xpart.gds: {counts['xeng']} against {counts['xpart']}")
+
+
+# Check the H-tree view's header and contents
+def check_htree(root):
+    print("views: H-tree view")
+    path = root / "xeng" / "htree" / "xeng_htree.csv"
+    if not path.is_file():
+        return
+    lines = path.read_text().splitlines()
+    if not lines or "written by scripts/htree_view.tcl" not in lines[0]:
+        fail(f"{path}: no header naming its script")
+    kinds = {}
+    layers = set()
+    for line in lines:
+        if line.startswith("#") or line.startswith("kind,"):
+            continue
+        fields = line.split(",")
+        kinds[fields[0]] = kinds.get(fields[0], 0) + 1
+        if fields[0] == "corridor":
+            layers.add(fields[2])
+    print(f"  {path.name}: {kinds}")
+    if kinds.get("tap", 0) != 4 or kinds.get("buffer", 0) == 0 or layers != {"TopMetal1", "TopMetal2"}:
+        fail(f"{path}: expected 4 taps, buffers and corridors on TopMetal1 and TopMetal2")
+
+
+# Check that each flat timing run finished clean and holds the broadcast and readout rows
+def check_flat(root):
+    print("views: flat timing logs")
+    for run in FLAT_RUNS:
+        path = root / "xeng" / "flat_timing" / run
+        if not path.is_file():
+            continue
+        text = path.read_text()
+        block = re.search(r"broadcast and readout, setup and hold.*?broadcast and readout done", text, re.S)
+        rows = len(re.findall(r"^  u_part\d \S+\s+(?:setup|hold)\s", block.group(0), re.M)) if block else 0
+        done = re.search(r"^flat timing: \w+ \w+ done, (\d+) failed", text, re.M)
+        print(f"  {run}: {rows} broadcast and readout rows, {done.group(0) if done else 'unfinished'}")
+        if not done or done.group(1) != "0" or rows == 0:
+            fail(f"{path}: unfinished, failed or without broadcast and readout rows")
+
+
+def main():
+    root = Path(sys.argv[1]) if len(sys.argv) > 1 else Path("build/views")
+    check_files(root)
+    check_liberty(root)
+    check_gds(root)
+    check_htree(root)
+    check_flat(root)
+    print(f"views: {len(failures)} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
