@@ -1,22 +1,42 @@
 #!/bin/bash
 # Top-level bench in Poppy
-# Usage: tools/sim4_bench.sh [SEED]
+# Usage: tools/sim4_bench.sh [SEED] [rtl|netlist]
 set -u
 cd "$(dirname "$0")/.."
 
 seed=${1:-1}
-out=build/poppy
-mkdir -p "$out"
+view=${2:-rtl}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+xpart_netlist=build/xpart/orfs/results/ihp-sg13g2/xpart/base/6_final.v
+xeng_netlist=build/xeng/orfs/results/ihp-sg13g2/xeng/base/6_final.v
+case $view in
+  rtl) out=build/poppy ;;
+  netlist) out=build/poppy_netlist ;;
+  *) echo "four-state: unknown view $view"; exit 1 ;;
+esac
+mkdir -p "$out"
 
-# File list: kit SRAM models, clock-gate cell model, design RTL, bench
+# File list: kit SRAM models, the design as RTL or as both final netlists with the kit's cell
+# models, then the bench with its probes
 {
   echo "+define+FUNCTIONAL"
   echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
   echo "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
-  echo "tb/cells/sg13g2_slgcp_1.sv"
-  python3 -c 'import json; print("\n".join(json.load(open("designs/xeng.json"))["files"]))'
+  if [ "$view" = rtl ]; then
+    echo "tb/cells/sg13g2_slgcp_1.sv"
+    python3 -c 'import json; print("\n".join(json.load(open("designs/xeng.json"))["files"]))'
+  else
+    for netlist in "$xpart_netlist" "$xeng_netlist"; do
+      [ -s "$netlist" ] || { echo "four-state: FAIL, no netlist $netlist"; exit 1; }
+    done
+    echo "-nospecify"
+    echo "$cells/sg13g2_udp.v"
+    echo "$cells/sg13g2_stdcell.v"
+    echo "$xpart_netlist"
+    echo "$xeng_netlist"
+  fi
   cat tb/xeng_tb.f
 } > "$out/xeng_tb.f"
 
@@ -47,8 +67,28 @@ for plusargs in "${runs[@]}"; do
   run "$(echo $plusargs | tr -d '+' | tr ' =' ',-')" --seed "$seed" $plusargs
 done
 
-# Random two-state start of the design, with resets at their minimum length
-run "random_start" --seed "$seed" --two-state=random:$((seed + 6)) --two-state-module xeng +test=reset_first
+# Random two-state start of the design, with resets at their minimum length. The netlist view
+# leaves it out: from a random start it ran over half an hour.
+total=${#runs[@]}
+if [ "$view" = rtl ]; then
+  run "random_start" --seed "$seed" --two-state=random:$((seed + 6)) --two-state-module xeng +test=reset_first
+  total=$((total + 1))
+fi
 
-echo "four-state: $((${#runs[@]} + 1 - failed)) passed, $failed failed"
+# The probes must have run in every log, and the strobe-to-apply count must stand in some
+for log in "$out"/test-*.log; do
+  if ! grep -q 'applied strobes checked at the partition ports' "$log"; then
+    echo "FAIL  $(basename "$log" .log): the probes did not run"
+    failed=$((failed + 1))
+  fi
+done
+worst=$(grep -h '^FIGURE apply_cycles' "$out"/test-*.log | sort -k3 -n | tail -1)
+if [ -z "$worst" ]; then
+  echo "FAIL  no run gave a FIGURE apply_cycles line"
+  failed=$((failed + 1))
+else
+  echo "four-state $view: worst $worst"
+fi
+
+echo "four-state $view: $((total - failed)) passed, $failed failed"
 [ $failed -eq 0 ]
