@@ -112,10 +112,37 @@ The array size is the design's sizing parameter ``ARRAY_COLUMNS`` of the
 partition (2 or 4 columns of 4 rows). The plan allows 8, 16 or 32 cells. At
 32 cells a tile needs three groups a cycle, more than a single-port bank gives
 with one staging register, so 32 is ruled out without a new read schedule.
-The first synthesis gave about 29,000 partition cells with 16, against the
-estimate of 17,000, so the partition is built with 8 cells, which brings it
-nearest the estimate. The README gives the cell counts of both sizes and the
-runs that made them.
+The first synthesis gave 27,697 partition cells with 16 array cells (run r01),
+against the estimate of 17,000, so the partition is built with 8 cells, which
+brings it nearest the estimate. The sizes that the runs support are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized cells
+     - Without buffers and ties
+     - Runs
+   * - ``xpart``, 8 array cells
+     - 17,000
+     - 22,553
+     - 20,818
+     - r02, r10
+   * - ``xeng``, its own logic
+     - 13,000
+     - 5,743
+     - 5,410
+     - r03, r10
+   * - both levels, four partitions
+     - about 81,000
+     - 95,955
+     - 88,682
+     - r10
+
+The last two columns count the synthesized netlists as sign-off does (figures
+``synth_cells`` and ``logic_cells``), and the last row sums the top and four
+partitions.
 
 Timing margins
 --------------
@@ -130,7 +157,7 @@ of hold at the slow corner, so hold buffers are planned at those pins.
 ``ph_apply`` is driven from one top register into the phase-set registers of
 all four partitions, in one cycle. The five-cycle strobe latency leaves no
 room for another stage, so this wire runs across half the spine and into each
-partition's port corner, a run of about 1.2 mm.
+partition's spine pins, a run of about 1.2 mm.
 
 Clocks, resets and modes
 ------------------------
@@ -220,6 +247,14 @@ sit behind a wrapper and gate the write side, the array and the accumulator
 logic of each partition and the evaluator in the top. Synchronizers and the
 reset synchronizer have their own wrappers.
 
+An accumulator bank's memory enable (``A_MEN``) is high only in cycles in
+which the bank is read or written, so an idle bank is never selected and draws
+no access power. The integrating bank is read once for each product of a
+pass, except in the first block of an integration, and each word that is
+read is written back within 16 cycles of its read. The draining bank is read
+once for each of its 480 words, in address order from 0 to 479. In every
+other cycle the enable is low.
+
 Test
 ----
 
@@ -262,7 +297,11 @@ horizontal channel of 50 um at most between the rows.
 
 In R0 a partition's pins lie on its east edge (the spine) and its south edge
 (the channel), grouped near the south-east corner that faces the centre of
-the die. Its SRAMs stand in one column against the west edge, each pin edge
+the die. The spine-side group starts 80 um from that corner. Facing
+partitions' nearest pins then stand 209 um apart across the channel, more
+than the spine is wide, so each net that the top broadcasts to all four
+partitions crosses the junction on one wire anywhere across the spine rather
+than along the partitions' corners (run r11). Its SRAMs stand in one column against the west edge, each pin edge
 facing a logic band. From north to south: accumulator bank 1 (R0), band B,
 accumulator bank 0 (MX), band C, corner-turn bank 1 (R0), band A, and
 corner-turn bank 0 (MX) on the channel side. Bands A and B hold only what
@@ -276,11 +315,14 @@ Utilization means standard-cell area over the core area not covered by
 macros, taken on the netlist after scan replacement and before placement
 buffering. It starts at 52% in the partition, and the outline follows from
 the synthesized area. The SRAM column is one macro wide (784.8 um) and four
-macros tall (765.4 um) plus the bands. Bands A and B are sized at 32% of
+macros tall (765.4 um) plus the bands. Bands A and B are sized at 28% of
 the area of what they hold, below the 52% of the whole, because every
-signal of band A or B leaves it through its mouth onto the logic column,
-and the clock tree and the hold buffers into the SRAM data inputs must fit
-beside their loads (run r06). The top is two partition widths plus the spine
+signal of band A or B leaves it through its mouth onto the logic column on
+Metal3 and Metal5, and the clock tree and the hold buffers into the SRAM data
+inputs must fit beside their loads (runs r06 and r11). The core's west margin
+is one global-routing cell (7.2 um), so that each SRAM's east end does not
+split a routing cell at a band's mouth, and cells keep out of the column's
+corners beside the mouths (run r11). The top is two partition widths plus the spine
 wide and two partition heights plus the channel tall, so for a square top
 the partition must stand (spine - channel) / 2 taller than wide, and band C
 grows until it does. The logic column takes the rest of the area at 52%.
@@ -300,7 +342,9 @@ grows until it does. The logic column takes the rest of the area at 52%.
        49.44 um channel tall
 
 The spine is held at its floor: the turned SRAM, two 10 um halos and a
-120 um logic column. The top's own logic needs about 81 um of it.
+120 um logic column. The top's own logic needs about 81 um of it. Cells keep
+out of the spine's four corners at the junction, 60 um square, where the
+broadcast wires to the partitions turn (run r11).
 
 The spine holds the top's logic near the centre of the die and the 64x64 SRAM
 turned R90 (64 x 784 um). Samples enter at the west end of the channel and

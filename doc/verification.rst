@@ -16,6 +16,51 @@ Verilator and runs every entry of the design description, and in the
 four-state simulator (``make sim4``), which adds one run from a random
 two-state start of the design.
 
+Probes
+------
+
+Two rules of the specification can only be seen inside the design, and
+sign-off's design check refuses a bench that binds to or names anything below
+the top's ports. They are therefore checked by probes in their own file,
+``tb/xeng_tb_probes.sv``, which ``tb/xeng_tb.f`` adds to the bench. The
+four-state runs read that list, so they carry the probes (``make sim4`` on
+the RTL, ``make sim4-netlist`` on both final netlists). Sign-off's design
+check refuses binds in the design's own bench, so its bench and gate-level
+runs leave the probes out. The partition's sign-off configuration adds the
+bench with its probes as an extra bench of two runs (``test=workload`` and
+``test=first_frame``), which sign-off's coverage and mutant runs include,
+except at a release. The bench notes in its log whether the probes were
+bound, and with them bound it also requires every probe to have run.
+
+The probes bind to module names, which stay the same in the RTL and in the
+final netlists, so the same file serves a netlist run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Where it is probed
+     - How it is checked
+   * - New phase parameters at most 5 cycles after the strobe, on the same
+       cycle in all four partitions
+     - ``ph_apply`` at the port of each ``xpart``
+     - The bench counts ``clk`` edges from the one that takes ``blk_strobe``
+       at the top's port to the one at which each partition takes
+       ``ph_apply``. A strobe that the interface specification applies must
+       reach all four partitions on one edge, at most 5 edges later. After
+       any other strobe (evaluation off, paused, no set ready, or a second
+       strobe for one block) ``ph_apply`` must stay low. The run prints the
+       largest count as ``FIGURE apply_cycles``.
+   * - An accumulator bank's enable is high only when the bank is accessed
+       (specification, section on memories and wrappers)
+     - ``A_MEN``, ``A_WEN`` and ``A_ADDR`` of each
+       RM_IHPSG13_1P_512x64_c2_bm_bist whose instance name holds
+       ``acc_bank``
+     - Every cycle with the enable high must be a write, a read whose word
+       is written back within 16 cycles, or a read of the next word of a
+       dump, in address order from 0 to 479. An enable that stays high in an
+       idle bank fails at its first idle cycle.
+
 Bench runs
 ----------
 
@@ -95,11 +140,33 @@ gives the commands.
      - 30 of 30 and 20 of 20 in control logic caught
      - ``make mutants``
    * - mutants, partition level
-     - 30 of 30 and 19 of 20 in control logic caught, 1 survivor (below)
-     - ``make mutants``
+     - 30 of 30 and 20 of 20 in control logic caught; accumulator bank 0's
+       enable stuck at 1 is caught by the probed bench's workload run. A
+       release run, which reads the design's own bench alone, catches 19
+       of 20
+     - ``make mutants``, sign-off 1.6d
    * - four-state runs
      - 12 passed, 0 failed, one from a random start state
      - ``make sim4``
+   * - strobe to ``ph_apply``, with the probes
+     - ``FIGURE apply_cycles 2``: every applied strobe (273 in the 12 RTL
+       runs) reaches all four partitions on the edge 2 cycles after the
+       one that takes the strobe, against the limit of 5, and no other
+       strobe is followed by ``ph_apply``
+     - ``make sim4`` (RTL) and ``make sim4-netlist`` (both final
+       netlists), and once by hand with the final partition netlist under
+       the top's RTL
+   * - accumulator bank enables, with the probes
+     - no cycle against the rule in any run; the workload run checks 15,360
+       writes and 13,440 reads (3,840 of them dump reads) over the eight
+       banks
+     - the same runs
+   * - bad-input runs of the probes
+     - ``ph_apply`` a cycle late into ``u_part2`` (2, 2, 3 and 2 cycles),
+       4 cycles late into all four, applied without a ready set, and bank 0's
+       enable tied high in the RTL and in the partition netlist: each run
+       fails
+     - RTL and netlist copies outside the repository
    * - reference model self-checks
      - 14 passed, 0 failed
      - ``make model``
@@ -117,16 +184,21 @@ gives the commands.
 Weaknesses
 ----------
 
-* One mutant of the partition survives: accumulator bank 0's enable stuck
-  at 1. The write enable still follows real requests, so the bank's contents
-  never change, and the extra reads refresh an output register that both of
-  its users sample only one cycle after a read of their own. No output
-  differs in any cycle, so no port-level test can see it; sign-off's own
-  analysis did not settle it either. The two lost-reset survivors of the
-  first mutant run are now caught by the reset sweep of ``test=reset_traffic``.
-* The assertions that the ramp stage changes sets only on a marked word, and
-  that ``ph_apply`` arrives within its bound, are in the RTL and are not
-  observable at the top's ports. The frames cover their effect.
+* Accumulator bank 0's enable stuck at 1 changes no output in any cycle:
+  the write enable still follows real requests, so the bank's contents never
+  change, and the extra reads refresh an output register that both of its
+  users sample only one cycle after a read of their own. Only the bank probe
+  sees it, at the first idle cycle, so a release run of sign-off, which
+  leaves extra benches out, counts it as a survivor (19 of 20 in control
+  logic). The two lost-reset survivors of the first mutant run are caught by
+  the reset sweep of ``test=reset_traffic``.
+* The strobe-to-``ph_apply`` count and the bank enable rule are checked only
+  where the probes are bound: the four-state runs on the RTL and on both
+  final netlists, and the partition's extra bench in sign-off's coverage and
+  mutant runs. Sign-off's own bench and gate-level runs leave both rules
+  out, and the ``FIGURE apply_cycles`` line is not a sign-off figure. The assertion that the ramp stage changes sets only on a marked word
+  is in the RTL and is not observable at the top's ports. The frames cover
+  its effect.
 * Sign-off's gate-level runs of the bench and its crossing check run on
   the final netlists of both levels (runs r06 and r10). The scan flush and
   the reset check run on the final netlists too, with the clock trees and

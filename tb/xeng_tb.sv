@@ -372,6 +372,15 @@ module xeng_tb;
   bit strobe_after_reset_due;
   bit watch_seen;
   longint frame_first_cycle;
+  realtime edge_time;
+
+  // Strobe to ph_apply at the partition ports
+  localparam int ApplyLimit = 5;
+  bit apply_due;
+  longint apply_strobe_cycle;
+  int apply_cycles [4];
+  int apply_most;
+  int applies_checked;
 
   // Visibility side
   longint ready_low_until;
@@ -461,6 +470,8 @@ module xeng_tb;
 
     // Clear the stream on rst_n
     if (rst_n !== 1'b1) begin
+      design_up = 0;
+      apply_due = 0;
       if (clk_domain_up) begin
         model_clk_reset();
         stream_go = 0;
@@ -485,6 +496,7 @@ module xeng_tb;
       release_count++;
       if (release_count < 3) return;
       clk_domain_up = 1;
+      design_up = 1;
       strobe_after_reset_due = strobe_after_reset;
       strobe_after_reset = 0;
     end
@@ -504,6 +516,7 @@ module xeng_tb;
     if (block_open && stream_word == 0 && now == strobe_cycle) begin
       blk_strobe = 1'b1;
       last_strobe_applied = model_strobe();
+      if (last_strobe_applied && probes_bound) expect_apply(now);
       if (trace)
         note($sformatf("strobe for block %0d at cycle %0d: eval %b paused %b applied %b, next block number %04h",
                        stream_block, now, model_eval_on, model_paused, last_strobe_applied, model_block_number));
@@ -531,14 +544,71 @@ module xeng_tb;
     else vis_ready = (random_below(100) < ready_percent);
   endtask
 
+  // An applied strobe must reach all four partitions on one edge, within the limit
+  task automatic expect_apply(longint strobe_cycle_taken);
+    if (apply_due) fail($sformatf("strobe in cycle %0d while the one in cycle %0d still waits for ph_apply",
+                                  strobe_cycle_taken, apply_strobe_cycle));
+    apply_due = 1;
+    apply_strobe_cycle = strobe_cycle_taken;
+    for (int p = 0; p < 4; p++) apply_cycles[p] = -1;
+  endtask
+
+  // Count edges from the one that takes the strobe to the one that takes ph_apply
+  task automatic check_apply();
+    int seen;
+    int most;
+    bit same;
+    for (int p = 0; p < 4; p++) begin
+      while (apply_times[p].size() > 0) begin
+        realtime taken;
+        longint cycle;
+        taken = apply_times[p].pop_front();
+        cycle = clock_count - longint'($rtoi((edge_time - taken) / clk_period + 0.5));
+        if (!apply_due || apply_cycles[p] >= 0)
+          fail($sformatf("ph_apply taken by partition %0d in cycle %0d with no applied strobe waiting for it", p, cycle));
+        else
+          apply_cycles[p] = int'(cycle - apply_strobe_cycle);
+      end
+    end
+    if (!apply_due) return;
+
+    seen = 0;
+    most = 0;
+    same = 1;
+    for (int p = 0; p < 4; p++) begin
+      if (apply_cycles[p] >= 0) seen++;
+      if (apply_cycles[p] > most) most = apply_cycles[p];
+      if (apply_cycles[p] != apply_cycles[0]) same = 0;
+    end
+    if (seen == 4) begin
+      if (!same || most > ApplyLimit)
+        fail($sformatf("ph_apply taken %0d, %0d, %0d and %0d cycles after the strobe in cycle %0d, limit %0d on one edge",
+                       apply_cycles[0], apply_cycles[1], apply_cycles[2], apply_cycles[3], apply_strobe_cycle,
+                       ApplyLimit));
+      if (most > apply_most) apply_most = most;
+      if (trace) note($sformatf("ph_apply %0d cycles after the strobe in cycle %0d", most, apply_strobe_cycle));
+      applies_checked++;
+      apply_due = 0;
+    end else if (clock_count - apply_strobe_cycle >= ApplyLimit) begin
+      fail($sformatf("ph_apply taken by %0d of 4 partitions within %0d cycles of the strobe in cycle %0d", seen,
+                     ApplyLimit, apply_strobe_cycle));
+      apply_due = 0;
+    end
+  endtask
+
   // Sample phase, at the falling edge ahead of the next rising edge
   task automatic sample_phase();
+    while (probe_errors.size() > 0 && error_count < error_limit) fail(probe_errors.pop_front());
+
     if (!clk_domain_up) begin
       if (in_ready !== 1'b0) fail("in_ready not low in rst_n or in the two cycles after it");
       if (vis_valid !== 1'b0) fail("vis_valid not low in rst_n or in the two cycles after it");
+      for (int p = 0; p < 4; p++) apply_times[p].delete();
       vis_stall = 0;
       return;
     end
+
+    check_apply();
 
     if ($isunknown(in_ready) || $isunknown(vis_valid)) fail("in_ready or vis_valid unknown");
 
@@ -600,6 +670,7 @@ module xeng_tb;
     forever begin
       @(posedge clk);
       clock_count++;
+      edge_time = $realtime;
       #(clk_period / 4.0);
       drive_phase();
       @(negedge clk);
@@ -1837,6 +1908,21 @@ module xeng_tb;
     strobe_after_reset_due = 0;
     watch_seen = 0;
     frame_first_cycle = 0;
+    edge_time = 0;
+    apply_due = 0;
+    apply_strobe_cycle = 0;
+    for (int p = 0; p < 4; p++) begin
+      apply_cycles[p] = -1;
+      apply_probe_seen[p] = 0;
+      apply_times[p].delete();
+    end
+    apply_most = 0;
+    applies_checked = 0;
+    design_up = 0;
+    bank_reads = 0;
+    bank_writes = 0;
+    drain_reads = 0;
+    probe_errors.delete();
     ready_low_until = 0;
     vis_stall = 0;
     stall_data = '0;
@@ -1927,6 +2013,21 @@ module xeng_tb;
     if (vis_valid !== 1'b0) fail("vis_valid high at the end");
     if (frames_checked != frames_expected || beat_index != 0)
       fail($sformatf("%0d frames expected, %0d checked", frames_expected, frames_checked));
+    if (apply_due) fail($sformatf("the strobe in cycle %0d never reached all four partitions", apply_strobe_cycle));
+
+    // Probes, where they are bound
+    if (probes_bound) begin
+      for (int p = 0; p < 4; p++) begin
+        if (!apply_probe_seen[p]) fail($sformatf("no ph_apply probe ran in partition %0d", p));
+      end
+      if (bank_probes != 8) fail($sformatf("%0d accumulator bank probes, expected 8", bank_probes));
+      note($sformatf("accumulator banks: %0d writes and %0d reads checked, %0d of them dump reads", bank_writes,
+                     bank_reads, drain_reads));
+      note($sformatf("%0d applied strobes checked at the partition ports", applies_checked));
+      if (applies_checked > 0) $display("FIGURE apply_cycles %0d", apply_most);
+    end else begin
+      note("no probes bound, so ph_apply and the accumulator bank enables went unchecked");
+    end
     note($sformatf("%0d frames, %0d blocks, %0d strobes, %0d errors", frames_checked, blocks_accepted,
                    strobes_given, error_count));
     if (error_count == 0) $display("BENCH PASS");

@@ -134,4 +134,15 @@ package xeng_tb_pkg;
     return z ^ (z >> 31);
   endfunction
 
+  // Shared with the probes bound into the partitions and their SRAMs
+  bit probes_bound = 0;
+  bit design_up;
+  bit apply_probe_seen [4];
+  realtime apply_times [4][$];
+  int bank_probes = 0;
+  longint bank_reads;
+  longint bank_writes;
+  longint drain_reads;
+  string probe_errors [$];
+
 endpackage
