@@ -7,7 +7,7 @@ SHELL := /bin/bash
 OUT := build/checks
 SIGNOFF_CORES ?= 8
 
-.PHONY: help ci model bench mutants sim4 dft xpart xeng layout equiv early check signoff drc-full views pictures clean
+.PHONY: help ci model bench mutants sim4 dft xpart xeng layout equiv early check signoff drc-full views pictures clean sim4-netlist
 
 help:
 	@echo "make ci        everything that CI runs, in order"
@@ -15,6 +15,7 @@ help:
 	@echo "make bench     lock, design, bench and coverage checks at both levels"
 	@echo "make mutants   mutant runs of the bench at both levels"
 	@echo "make sim4      the bench in the four-state simulator, with one run from a random start state"
+	@echo "make sim4-netlist  the bench with its probes in the four-state simulator on both final netlists"
 	@echo "make layout    both levels to GDS, with the top's clock report and flat timing at both corners"
 	@echo "make equiv     equivalence of both final netlists with the RTL"
 	@echo "make early     early sign-off of constraints on the placed databases"
@@ -44,6 +45,9 @@ mutants:
 sim4:
 	tools/sim4_bench.sh 1
 
+sim4-netlist: layout
+	tools/sim4_bench.sh 1 netlist
+
 # Layout of both levels to GDS, then the top's clock targets and flat timing over both levels
 xpart:
 	$(MAKE) -f flow/xpart/Makefile all
@@ -72,7 +76,7 @@ check: layout
 dft: layout
 	$(MAKE) -f tools/dft.mk scan-flush reset-x dft-mutants
 
-CI_STEPS := model bench mutants sim4 layout equiv early check dft
+CI_STEPS := model bench mutants sim4 layout sim4-netlist equiv early check dft
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 

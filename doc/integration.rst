@@ -1,112 +1,606 @@
 Nottoway-XENG integration notes
 ===============================
 
-Nottoway-XENG sits between the chip's input deframer and its visibility
-framer. This note tells you what the chip must provide at its ports, how
-software brings it up, and which views the block hands over. The interface
-specification is the reference for every port and register.
+Nottoway-XENG is the X-engine of a 16-input correlator in IHP SG13G2 at
+115 MHz. Its top level ``xeng`` is a hard block of 2608.32 x 2646.00 um that
+sits between the chip's input deframer and its visibility framer, and holds
+four instances of the hardened partition ``xpart`` (1201.92 x 1296.96 um).
+You place it as one macro, time it with its views, feed it from the chip's
+grid on TopMetal2 and bring it up by software over AHB-Lite. The interface
+specification is the reference for every port and register. Every figure
+below names the run that made it, and the runs table lists the run records.
 
 Placement in the chip
 ---------------------
 
+The block is a macro of class BLOCK with its origin at the south-west
+corner, and the edges below are those of R0. Its abstract obstructs every
+layer from Metal1 to TopMetal2 over the whole outline, so no chip wire may
+cross it. Signals meet it at pins on the west, east and south edges, the
+clock at one TopMetal2 pin on the south edge, and the supplies at TopMetal2
+straps that end on the west and east edges. The positions are those of the
+final DEF and the abstract of run r09.
+
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Edge of the block
-     - Budget at the block's pins
+   * - Ports
+     - Edge
+     - Layer
+     - Position (um)
+     - Budget at the pins
    * - ``clk``
-     - south, within 50 um of the south-west corner, on TopMetal2
-     - from the chip's clock pad
-   * - sample input ``in_*``
+     - south
+     - TopMetal2
+     - 4 x 4 square, x 24 to 28, y 0 to 4
+     - see Clock entry and insertion delay
+   * - ``in_valid``, ``in_data[63:0]``, ``in_ready``
      - west, at the end of the channel
+     - Metal3 and Metal5
+     - y 1307.88 to 1334.76
      - 3.5 ns input and output delay
-   * - visibility output ``vis_*``
+   * - ``vis_ready``, ``vis_valid``, ``vis_data[31:0]``, ``vis_last``
      - east, at the end of the channel
+     - Metal3 and Metal5
+     - y 1314.60 to 1328.88
      - 3.9 ns input and output delay
-   * - ``blk_strobe``
+   * - ``rst_n``, ``test_mode``, ``scan_en``
      - south, at the spine
-     - 4.3 ns input delay
-   * - AHB-Lite and ``hresetn``
+     - Metal2
+     - x 1237.44 to 1239.36
+     - ``rst_n`` asynchronous, ``test_mode`` and ``scan_en`` static
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
      - south, at the spine
-     - 8 ns input and output delay
-   * - test ports, ``rst_n``
+     - Metal2
+     - x 1240.32 to 1277.76
+     - 2.0 ns in function, 10 ns in shift
+   * - ``blk_strobe``, ``hclk``, ``hresetn``
      - south, at the spine
-     -
+     - Metal2
+     - x 1278.72 to 1280.64
+     - 4.3 ns input delay for ``blk_strobe``, 8.0 ns for ``hresetn``
+   * - AHB-Lite, ``haddr[11:0]`` to ``hwrite``
+     - south, at the spine
+     - Metal2
+     - x 1281.60 to 1370.88
+     - 8.0 ns input and output delay
+
+The south pins stand every 0.96 um in the order of the table, the AHB-Lite
+pins in alphabetical order. On the west and east edges two pins share each
+position, one on Metal3 and one on Metal5, every 0.84 um. The abstract gives
+every pin's shape.
 
 Budgets count from the mean clock arrival at the block's port registers, as
-for a block in a balanced chip tree. The block's supply pins are its
-TopMetal2 straps. The block routes signals up to Metal5 inside the
-partitions and keeps TopMetal1 and TopMetal2 corridors for its clock tree.
+for a block in a balanced chip tree. Every input is timed as driven by
+sg13g2_buf_4 and every output as loaded with 20 fF, and every minimum delay
+is 0, so keep a repeater of about that strength near each pin.
+
+Clock entry and insertion delay
+-------------------------------
+
+``clk`` enters at its TopMetal2 pin, 26 um from the south-west corner. An
+H-tree of wide wires carries it east on TopMetal2 along the south edge to the
+spine, north on TopMetal1 to the centre of the die, and on to one tap at the
+centre of each partition. The top's own tree starts at the centre junction
+and is delayed to match the partitions' trees.
+
+Bring the chip's clock to the pin on TopMetal2 from the south. The lowest
+``VSS`` strap lies 17 um above the pin, at y 20.96 to 24.96 um. The pin loads
+the chip's tree with 113.5 fF in the slow view (views of run r09). A diode
+stands beside the trunk buffer's input, and the abstract gives the pin's
+antenna figures on TopMetal2 (gate area 1.45 um2, diode area 2.02 um2) for
+your antenna check. ``hclk`` is an ordinary Metal2 pin of 22.4 fF in the same
+view, buffered by the top's own tree.
+
+The figures below run from the ``clk`` pin to every flop and SRAM clock pin
+of both levels, timed flat with the extracted parasitics of both levels
+(run r09, clock report on the final database).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow (1.08 V, 125 C)
+     - Fast (1.32 V, -40 C)
+     - Limit
+   * - insertion, worst of 19,797 clock pins
+     - 2.109 ns
+     - 0.893 ns
+     - 5.1 ns
+   * - top's 1,061 clock pins
+     - 1.655 to 2.037 ns, mean 1.895 ns
+     - 0.702 to 0.893 ns, mean 0.809 ns
+     -
+   * - partitions' 18,736 clock pins
+     - 1.779 to 2.109 ns, mean 1.943 ns
+     - 0.745 to 0.887 ns, mean 0.820 ns
+     -
+   * - skew over both levels, derates included
+     - 0.453 ns
+     - 0.191 ns
+     - 0.6 ns
+   * - arrival at the four partition clock pins, with the partition's
+       timing view (estimate)
+     - 0.754 to 0.834 ns
+     - 0.312 to 0.345 ns
+     - spread 0.1 ns
+   * - mean ``clk`` arrival at the top's 229 port registers (run r10)
+     - 1.912 ns
+     - 0.808 ns
+     -
+   * - mean ``hclk`` arrival at the top's 145 port registers (run r10)
+     - 0.512 ns
+     - 0.224 ns
+     -
+
+At the typical corner the mean arrivals at the port registers are 1.203 ns
+for ``clk`` and 0.326 ns for ``hclk`` (run r10). Plan the chip's tree with
+the block as one sink whose latency is the mean arrival at its port
+registers, so that the chip's flops next to the block share its clock edge
+and the port budgets hold. The Liberty views carry this latency inside, so a
+chip timing run with them needs no latency of its own for the block.
+
+The picture shows the H-tree with its buffers and taps, and the top's own
+tree, over the outline and the four partitions.
+
+.. image:: ../runs/xeng_clock.png
+
+Supplies and IR drop
+--------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.20 V nominal
+(1.08 V at the slow corner and 1.32 V at the fast). Their pins are the top's
+TopMetal2 straps, 4.0 um wide, which run east to west across the whole
+block, from x 0 to 2608.32 um (run r09).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Centre lines (um)
+   * - ``VDD``
+     - 33, every 80 um
+     - y 56.40 to 2616.40
+   * - ``VSS``
+     - 33, every 80 um
+     - y 22.96 to 2582.96
+
+TopMetal2 is the kit's top metal and the abstract obstructs it over the
+block, so join the straps at their ends on the west and east edges, where
+the abstract has a 2 um pin shape at each end. Feed both ends of every strap.
+Inside, the top joins the partitions' TopMetal1 straps from TopMetal2, and
+each partition carries its own grid on Metal5 and TopMetal1.
+
+The static IR drop was measured by sign-off's IR check (run r10) with the
+currents of the workload run at the typical corner (see Power) and with
+ideal supplies. At the top the ideal sources are the 33 straps of each net
+over their whole length. The partitions enter the top's analysis by their
+abstracts, each drawing the 34.73 mW of its own run, so the top's figure is
+an estimate where it concerns them. Each partition was measured on its own
+layout with ideal supplies at its 16 TopMetal1 straps of each net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Budget
+     - ``VDD``
+     - ``VSS``
+     - Worst place
+   * - ``xeng``
+     - 1.5%
+     - 0.099% (1.19 mV)
+     - 0.87% (10.4 mV)
+     - ``VSS`` at (0.93, 1345.47) um, an input buffer at the west end of
+       the channel
+   * - ``xpart``
+     - 1.5%
+     - 0.072% (0.87 mV)
+     - 0.073% (0.88 mV)
+     - inside the partition
+
+The specification shares the limit of 3% a rail as 1.5% in the partition and
+1.5% in the top, and gives the chip's grid no share of its own. The chip's
+grid must therefore fit in what the top leaves of its 1.5%, which is
+1.5 - 0.87 = 0.63% (7.6 mV at 1.20 V) at the block's TopMetal2 straps, with
+the block drawing 121 mA (145.5 mW at 1.20 V). ``VDD`` has more room
+(1.5 - 0.10 = 1.40%), but hold both rails to 0.63% unless your analysis
+treats them apart.
+
+Note that the 0.87% takes the straps themselves as ideal, so the drop along
+them belongs to the chip's 0.63%. A hand estimate, not a run, from
+TopMetal2's 0.0145 ohm a square in the kit's LEF gives about 4.3 mV (0.36%)
+at the middle of a strap fed at both ends and loaded evenly with its 3.7 mA,
+and four times that for a strap fed at one end, which would break the
+budget. Analyse the chip's grid with the block's straps in it.
+
+Power
+-----
+
+Power was computed by sign-off's power check at the typical corner alone
+(1.20 V, 25 C, nominal RC), with the switching activity of the bench's
+``test=workload`` run on the final netlists of both levels: 296.6 us of
+sustained traffic with ``vis_ready`` high, 8 blocks and 2 frames. The
+activity comes from a run without cell delays, so glitch power is left out.
+No slow or fast corner was computed, so leakage at 125 C is not known from
+these runs. The kit's SRAM models cover the slow, typical and fast corners,
+so no figure here rests on a typical-only SRAM model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+     - Run
+   * - ``xpart``, each of four
+     - 28.41 mW
+     - 6.32 mW
+     - 0.008 mW
+     - 34.73 mW, of which 6.10 mW clock and 8.73 mW the four SRAMs
+     - r10
+   * - ``xeng``, its own logic and the coefficient SRAM
+     - 4.89 mW
+     - 1.68 mW
+     - 0.002 mW
+     - 6.58 mW, of which 2.24 mW clock and 0.10 mW the SRAM
+     - r10
+   * - ``xeng`` with the four partitions
+     -
+     -
+     -
+     - 145.5 mW, 121 mA at 1.20 V, 43.2 uJ over the workload
+     - r10
+
+The top's total counts each partition with the figure of the partition's own
+run.
 
 Resets and clocks
 -----------------
 
-* Hold ``rst_n`` low for at least 3 ``clk`` cycles and ``hresetn`` for at
-  least 2 ``hclk`` cycles. ``rst_n`` may be asserted at any time; the block
-  synchronizes its release.
-* ``clk`` and ``hclk`` are asynchronous to each other. In scan shift both run
-  at 40 ns with ``scan_en`` and ``test_mode`` high, and both resets must be
-  held inactive.
-* The 20 scan chains are on ``scan_in[19:0]`` and ``scan_out[19:0]``: 0 to 15
-  in the partitions, 16 to 18 in the top on ``clk``, 19 in the top on
-  ``hclk``.
+``clk`` runs at 8.695 ns (115 MHz) and ``hclk`` at 16.0 ns (62.5 MHz). The
+two are asynchronous to each other, and the block synchronizes every signal
+that crosses between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Assertion
+     - Release
+     - Minimum length
+     - Timing at the pin
+   * - ``rst_n``
+     - low, at any time, asynchronous
+     - at any time, retimed by a two-stage synchronizer on ``clk``
+     - 3 ``clk`` cycles
+     - bounded to 8.0 ns from the pin to the synchronizer, no hold check
+   * - ``hresetn``
+     - low, asynchronous
+     - on an ``hclk`` edge, as AHB-Lite releases it
+     - 2 ``hclk`` cycles
+     - recovery and removal against the 8.0 ns AHB-Lite budget, worst
+       removal slack +0.154 ns at the fast corner (run r10)
+
+Bring the block up in this order.
+
+1. Hold ``test_mode`` and ``scan_en`` low. Both are static in function.
+2. Start ``clk`` and ``hclk`` with ``rst_n`` and ``hresetn`` low. Both
+   clocks must run while the resets are low, for the minimum lengths above.
+3. Release ``hresetn`` on an ``hclk`` edge and ``rst_n`` at any time, in
+   either order. An access in the first address phase after ``hresetn``
+   completes normally, and an access to the coefficient window holds
+   ``hreadyout`` low until the ``clk`` domain has left reset. ``in_ready`` and
+   ``vis_valid`` stay low until two ``clk`` cycles after ``rst_n`` is
+   released.
+4. Bring the block up by software as below.
+
+The first word of the input stream after ``rst_n`` is word 0 of time sample
+0 of a block, and the block counts words from there.
 
 Software bring-up
 -----------------
 
-1. Write the polynomials of the 16 inputs to the coefficient window, then
-   ``INTLEN``, ``EPOCH`` and ``SKYCHAN``.
+1. Write the polynomials of the 16 inputs to the coefficient window (c0, c1
+   and c2 of input i in words 3i to 3i+2, word w at 0x400 + 8w for bits 31:0
+   and 0x404 + 8w for bits 63:32), then ``INTLEN``, ``EPOCH`` and
+   ``SKYCHAN``.
 2. Set ``CTRL.EVAL_EN``, wait 8 ``hclk`` cycles, then poll
    ``STATUS.SET_READY``.
 3. Set ``CTRL.ENABLE``. The block accepts words once it sees the strobe of
    the first block.
 4. To rewrite a polynomial while running, set ``CTRL.PAUSE``, wait for
-   ``STATUS.PAUSED_IDLE``, write, clear ``PAUSE`` and wait for ``SET_READY``
-   before the next strobe.
-5. After ``rst_n`` alone, reload the polynomials and clear and set
+   ``STATUS.PAUSED_IDLE``, write, clear ``PAUSE``, wait 8 ``hclk`` cycles and
+   poll ``SET_READY`` before the next strobe.
+5. To stop, clear ``ENABLE``. The block finishes the current block and
+   ``STATUS.RUNNING`` falls, within 40 ``hclk`` cycles when no block is in
+   flight. Write ``INTLEN`` only while ``RUNNING`` reads low, and ``EPOCH``
+   and ``SKYCHAN`` only while ``EVAL_EN`` is low.
+6. After ``rst_n`` alone, reload the polynomials and clear and set
    ``EVAL_EN`` and ``ENABLE`` again.
+7. After ``hresetn`` alone, the register file is back at its reset values
+   and the block stops at the end of the current block. Write ``INTLEN``,
+   ``EPOCH`` and ``SKYCHAN`` again, repeat a coefficient write that the reset
+   cut short, and go on from step 2.
 
 The chip must give the strobe for block k after the last word of block k-1
 has been accepted and no later than the first word of block k, at least
 1,024 ``clk`` cycles after the previous strobe. ``STATUS.STROBE_ERR`` flags
 a strobe that broke these rules or found no set ready.
 
+Test
+----
+
+Scan is full, with 20 chains on ``scan_in[19:0]`` and ``scan_out[19:0]``. No
+chain mixes clocks. The lengths are those that the scan flush of the final
+netlists found (``make dft`` on the layout of run r09).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Where
+     - Clock
+     - Length (flops)
+   * - 0 to 15
+     - partition p holds chains 4p to 4p+3
+     - ``clk``
+     - 1,170 each
+   * - 16 and 17
+     - top
+     - ``clk``
+     - 353 each
+   * - 18
+     - top
+     - ``clk``
+     - 354
+   * - 19
+     - top
+     - ``hclk``
+     - 153
+
+The longest chain, 1,170 flops, sets the shift cycles of a pattern.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Function
+     - Shift
+   * - ``test_mode``
+     - 0
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+   * - ``rst_n``, ``hresetn``
+     - as in Resets and clocks
+     - 1, held inactive
+   * - ``clk``, ``hclk``
+     - 8.695 ns, 16.0 ns
+     - 40 ns each
+   * - port budgets
+     - as in Placement in the chip
+     - 10 ns input and output delay at every port
+
+In ``test_mode`` every clock gate is held open by its test enable, and the
+reset synchronizer passes ``rst_n`` straight through, so no reset fires while
+patterns shift with both resets held high. Shift was timed flat over both levels at both corners
+(run r09, setup +6.156 ns slow, hold +0.096 ns fast). Sign-off times only
+function (both controls low) and shift (both high). Capture, with
+``test_mode`` high and ``scan_en`` low, is not a mode of its own, so give
+capture cycles the shift period unless you time that mode in the chip.
+
+Known weaknesses and waived checks
+----------------------------------
+
+The block passes the whole sign-off at both levels (run r10). These are the
+checks that were waived, skipped or limited, and the weaknesses of the
+tests, with their reasons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What was waived, skipped or limited
+     - Reason, and what it means for you
+   * - global route
+     - 2 tracks over the adjusted capacity on one gcell edge, (1202.4,
+       1288.8) to (1209.6, 1296.0) um, let stand by the flow's spare of up to
+       5 tracks (``XENG_GRT_SPARE``)
+     - the port buffers take the tracks. The router reports free tracks on
+       that edge, and detailed routing ends with 0 violations (run r09)
+   * - IR drop
+     - static only, with ideal supplies over the whole TopMetal2 straps and
+       the partitions by their abstracts. No dynamic drop was computed
+     - sign-off's IR check is static. The drop along the straps is the
+       chip's (Supplies and IR drop)
+   * - power
+     - typical corner only, activity without cell delays, one workload run
+     - sign-off's power check. Glitch power and leakage at 125 C are not in
+       the figures
+   * - scan as inserted (``[[inserted]]``, both levels)
+     - equivalence and the RTL comparison hold ``scan_en`` at 0 and leave
+       ``scan_out`` unchecked
+     - scan flops are swapped in after the floorplan and stitched after
+       global placement, and the RTL ties the scan outputs low. The chains
+       are shown by the scan flush instead (Test)
+   * - unread inputs (``[[allow]]``, top)
+     - ``hburst``, ``hprot``, ``hmastlock`` and ``htrans[0]`` are read by
+       nothing
+     - the interface specification's AHB-Lite section ignores them, so
+       bursts act as single accesses and NONSEQ and SEQ act alike. Connect
+       them as your bus requires
+   * - the kit's extra DRC rules (``extra_rules = false``, both levels)
+     - not run on the partition (run r10). At the top sign-off ran them all
+       the same, since the top has 8,164 cells and the setting holds only
+       over 10,000
+     - they run on one core and add most of an hour at the partition's size
+   * - DRC density
+     - not checked at either level
+     - sign-off's DRC leaves density out, so your chip's density check is
+       the first over the block
+   * - DRC and LVS of the top
+     - the partitions and the coefficient SRAM are black boxes
+     - each partition passed on its own GDS (run r10). The SRAMs are the
+       kit's and were checked at neither level
+   * - top sign-off timing
+     - timed with the partition's Liberty views (setup +1.331 ns, hold
+       +0.068 ns, run r10), so these are estimates
+     - flat timing over both netlists is the figure to judge by (setup
+       +1.290 ns slow, hold +0.096 ns fast, run r09)
+   * - RC corners
+     - the kit's extraction rules are nominal only. Maximum and minimum RC
+       are the nominal capacitance times 1.12 and 0.88
+     - sign-off's corner check
+   * - flat parasitics
+     - 16 tie-cell outputs inside the partitions carry no parasitics
+       (run r09)
+     - they drive constants
+   * - SRAM fast model
+     - characterized at -55 C, against -40 C for the standard cells
+     - the kit ships it so
+   * - router's checker
+     - skips some LEF58_ENCLOSURE rules, and holds nets with a non-default
+       rule to the LEF's spacing
+     - sign-off's routing check. The KLayout deck found 0 violations at both
+       levels (run r10)
+   * - sign-off's RTL comparison of the partition
+     - 184 of 15,220 compare points rest on 20,000 random cycles, not a
+       proof
+     - the final netlists of both levels are proved equivalent to the RTL
+       by ``make equiv``
+   * - clock crossings
+     - the held words between ``hclk`` and ``clk`` are proved by structure
+       only
+     - software must keep ``INTLEN``, ``EPOCH`` and ``SKYCHAN`` steady as
+       Software bring-up says
+   * - mutants
+     - one partition mutant survives: accumulator bank 0's enable stuck
+       at 1
+     - no output differs in any cycle, so no port-level test can see it
+   * - phase-set assertions
+     - the bound on ``ph_apply`` and the change of sets on a marked word are
+       asserted in the RTL only
+     - they are not observable at the ports. The frames cover their effect
+   * - scan flush and reset check
+     - run in zero-delay cell models. The reset check sees only registers
+       whose unknown value lasts
+     - they show the chains' order and the resets' reach, not their timing,
+       which the ``shift`` mode and flat timing cover
+
+The verification document's section on weaknesses gives the test
+weaknesses in full.
+
 Views
 -----
 
-``make views`` writes the hand-off views of both levels into
-``build/views/xpart`` and ``build/views/xeng``:
+``make views`` copies the hand-off views of both levels from the built
+layout into ``build/views``, writes the top's abstract, timing views and
+H-tree view, runs the flat timing, then reads every view back. It does not
+rebuild the layout and stops on a missing view or a failed check. Paths are
+under ``build/views``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - ``xpart``
-     - ``xeng``
-   * - GDS
-     - ``xpart.gds``, with its SRAMs
-     - ``xeng.gds``, with the four partitions and the coefficient SRAM
-   * - DEF
-     - ``xpart.def``
-     - ``xeng.def``
-   * - LEF abstract
-     - ``xpart.lef``, with a TopMetal1 corridor and a Metal5 window over the
-       clock pin
-     - ``xeng.lef``
-   * - Liberty, one a corner
-     - ``xpart_slow.lib``, ``xpart_typ.lib``, ``xpart_fast.lib``
-     - ``xeng_slow.lib``, ``xeng_typ.lib``, ``xeng_fast.lib``
-   * - netlist
-     - ``xpart.v``
-     - ``xeng.v``, with the partitions as instances
-   * - SPEF
-     - ``xpart.spef``
-     - ``xeng.spef``, the top alone
-   * - SDC
-     - ``xpart.sdc``, ``xpart_func.sdc``, ``xpart_shift.sdc``
-     - ``xeng.sdc``, ``xeng_func.sdc``, ``xeng_shift.sdc``, and
+     - Path
+     - Checked with
+     - Run
+   * - Partition GDS, with its SRAMs
+     - ``xpart/xpart.gds``
+     - streamed by KLayout, top cell ``xpart`` covers the abstract's outline
+     - r10
+   * - Partition DEF
+     - ``xpart/xpart.def``
+     - read back by OpenROAD, 213 ports as in the abstract
+     - r10
+   * - Partition LEF abstract, with a TopMetal1 corridor and a Metal5 window
+       over the clock pin
+     - ``xpart/xpart.lef``
+     - read back by OpenROAD, 1201.92 x 1296.96 um
+     - r10
+   * - Partition Liberty, one a corner
+     - ``xpart/xpart_slow.lib``, ``xpart_typ.lib``, ``xpart_fast.lib``
+     - read back by OpenROAD, header corner checked, ``clk`` to ``rdo_valid``
+       falls from 2.136 ns (slow) to 1.343 ns (typ) and 0.888 ns (fast)
+     - r10
+   * - Partition netlist
+     - ``xpart/xpart.v``
+     - linked by OpenROAD with the kit's slow libraries
+     - r10
+   * - Partition SPEF, one extraction for every corner
+     - ``xpart/xpart.spef``
+     - read by OpenROAD onto ``xpart.v``
+     - r10
+   * - Partition SDC by mode
+     - ``xpart/xpart.sdc``, ``xpart_func.sdc``, ``xpart_shift.sdc``, and
+       ``xpart_abstract.sdc``, from which the Liberty views were written
+     - function mode read by OpenROAD, shift mode not checked
+     - this build
+   * - Partition port budgets
+     - ``xpart/xpart_ports.toml``
+     - not checked
+     - this build
+   * - Top GDS, with the four partitions and the coefficient SRAM
+     - ``xeng/xeng.gds``
+     - streamed by KLayout, four ``xpart`` instances, the ``xpart`` cell
+       compared with ``xpart.gds`` by shape and cell count
+     - r10
+   * - Top DEF
+     - ``xeng/xeng.def``
+     - read back by OpenROAD, four partitions, 244 ports as in the abstract
+     - r10
+   * - Top LEF abstract
+     - ``xeng/xeng.lef``
+     - read back by OpenROAD, 2608.32 x 2646.00 um
+     - this build
+   * - Top Liberty, one a corner
+     - ``xeng/xeng_slow.lib``, ``xeng_typ.lib``, ``xeng_fast.lib``
+     - read back by OpenROAD, header corner checked, ``clk`` to ``vis_valid``
+       falls from 2.357 ns (slow) to 1.492 ns (typ) and 1.007 ns (fast)
+     - this build
+   * - Top netlist, with the partitions as instances
+     - ``xeng/xeng.v``
+     - linked by OpenROAD with ``xpart_slow.lib``
+     - r10
+   * - Top SPEF, the top alone, one extraction for every corner
+     - ``xeng/xeng.spef``
+     - read by OpenROAD onto ``xeng.v``
+     - r10
+   * - Top SDC by mode
+     - ``xeng/xeng.sdc``, ``xeng_func.sdc``, ``xeng_shift.sdc``, and
        ``xeng_views.sdc``, from which the Liberty views were written
+     - function mode read by OpenROAD, shift mode not checked
+     - this build
+   * - H-tree scripts
+     - ``xeng/htree/htree.tcl``, ``htree_wires.tcl``, ``clock_common.tcl``
+     - not checked
+     - this build
+   * - H-tree geometry: layers, widths, buffer sites, taps and the TopMetal1
+       and TopMetal2 corridors to keep free
+     - ``xeng/htree/xeng_htree.csv``
+     - compared by hand with the H-tree step's log of the layout run
+     - this build
+   * - Partition port budgets and the division of the clock insertion. The
+       top's budgets are in ``xeng.sdc`` and under Placement in the chip.
+     - ``port_budgets.rst``
+     - not checked
+     - this build
+   * - Flat timing over both levels with extracted parasitics, slow and fast
+       corners, function and shift modes
+     - ``xeng/flat_timing/flat_slow_func.log`` and the three other runs,
+       ``summary.txt``
+     - each run ends with no failure and holds the broadcast and readout rows
+     - this build
+
+The kit has one set of extraction rules, for one corner, so each level has
+one SPEF, which you read at every corner. The corners differ in their
+libraries alone.
 
 Each Liberty view is written in a session with that corner's libraries
 alone, from the function-mode constraints without ``set_driving_cell``, with
