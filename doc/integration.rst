@@ -19,7 +19,7 @@ layer from Metal1 to TopMetal2 over the whole outline, so no chip wire may
 cross it. Signals meet it at pins on the west, east and south edges, the
 clock at one TopMetal2 pin on the south edge, and the supplies at TopMetal2
 straps that end on the west and east edges. The positions are those of the
-final DEF and the abstract of run r09.
+final DEF of run r13, and they are the same as in the abstract of run r09.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +68,8 @@ final DEF and the abstract of run r09.
 The south pins stand every 0.96 um in the order of the table, the AHB-Lite
 pins in alphabetical order. On the west and east edges two pins share each
 position, one on Metal3 and one on Metal5, every 0.84 um. The abstract gives
-every pin's shape.
+every pin's shape. Note that the GDS reaches slightly beyond the outline
+(Known weaknesses and waived checks).
 
 Budgets count from the mean clock arrival at the block's port registers, as
 for a block in a balanced chip tree. Every input is timed as driven by
@@ -86,15 +87,15 @@ and is delayed to match the partitions' trees.
 
 Bring the chip's clock to the pin on TopMetal2 from the south. The lowest
 ``VSS`` strap lies 17 um above the pin, at y 20.96 to 24.96 um. The pin loads
-the chip's tree with 113.5 fF in the slow view (views of run r09). A diode
+the chip's tree with 113.8 fF in the slow view (views of run r13). A diode
 stands beside the trunk buffer's input, and the abstract gives the pin's
 antenna figures on TopMetal2 (gate area 1.45 um2, diode area 2.02 um2) for
-your antenna check. ``hclk`` is an ordinary Metal2 pin of 22.4 fF in the same
+your antenna check. ``hclk`` is an ordinary Metal2 pin of 23.4 fF in the same
 view, buffered by the top's own tree.
 
 The figures below run from the ``clk`` pin to every flop and SRAM clock pin
 of both levels, timed flat with the extracted parasitics of both levels
-(run r09, clock report on the final database).
+(run r13, clock report on the final database).
 
 .. list-table::
    :header-rows: 1
@@ -104,40 +105,48 @@ of both levels, timed flat with the extracted parasitics of both levels
      - Fast (1.32 V, -40 C)
      - Limit
    * - insertion, worst of 19,797 clock pins
-     - 2.109 ns
-     - 0.893 ns
+     - 2.007 ns
+     - 0.841 ns
      - 5.1 ns
    * - top's 1,061 clock pins
-     - 1.655 to 2.037 ns, mean 1.895 ns
-     - 0.702 to 0.893 ns, mean 0.809 ns
+     - 1.595 to 1.923 ns, mean 1.742 ns
+     - 0.679 to 0.825 ns, mean 0.741 ns
      -
    * - partitions' 18,736 clock pins
-     - 1.779 to 2.109 ns, mean 1.943 ns
-     - 0.745 to 0.887 ns, mean 0.820 ns
+     - 1.684 to 2.007 ns, mean 1.855 ns
+     - 0.715 to 0.841 ns, mean 0.785 ns
      -
    * - skew over both levels, derates included
-     - 0.453 ns
-     - 0.191 ns
+     - 0.412 ns
+     - 0.162 ns
      - 0.6 ns
    * - arrival at the four partition clock pins, with the partition's
        timing view (estimate)
-     - 0.754 to 0.834 ns
-     - 0.312 to 0.345 ns
+     - 0.777 to 0.859 ns
+     - 0.322 to 0.356 ns
      - spread 0.1 ns
-   * - mean ``clk`` arrival at the top's 229 port registers (run r10)
-     - 1.912 ns
-     - 0.808 ns
+   * - partition's own tree, from its ``clk`` pin to its 4,684 clock pins,
+       on the partition's layout alone (tree report, run r13)
+     - 1.014 to 1.267 ns, skew 0.253 ns
+     - 0.438 to 0.534 ns, skew 0.097 ns
      -
-   * - mean ``hclk`` arrival at the top's 145 port registers (run r10)
-     - 0.512 ns
-     - 0.224 ns
+   * - mean ``clk`` arrival at the top's 228 port registers (sign-off,
+       run r13)
+     - 1.751 ns
+     - 0.726 ns
+     -
+   * - mean ``hclk`` arrival at the top's 145 port registers (sign-off,
+       run r13)
+     - 0.543 ns
+     - 0.239 ns
      -
 
-At the typical corner the mean arrivals at the port registers are 1.203 ns
-for ``clk`` and 0.326 ns for ``hclk`` (run r10). Plan the chip's tree with
-the block as one sink whose latency is the mean arrival at its port
-registers, so that the chip's flops next to the block share its clock edge
-and the port budgets hold. The Liberty views carry this latency inside, so a
+Hold repair added buffers of 2.84% of the cell area in the partition and
+0.877% in the top (run r13). At the typical corner the mean arrivals at the
+port registers are 1.094 ns for ``clk`` and 0.347 ns for ``hclk`` (run r13).
+Plan the chip's tree with the block as one sink whose latency is the mean
+arrival at its port registers, so that the chip's flops next to the block
+share its clock edge and the port budgets hold. The Liberty views carry this latency inside, so a
 chip timing run with them needs no latency of its own for the block.
 
 The picture shows the H-tree with its buffers and taps, and the top's own
@@ -151,7 +160,7 @@ Supplies and IR drop
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.20 V nominal
 (1.08 V at the slow corner and 1.32 V at the fast). Their pins are the top's
 TopMetal2 straps, 4.0 um wide, which run east to west across the whole
-block, from x 0 to 2608.32 um (run r09).
+block, from x 0 to 2608.32 um (run r13).
 
 .. list-table::
    :header-rows: 1
@@ -172,11 +181,11 @@ the abstract has a 2 um pin shape at each end. Feed both ends of every strap.
 Inside, the top joins the partitions' TopMetal1 straps from TopMetal2, and
 each partition carries its own grid on Metal5 and TopMetal1.
 
-The static IR drop was measured by sign-off's IR check (run r10) with the
+The static IR drop was measured by sign-off's IR check (run r13) with the
 currents of the workload run at the typical corner (see Power) and with
 ideal supplies. At the top the ideal sources are the 33 straps of each net
 over their whole length. The partitions enter the top's analysis by their
-abstracts, each drawing the 34.73 mW of its own run, so the top's figure is
+abstracts, each drawing the 34.26 mW of its own run, so the top's figure is
 an estimate where it concerns them. Each partition was measured on its own
 layout with ideal supplies at its 16 TopMetal1 straps of each net.
 
@@ -190,28 +199,28 @@ layout with ideal supplies at its 16 TopMetal1 straps of each net.
      - Worst place
    * - ``xeng``
      - 1.5%
-     - 0.099% (1.19 mV)
-     - 0.87% (10.4 mV)
+     - 0.093% (1.12 mV)
+     - 0.59% (7.05 mV)
      - ``VSS`` at (0.93, 1345.47) um, an input buffer at the west end of
        the channel
    * - ``xpart``
      - 1.5%
-     - 0.072% (0.87 mV)
-     - 0.073% (0.88 mV)
+     - 0.068% (0.81 mV)
+     - 0.060% (0.73 mV)
      - inside the partition
 
 The specification shares the limit of 3% a rail as 1.5% in the partition and
 1.5% in the top, and gives the chip's grid no share of its own. The chip's
 grid must therefore fit in what the top leaves of its 1.5%, which is
-1.5 - 0.87 = 0.63% (7.6 mV at 1.20 V) at the block's TopMetal2 straps, with
-the block drawing 121 mA (145.5 mW at 1.20 V). ``VDD`` has more room
-(1.5 - 0.10 = 1.40%), but hold both rails to 0.63% unless your analysis
+1.5 - 0.59 = 0.91% (10.9 mV at 1.20 V) at the block's TopMetal2 straps, with
+the block drawing 119 mA (143.1 mW at 1.20 V). ``VDD`` has more room
+(1.5 - 0.09 = 1.41%), but hold both rails to 0.91% unless your analysis
 treats them apart.
 
-Note that the 0.87% takes the straps themselves as ideal, so the drop along
-them belongs to the chip's 0.63%. A hand estimate, not a run, from
+Note that the 0.59% takes the straps themselves as ideal, so the drop along
+them belongs to the chip's 0.91%. A hand estimate, not a run, from
 TopMetal2's 0.0145 ohm a square in the kit's LEF gives about 4.3 mV (0.36%)
-at the middle of a strap fed at both ends and loaded evenly with its 3.7 mA,
+at the middle of a strap fed at both ends and loaded evenly with its 3.6 mA,
 and four times that for a strap fed at one end, which would break the
 budget. Analyse the chip's grid with the block's straps in it.
 
@@ -237,23 +246,23 @@ so no figure here rests on a typical-only SRAM model.
      - Total
      - Run
    * - ``xpart``, each of four
-     - 28.41 mW
-     - 6.32 mW
+     - 28.16 mW
+     - 6.09 mW
      - 0.008 mW
-     - 34.73 mW, of which 6.10 mW clock and 8.73 mW the four SRAMs
-     - r10
+     - 34.26 mW, of which 5.82 mW clock and 8.72 mW the four SRAMs
+     - r13
    * - ``xeng``, its own logic and the coefficient SRAM
-     - 4.89 mW
-     - 1.68 mW
+     - 4.23 mW
+     - 1.81 mW
      - 0.002 mW
-     - 6.58 mW, of which 2.24 mW clock and 0.10 mW the SRAM
-     - r10
+     - 6.04 mW, of which 1.75 mW clock and 0.10 mW the SRAM
+     - r13
    * - ``xeng`` with the four partitions
      -
      -
      -
-     - 145.5 mW, 121 mA at 1.20 V, 43.2 uJ over the workload
-     - r10
+     - 143.1 mW, 119 mA at 1.20 V, 42.4 uJ over the workload
+     - r13
 
 The top's total counts each partition with the figure of the partition's own
 run.
@@ -283,7 +292,7 @@ that crosses between them.
      - on an ``hclk`` edge, as AHB-Lite releases it
      - 2 ``hclk`` cycles
      - recovery and removal against the 8.0 ns AHB-Lite budget, worst
-       removal slack +0.154 ns at the fast corner (run r10)
+       removal slack +0.361 ns at the fast corner (run r13)
 
 Bring the block up in this order.
 
@@ -336,7 +345,7 @@ Test
 
 Scan is full, with 20 chains on ``scan_in[19:0]`` and ``scan_out[19:0]``. No
 chain mixes clocks. The lengths are those that the scan flush of the final
-netlists found (``make dft`` on the layout of run r09).
+netlists found (``make dft`` on the layout of run r13).
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +398,7 @@ The longest chain, 1,170 flops, sets the shift cycles of a pattern.
 In ``test_mode`` every clock gate is held open by its test enable, and the
 reset synchronizer passes ``rst_n`` straight through, so no reset fires while
 patterns shift with both resets held high. Shift was timed flat over both levels at both corners
-(run r09, setup +6.156 ns slow, hold +0.096 ns fast). Sign-off times only
+(run r13, setup +6.219 ns slow, hold +0.098 ns fast). Sign-off times only
 function (both controls low) and shift (both high). Capture, with
 ``test_mode`` high and ``scan_en`` low, is not a mode of its own, so give
 capture cycles the shift period unless you time that mode in the chip.
@@ -397,7 +406,7 @@ capture cycles the shift period unless you time that mode in the chip.
 Known weaknesses and waived checks
 ----------------------------------
 
-The block passes the whole sign-off at both levels (run r10). These are the
+The block passes the whole sign-off at both levels (run r13). These are the
 checks that were waived, skipped or limited, and the weaknesses of the
 tests, with their reasons.
 
@@ -407,12 +416,6 @@ tests, with their reasons.
    * - Item
      - What was waived, skipped or limited
      - Reason, and what it means for you
-   * - global route
-     - 2 tracks over the adjusted capacity on one gcell edge, (1202.4,
-       1288.8) to (1209.6, 1296.0) um, let stand by the flow's spare of up to
-       5 tracks (``XENG_GRT_SPARE``)
-     - the port buffers take the tracks. The router reports free tracks on
-       that edge, and detailed routing ends with 0 violations (run r09)
    * - IR drop
      - static only, with ideal supplies over the whole TopMetal2 straps and
        the partitions by their abstracts. No dynamic drop was computed
@@ -434,31 +437,33 @@ tests, with their reasons.
      - the interface specification's AHB-Lite section ignores them, so
        bursts act as single accesses and NONSEQ and SEQ act alike. Connect
        them as your bus requires
-   * - the kit's extra DRC rules (``extra_rules = false``, both levels)
-     - not run on the partition (run r10). At the top sign-off ran them all
-       the same, since the top has 8,164 cells and the setting holds only
-       over 10,000
-     - they run on one core and add most of an hour at the partition's size
+   * - the kit's extra DRC rules
+     - run at both levels in every normal sign-off (run r13). A release run
+       of sign-off leaves them out at the partition, which has over 10,000
+       cells. ``make drc-full`` ran them on both final GDS files, with
+       0 markers (run r13)
+     - they run on one core and add most of an hour at the partition's size.
+       After a release run, ``make drc-full`` covers the partition's GDS
    * - DRC density
      - not checked at either level
      - sign-off's DRC leaves density out, so your chip's density check is
        the first over the block
    * - DRC and LVS of the top
      - the partitions and the coefficient SRAM are black boxes
-     - each partition passed on its own GDS (run r10). The SRAMs are the
+     - each partition passed on its own GDS (run r13). The SRAMs are the
        kit's and were checked at neither level
    * - top sign-off timing
-     - timed with the partition's Liberty views (setup +1.331 ns, hold
-       +0.068 ns, run r10), so these are estimates
+     - timed with the partition's Liberty views (setup +1.273 ns, hold
+       +0.076 ns, run r13), so these are estimates
      - flat timing over both netlists is the figure to judge by (setup
-       +1.290 ns slow, hold +0.096 ns fast, run r09)
+       +1.124 ns slow, hold +0.098 ns fast, run r13)
    * - RC corners
      - the kit's extraction rules are nominal only. Maximum and minimum RC
        are the nominal capacitance times 1.12 and 0.88
      - sign-off's corner check
    * - flat parasitics
      - 16 tie-cell outputs inside the partitions carry no parasitics
-       (run r09)
+       (run r13)
      - they drive constants
    * - SRAM fast model
      - characterized at -55 C, against -40 C for the standard cells
@@ -467,10 +472,10 @@ tests, with their reasons.
      - skips some LEF58_ENCLOSURE rules, and holds nets with a non-default
        rule to the LEF's spacing
      - sign-off's routing check. The KLayout deck found 0 violations at both
-       levels (run r10)
+       levels (run r13)
    * - sign-off's RTL comparison of the partition
      - 184 of 15,220 compare points rest on 20,000 random cycles, not a
-       proof
+       proof (run r13)
      - the final netlists of both levels are proved equivalent to the RTL
        by ``make equiv``
    * - clock crossings
@@ -478,19 +483,47 @@ tests, with their reasons.
        only
      - software must keep ``INTLEN``, ``EPOCH`` and ``SKYCHAN`` steady as
        Software bring-up says
-   * - mutants
-     - one partition mutant survives: accumulator bank 0's enable stuck
-       at 1
-     - no output differs in any cycle, so no port-level test can see it
-   * - phase-set assertions
-     - the bound on ``ph_apply`` and the change of sets on a marked word are
-       asserted in the RTL only
-     - they are not observable at the ports. The frames cover their effect
+   * - partition mutants at a release
+     - a release run leaves extra benches out, so accumulator bank 0's
+       enable stuck at 1 survives and 19 of 20 control mutants are caught,
+       against a bar of 14 (run r13, by the design's own bench alone)
+     - no output differs in any cycle, so no port-level test can see it.
+       A normal sign-off catches it with the partition's extra bench, whose
+       probes check the bank enables (``tb/xeng_tb_probes.sv``), and catches
+       20 of 20 (run r13)
+   * - phase-set rules
+     - the bound on ``ph_apply`` is checked by the probes alone. They bind
+       in the four-state runs on the RTL (``make sim4``) and on both final
+       netlists (``make sim4-netlist``), and in the partition's extra bench
+       in sign-off, except at a release. The change of sets on a marked word
+       is asserted in the RTL only
+     - neither is observable at the top's ports. Every applied strobe
+       reaches all four partitions on the same edge, 2 cycles after the
+       strobe against the limit of 5 (``FIGURE apply_cycles 2``). The frames
+       cover the change of sets
    * - scan flush and reset check
      - run in zero-delay cell models. The reset check sees only registers
        whose unknown value lasts
      - they show the chains' order and the resets' reach, not their timing,
        which the ``shift`` mode and flat timing cover
+   * - top GDS beyond the abstract's outline
+     - the GDS reaches 0.24 um beyond the LEF outline in x and 0.63 um in y
+       (run r13)
+     - in x these are the wells of the edge-row cells at the channel ends.
+       In y they are the TopMetal1 ends and via stacks of two ``VSS``
+       stripes in the spine, centred on the south and north edges, and the
+       edge rows' Metal1 rails. Sign-off's DRC and LVS pass on this GDS.
+       Place the chip's neighbouring shapes that much further from the
+       outline than their spacing rules alone require
+   * - SDC views and sign-off's SDC procedures
+     - ``xeng.sdc``, ``xeng_shift.sdc`` and ``xeng_views.sdc``, and the
+       partition's ``xpart.sdc``, ``xpart_shift.sdc`` and
+       ``xpart_abstract.sdc``, source ``/opt/signoff/sdc.tcl`` and take the
+       reference of every port budget from its ``at_mean_arrival``
+     - that procedure picks the port register whose clock arrival is
+       nearest the mean. A chip flow that reads these files needs it, or
+       must set ``main`` and ``ahb`` to the values it gives. The Liberty
+       views do not need it
 
 The verification document's section on weaknesses gives the test
 weaknesses in full.
@@ -514,89 +547,89 @@ under ``build/views``.
    * - Partition GDS, with its SRAMs
      - ``xpart/xpart.gds``
      - streamed by KLayout, top cell ``xpart`` covers the abstract's outline
-     - r10
+     - r13
    * - Partition DEF
      - ``xpart/xpart.def``
      - read back by OpenROAD, 213 ports as in the abstract
-     - r10
+     - r13
    * - Partition LEF abstract, with a TopMetal1 corridor and a Metal5 window
        over the clock pin
      - ``xpart/xpart.lef``
      - read back by OpenROAD, 1201.92 x 1296.96 um
-     - r10
+     - r13
    * - Partition Liberty, one a corner
      - ``xpart/xpart_slow.lib``, ``xpart_typ.lib``, ``xpart_fast.lib``
      - read back by OpenROAD, header corner checked, ``clk`` to ``rdo_valid``
-       falls from 2.136 ns (slow) to 1.343 ns (typ) and 0.888 ns (fast)
-     - r10
+       falls from 1.820 ns (slow) to 1.158 ns (typ) and 0.773 ns (fast)
+     - r13
    * - Partition netlist
      - ``xpart/xpart.v``
      - linked by OpenROAD with the kit's slow libraries
-     - r10
+     - r13
    * - Partition SPEF, one extraction for every corner
      - ``xpart/xpart.spef``
      - read by OpenROAD onto ``xpart.v``
-     - r10
+     - r13
    * - Partition SDC by mode
      - ``xpart/xpart.sdc``, ``xpart_func.sdc``, ``xpart_shift.sdc``, and
        ``xpart_abstract.sdc``, from which the Liberty views were written
      - function mode read by OpenROAD, shift mode not checked
-     - this build
+     - r13
    * - Partition port budgets
      - ``xpart/xpart_ports.toml``
      - not checked
-     - this build
+     - r13
    * - Top GDS, with the four partitions and the coefficient SRAM
      - ``xeng/xeng.gds``
      - streamed by KLayout, four ``xpart`` instances, the ``xpart`` cell
        compared with ``xpart.gds`` by shape and cell count
-     - r10
+     - r13
    * - Top DEF
      - ``xeng/xeng.def``
      - read back by OpenROAD, four partitions, 244 ports as in the abstract
-     - r10
+     - r13
    * - Top LEF abstract
      - ``xeng/xeng.lef``
      - read back by OpenROAD, 2608.32 x 2646.00 um
-     - this build
+     - r13
    * - Top Liberty, one a corner
      - ``xeng/xeng_slow.lib``, ``xeng_typ.lib``, ``xeng_fast.lib``
      - read back by OpenROAD, header corner checked, ``clk`` to ``vis_valid``
-       falls from 2.357 ns (slow) to 1.492 ns (typ) and 1.007 ns (fast)
-     - this build
+       falls from 2.212 ns (slow) to 1.402 ns (typ) and 0.943 ns (fast)
+     - r13
    * - Top netlist, with the partitions as instances
      - ``xeng/xeng.v``
      - linked by OpenROAD with ``xpart_slow.lib``
-     - r10
+     - r13
    * - Top SPEF, the top alone, one extraction for every corner
      - ``xeng/xeng.spef``
      - read by OpenROAD onto ``xeng.v``
-     - r10
+     - r13
    * - Top SDC by mode
      - ``xeng/xeng.sdc``, ``xeng_func.sdc``, ``xeng_shift.sdc``, and
        ``xeng_views.sdc``, from which the Liberty views were written
      - function mode read by OpenROAD, shift mode not checked
-     - this build
+     - r13
    * - H-tree scripts
      - ``xeng/htree/htree.tcl``, ``htree_wires.tcl``, ``clock_common.tcl``
      - not checked
-     - this build
+     - r13
    * - H-tree geometry: layers, widths, buffer sites, taps and the TopMetal1
        and TopMetal2 corridors to keep free
      - ``xeng/htree/xeng_htree.csv``
      - compared by hand with the H-tree step's log of the layout run
-     - this build
+     - r13
    * - Partition port budgets and the division of the clock insertion. The
        top's budgets are in ``xeng.sdc`` and under Placement in the chip.
      - ``port_budgets.rst``
      - not checked
-     - this build
+     - r13
    * - Flat timing over both levels with extracted parasitics, slow and fast
        corners, function and shift modes
      - ``xeng/flat_timing/flat_slow_func.log`` and the three other runs,
        ``summary.txt``
      - each run ends with no failure and holds the broadcast and readout rows
-     - this build
+     - r13
 
 The kit has one set of extraction rules, for one corner, so each level has
 one SPEF, which you read at every corner. The corners differ in their

@@ -128,17 +128,17 @@ brings it nearest the estimate. The sizes that the runs support are these:
      - 17,000
      - 22,553
      - 20,818
-     - r02, r10
+     - r02, r13
    * - ``xeng``, its own logic
      - 13,000
-     - 5,743
-     - 5,410
-     - r03, r10
+     - 5,734
+     - 5,366
+     - r03, r13
    * - both levels, four partitions
      - about 81,000
-     - 95,955
-     - 88,682
-     - r10
+     - 95,946
+     - 88,638
+     - r13
 
 The last two columns count the synthesized netlists as sign-off does (figures
 ``synth_cells`` and ``logic_cells``), and the last row sums the top and four

@@ -131,7 +131,9 @@ gives the commands.
      - 14 of 14 items
      - ``make bench``
    * - coverage, RTL lines and branches
-     - 99.3% of lines (915 of 921) and 98.5% of branches (406 of 412)
+     - top: 99.3% of lines (915 of 921) and 98.5% of branches (406 of
+       412). Partition, with the probed bench: 100% of lines and 99.0% of
+       branches (run r13)
      - ``make bench``
    * - ``sample_cycles``
      - 59.977 with 8 array cells, against 480 / 8 = 60
@@ -148,6 +150,9 @@ gives the commands.
    * - four-state runs
      - 12 passed, 0 failed, one from a random start state
      - ``make sim4``
+   * - four-state runs on both final netlists
+     - 11 passed, 0 failed, every probe run (2.5 minutes)
+     - ``make sim4-netlist``
    * - strobe to ``ph_apply``, with the probes
      - ``FIGURE apply_cycles 2``: every applied strobe (273 in the 12 RTL
        runs) reaches all four partitions on the edge 2 cycles after the
