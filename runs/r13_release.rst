@@ -28,13 +28,13 @@ Verdicts
      - SIGNOFF PASS, 31 checks (record compared)
      - 50 minutes, beside a CI run
    * - r13, ``--release``
-     - @XPART_RELEASE@
-     - @XENG_RELEASE@
-     - @RELEASE_TIME@, both levels side by side at ``-j 6``
+     - SIGNOFF PASS, 30 checks; extra DRC rules left out; control mutants 19 of 20
+     - SIGNOFF PASS, 31 checks
+     - 20 minutes, both levels side by side at ``-j 6``
    * - r13, ``make drc-full``
      - drc PASS, 0 markers, extra rules on
      - drc PASS, 0 markers, extra rules on
-     - @DRC_TIME@, on r12's GDS
+     - 28 minutes beside the release runs, on r12's GDS
 
 The kit's extra DRC rules now run in every normal sign-off at both levels.
 A release run leaves them out at the partition, which has over 10,000 cells,
