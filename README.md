@@ -115,7 +115,7 @@ verification document or the integration notes:
 | `signoff run signoff/NAME.toml --release` | release sign-off of one level, after `make signoff` | 20 minutes for both levels side by side at `-j 6` (run r13) |
 | `make views` | hand-off views of both levels in `build/views`, read back and checked | 38 seconds after `make signoff` (run r13) |
 | `make drc-full` | the kit's whole DRC deck on both final GDS | 28 minutes beside the release runs (run r13) |
-| `make ci` | what CI runs | 21 minutes with `SIGNOFF_CORES=4` beside a whole sign-off |
+| `make ci` | what CI runs | 15 minutes |
 
 ## Running it
 
@@ -131,10 +131,8 @@ four-state simulator on the RTL and on both final netlists, both levels from
 synthesis to GDS with the top's clock report and flat timing, equivalence of
 both final netlists with the RTL, early sign-off on the placed databases, the
 floorplan checks, and the scan flush and reset checks of the final netlists.
-On a clean clone of commit f46f290 it gave `ci: 10 passed, 0 failed` in 21
-minutes, with `SIGNOFF_CORES=4` and a whole sign-off running beside it; run
-alone at the default of 8, the same steps took about 10 minutes before the
-netlist runs of the four-state bench (2.5 minutes) were added. `make help`
+On a clean clone of commit 93ebfb2 it gave `ci: 10 passed, 0 failed` in 15
+minutes (896 s) on this machine. `make help`
 lists the single steps.
 Every result goes under `build/`.
 
