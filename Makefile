@@ -105,23 +105,41 @@ XPART_VIEWS := build/xpart/final/xpart.gds build/xpart/final/xpart.def build/xpa
     build/xpart/abstract/xpart_slow.lib build/xpart/abstract/xpart_typ.lib build/xpart/abstract/xpart_fast.lib \
     build/xpart/abstract/xpart_abstract.sdc constraints/xpart.sdc constraints/xpart_func.sdc constraints/xpart_shift.sdc \
     signoff/xpart_ports.toml
-VIEWS_INPUTS := $(XPART_VIEWS) $(XPART_RESULTS)/6_final.v $(XPART_RESULTS)/6_final.spef $(XENG_RESULTS)/6_final.odb \
-    $(XENG_RESULTS)/6_final.spef build/xeng/final/xeng.gds build/xeng/final/xeng.def build/xeng/clock/6_final/xeng.v
+XPART_SPEFS := build/xpart/rc/xpart_slow.spef build/xpart/rc/xpart_typ.spef build/xpart/rc/xpart_fast.spef
+VIEWS_INPUTS := $(XPART_VIEWS) build/xpart/rc/xpart.v $(XPART_SPEFS) $(XENG_RESULTS)/6_final.odb \
+    build/xeng/rc/xeng_slow.spef build/xeng/rc/xeng.v build/xeng/final/xeng.gds build/xeng/final/xeng.def build/xeng/clock/6_final/xeng.v
 views:
 	@for file in $(VIEWS_INPUTS); do test -s $$file || { echo "views: no $$file, building the layout"; exit 1; }; done \
 	    || $(MAKE) layout
 	$(MAKE) -f tools/flow_xeng.mk xeng-views xeng-flat-timing
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/xpart $(VIEWS)/xeng/htree $(VIEWS)/xeng/flat_timing
-	cp $(XPART_VIEWS) $(VIEWS)/xpart/
-	cp $(XPART_RESULTS)/6_final.v $(VIEWS)/xpart/xpart.v
-	cp $(XPART_RESULTS)/6_final.spef $(VIEWS)/xpart/xpart.spef
+	cp $(filter-out %.sdc,$(XPART_VIEWS)) $(VIEWS)/xpart/
+	cp build/xpart/rc/xpart.v $(VIEWS)/xpart/xpart.v
+	cp $(XPART_SPEFS) $(VIEWS)/xpart/
 	cp build/xeng/views/xeng.gds build/xeng/views/xeng.def build/xeng/views/xeng.lef build/xeng/views/xeng_*.lib \
-	    build/xeng/views/xeng.v build/xeng/views/xeng.spef build/xeng/views/xeng*.sdc $(VIEWS)/xeng/
+	    build/xeng/views/xeng.v build/xeng/views/xeng_*.spef $(VIEWS)/xeng/
 	cp flow/xeng/htree.tcl flow/xeng/htree_wires.tcl flow/xeng/clock_common.tcl build/xeng/views/xeng_htree.csv \
 	    $(VIEWS)/xeng/htree/
 	cp build/xeng/flat_timing/*.log build/xeng/flat_timing/summary.txt $(VIEWS)/xeng/flat_timing/
 	cp doc/port_budgets.rst $(VIEWS)/
+	for level in xpart xeng; do \
+	    sram=$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist; written=build/xpart/abstract/xpart_abstract.sdc; partition=; \
+	    if [ $$level = xeng ]; then \
+	        sram=$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist; written=build/xeng/views/xeng_views.sdc; \
+	        partition=$(VIEWS)/xpart/xpart; \
+	    fi; \
+	    for sdc in "constraints/$${level}_func.sdc constraints/$$level.sdc" constraints/$${level}_shift.sdc $$written; do \
+	        log=$(VIEWS)/resolve_$$(basename $${sdc%% *} .sdc).log; \
+	        PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(VIEWS)/$$level/$$level.def XPART_LEF=$${partition:+$$partition.lef} \
+	            SLOW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $${sram}_slow_1p08V_125C.lib $${partition:+$${partition}_slow.lib}" \
+	            FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $${sram}_fast_1p32V_m55C.lib $${partition:+$${partition}_fast.lib}" \
+	            SLOW_SPEF=$(VIEWS)/$$level/$${level}_slow.spef FAST_SPEF=$(VIEWS)/$$level/$${level}_fast.spef SDC_FILES="$$sdc" \
+	            OUT_DIR=$(VIEWS)/$$level openroad -exit -no_init -threads 4 scripts/resolve_sdc.tcl > $$log 2>&1 \
+	            || { grep -E '^(resolve|FAIL)' $$log; exit 1; }; \
+	        grep -E '^(resolve|FAIL)' $$log; \
+	    done; \
+	done
 	$(MAKE) -f tools/flow_xeng.mk views-check
 
 # Small pictures of both levels, placed and routed, and of the top's clock structure, for runs/

@@ -47,8 +47,8 @@ if {$level eq "top"} {
     set_propagated_clock [all_clocks]
     source $platform/setRC.tcl
     if {$::env(PARASITICS) eq "extracted"} {
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-        write_spef $out_dir/xeng_$corner.spef
+        # Take the extraction at this corner's RC corner, and keep a copy for the flat session
+        file copy -force $::env(RC_DIR)/xeng_$corner.spef $out_dir/xeng_$corner.spef
         read_spef $out_dir/xeng_$corner.spef
     } else {
         estimate_parasitics -$::env(PARASITICS) -spef_file $out_dir/xeng_$corner.spef
@@ -97,7 +97,8 @@ if {$level eq "top"} {
 } else {
     # Link both levels flat, each with its own parasitics
     puts "clock report: $corner corner, flat"
-    if {![file exists $::env(XPART_NETLIST)] || ![file exists $::env(XPART_SPEF)]} {
+    set partition_spef $::env(XPART_RC_DIR)/xpart_$corner.spef
+    if {![file exists $::env(XPART_NETLIST)] || ![file exists $partition_spef]} {
         missing "insertion over both levels" "no routed partition netlist"
         missing "skew over both levels" "no routed partition netlist"
         exit 1
@@ -111,12 +112,8 @@ if {$level eq "top"} {
     set_propagated_clock [all_clocks]
     read_spef $out_dir/xeng_$corner.spef
 
-    # Quiet the warnings on the partition's boundary diodes, which its SPEF names and its
-    # netlist, written without physical cells, leaves out
-    suppress_message STA 1647
-    suppress_message STA 1654
     foreach cell [get_cells -filter "ref_name == xpart" *] {
-        read_spef -path [get_full_name $cell] $::env(XPART_SPEF)
+        read_spef -path [get_full_name $cell] $partition_spef
     }
     source $out_dir/htree_parasitics.tcl
 

@@ -16,11 +16,13 @@ proc fail {text} {
 }
 
 # Inputs: the top's routed netlist, its extraction and the H-tree's annotation, which the
-# clock report writes, and the partition's final netlist and extraction
+# clock report writes, and the partition's final netlist and extraction, each level's at the
+# corner's RC corner (maximum at slow, minimum at fast)
 set top_netlist $in_dir/xeng.v
 set top_spef $in_dir/xeng_$corner.spef
 set htree $in_dir/htree_parasitics.tcl
-foreach file [list $top_netlist $top_spef $htree $::env(XPART_NETLIST) $::env(XPART_SPEF) {*}$::env(SDC_FILES)] {
+set partition_spef $::env(XPART_RC_DIR)/xpart_$corner.spef
+foreach file [list $top_netlist $top_spef $htree $::env(XPART_NETLIST) $partition_spef {*}$::env(SDC_FILES)] {
     if {![file exists $file]} {
         fail "no input $file"
         exit 1
@@ -28,7 +30,7 @@ foreach file [list $top_netlist $top_spef $htree $::env(XPART_NETLIST) $::env(XP
 }
 
 # Link both levels flat
-puts "flat timing: $corner corner, $mode mode"
+puts "flat timing: $corner corner, $mode mode, [file tail $top_spef] and [file tail $partition_spef]"
 read_liberty $platform/lib/sg13g2_stdcell_${cell_corner}.lib
 read_liberty $platform/lib/${sram_top}_${sram_corner}.lib
 read_liberty $platform/lib/${sram_partition}_${sram_corner}.lib
@@ -41,10 +43,7 @@ foreach sdc $::env(SDC_FILES) {
 }
 set_propagated_clock [all_clocks]
 
-# Parasitics: the top's, each partition's by its path, and the H-tree's wide wires.
-# The partition's SPEF names its boundary diodes, which its netlist leaves out.
-suppress_message STA 1647
-suppress_message STA 1654
+# Parasitics: the top's, each partition's by its path, and the H-tree's wide wires
 read_spef $top_spef
 set partitions [lsort [lmap cell [get_cells -filter "ref_name == xpart" *] {get_full_name $cell}]]
 if {[llength $partitions] != 4} {
@@ -52,7 +51,7 @@ if {[llength $partitions] != 4} {
     exit 1
 }
 foreach partition $partitions {
-    read_spef -path $partition $::env(XPART_SPEF)
+    read_spef -path $partition $partition_spef
 }
 source $htree
 

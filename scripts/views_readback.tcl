@@ -73,13 +73,9 @@ switch $step {
         read_sdc [need $dir/$level.sdc]
         read_sdc [need $dir/${level}_func.sdc]
         set_propagated_clock [all_clocks]
-        # Each level's extraction names its boundary diodes, which its netlist leaves out
-        suppress_message STA 1647
-        suppress_message STA 1648
-        suppress_message STA 1654
-        read_spef [need $dir/$level.spef]
+        read_spef [need $dir/${level}_slow.spef]
         report_parasitic_annotation
-        puts [format "views: %s.v linked, %d cells, with %s.sdc, %s_func.sdc and %s.spef: setup WNS %.3f ns, hold WNS %.3f ns" \
+        puts [format "views: %s.v linked, %d cells, with %s.sdc, %s_func.sdc and %s_slow.spef: setup WNS %.3f ns, hold WNS %.3f ns" \
             $level [llength [get_cells *]] $level $level $level [worst_slack -max] [worst_slack -min]]
     }
     default {

@@ -11,7 +11,8 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 source $platform/setRC.tcl
 
-# The final report's extraction, and the H-tree's wide wires, which it leaves out
+# This corner's extraction, at maximum RC for slow and minimum RC for fast, and the H-tree's
+# special wires, if any
 read_spef $::env(SPEF_FILE)
 source $::env(XENG_CLOCK_TCL)
 annotate_htree

@@ -28,8 +28,8 @@ PLACED_DEF := $(BUILD)/place/xpart_placed.def
 FLOORPLAN_DEF := $(BUILD)/place/xpart_floorplan.def
 FINAL_DIR := $(BUILD)/final
 
-.PHONY: all synth outline place def picture check layout_check timing route final abstract
-all: synth outline place def picture timing layout_check check route final abstract
+.PHONY: all synth outline place def picture check layout_check timing route final rc abstract
+all: synth outline place def picture timing layout_check check route final rc abstract
 synth: $(XPART_NETLIST)
 outline: $(XPART_OUTLINE)
 place: $(ORFS_RESULTS)/3_place.odb
@@ -110,6 +110,16 @@ check: $(PLACED_DEF) $(FLOORPLAN_DEF)
 	    PLACED_DEF=$(PLACED_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
 	    $(CHECKER) $(ROOT)/scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/place/check_floorplan.rpt
 
+# Extraction of the final layout at the sign-off's RC corners (typical at nominal RC, slow at
+# maximum and fast at minimum), and the netlist that goes with it
+RC_DIR := $(BUILD)/rc
+RC_SPEFS := $(RC_DIR)/xpart_typ.spef $(RC_DIR)/xpart_slow.spef $(RC_DIR)/xpart_fast.spef
+rc: $(RC_SPEFS)
+$(RC_SPEFS) $(RC_DIR)/xpart.v &: $(FINAL_DIR)/xpart.def $(ROOT)/scripts/extract_rc.tcl
+	mkdir -p $(RC_DIR)
+	DESIGN=xpart RC_DIR=$(RC_DIR) DEF_FILE=$< MACRO_LEFS=$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	    $(LAYOUT) $(ROOT)/scripts/extract_rc.tcl 2>&1 | tee $(RC_DIR)/extract.log
+
 # Abstract and timing views of the routed partition, each corner in a session of its own,
 # from function-mode constraints without driving cells, which would count into every arc
 ABSTRACT_DIR := $(BUILD)/abstract
@@ -122,8 +132,9 @@ $(ABSTRACT_DIR)/xpart_abstract.sdc: $(XPART_SDC) $(XPART_FUNC_SDC)
 $(ABSTRACT_DIR)/xpart_slow.lib: CORNER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib
 $(ABSTRACT_DIR)/xpart_typ.lib: CORNER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)_typ_1p20V_25C.lib
 $(ABSTRACT_DIR)/xpart_fast.lib: CORNER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib
-$(ABSTRACT_DIR)/xpart_%.lib: $(ORFS_RESULTS)/6_final.odb $(ABSTRACT_DIR)/xpart_abstract.sdc $(ROOT)/flow/xpart/abstract.tcl $(XPART_OUTLINE)
-	CORNER=$* CORNER_LIBS="$(CORNER_LIBS)" ODB_FILE=$< SPEF_FILE=$(ORFS_RESULTS)/6_final.spef \
+$(ABSTRACT_DIR)/xpart_%.lib: $(ORFS_RESULTS)/6_final.odb $(RC_DIR)/xpart_%.spef $(ABSTRACT_DIR)/xpart_abstract.sdc \
+    $(ROOT)/flow/xpart/abstract.tcl $(XPART_OUTLINE)
+	CORNER=$* CORNER_LIBS="$(CORNER_LIBS)" ODB_FILE=$< SPEF_FILE=$(RC_DIR)/xpart_$*.spef \
 	    ABSTRACT_SDC=$(ABSTRACT_DIR)/xpart_abstract.sdc \
 	    ABSTRACT_DIR=$(ABSTRACT_DIR) $(LAYOUT) $(ROOT)/flow/xpart/abstract.tcl
 
@@ -139,15 +150,15 @@ tree_reports: $(CTS_TREE_REPORTS) $(FINAL_TREE_REPORTS)
 $(CTS_TREE_REPORTS): ODB_FILE = $(ORFS_RESULTS)/4_cts.odb
 $(CTS_TREE_REPORTS): $(ORFS_RESULTS)/5_route.odb
 
-# Read the final report's extraction: a fresh one in a session of its own gave 0.4 ns
-# less insertion than sign-off
+# Read each corner's extraction at its RC corner
 $(FINAL_TREE_REPORTS): ODB_FILE = $(ORFS_RESULTS)/6_final.odb
-$(FINAL_TREE_REPORTS): export SPEF_FILE = $(ORFS_RESULTS)/6_final.spef
-$(FINAL_TREE_REPORTS): $(ORFS_RESULTS)/6_final.odb
+$(BUILD)/final/tree_slow.rpt: SPEF = $(RC_DIR)/xpart_slow.spef
+$(BUILD)/final/tree_fast.rpt: SPEF = $(RC_DIR)/xpart_fast.spef
+$(FINAL_TREE_REPORTS): $(ORFS_RESULTS)/6_final.odb $(RC_SPEFS)
 $(BUILD)/%/tree_slow.rpt: CORNER_LIBS = $(SLOW_LIBS)
 $(BUILD)/%/tree_fast.rpt: CORNER_LIBS = $(FAST_LIBS)
 $(CTS_TREE_REPORTS) $(FINAL_TREE_REPORTS): $(ROOT)/flow/xpart/tree_report.tcl
 	mkdir -p $(dir $@)
-	CORNER=$(basename $(subst tree_,,$(notdir $@))) CORNER_LIBS="$(CORNER_LIBS)" ODB_FILE=$(ODB_FILE) \
+	CORNER=$(basename $(subst tree_,,$(notdir $@))) CORNER_LIBS="$(CORNER_LIBS)" ODB_FILE=$(ODB_FILE) $(if $(SPEF),SPEF_FILE=$(SPEF)) \
 	    SDC_FILES="$(XPART_SDC) $(XPART_FUNC_SDC)" \
 	    $(LAYOUT) $(ROOT)/flow/xpart/tree_report.tcl 2>&1 | tee $@

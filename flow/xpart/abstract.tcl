@@ -10,8 +10,7 @@ read_db $::env(ODB_FILE)
 read_sdc $::env(ABSTRACT_SDC)
 source $platform/setRC.tcl
 
-# Read the final report's extraction: a fresh one in this session gave the tree 0.4 ns less
-# insertion than sign-off reads
+# Read this corner's extraction, at maximum RC for slow and minimum RC for fast
 read_spef $::env(SPEF_FILE)
 
 # The tree's own latency goes into the view, and the top adds its own to the clock pin
