@@ -16,6 +16,7 @@ XPART_SLOW_LIB ?= $(abspath build/xpart/abstract/xpart_slow.lib)
 XPART_FAST_LIB ?= $(abspath build/xpart/abstract/xpart_fast.lib)
 XPART_TYP_LIB ?= $(abspath build/xpart/abstract/xpart_typ.lib)
 XPART_GDS ?= $(abspath build/xpart/final/xpart.gds)
+XPART_RC_DIR ?= $(abspath build/xpart/rc)
 
 XENG_NETLIST = $(XENG_BUILD)/synth/xeng_synth.v
 XENG_OUTLINE = $(XENG_BUILD)/outline/outline.tcl
@@ -26,7 +27,7 @@ XENG_ORFS = $(PINNED) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath f
     XPART_FAST_LIB=$(XPART_FAST_LIB) XPART_TYP_LIB=$(XPART_TYP_LIB) XPART_GDS=$(XPART_GDS)
 
 .PHONY: xeng-synth xeng-outline xeng-place xeng-def xeng-check xeng-check-floorplan xeng-timing xeng-picture xeng-clean \
-    xeng-cts xeng-grt xeng-route xeng-final xeng-clock-report xeng-flat-timing xeng-views views-check
+    xeng-cts xeng-grt xeng-route xeng-final xeng-rc xeng-clock-report xeng-flat-timing xeng-views views-check
 
 # Synthesis, with the partition as a macro
 xeng-synth: $(XENG_NETLIST)
@@ -107,6 +108,16 @@ xeng-final:
 	mkdir -p $(XENG_FINAL)
 	cp $(XENG_RESULTS)/6_final.def $(XENG_FINAL)/xeng.def
 	cp $(XENG_RESULTS)/6_final.gds $(XENG_FINAL)/xeng.gds
+	$(MAKE) -f tools/flow_xeng.mk xeng-rc
+
+# Extraction of the final layout at the sign-off's RC corners (typical at nominal RC, slow at
+# maximum and fast at minimum), and the netlist that goes with it
+XENG_RC_DIR = $(XENG_BUILD)/rc
+xeng-rc:
+	mkdir -p $(XENG_RC_DIR)
+	set -o pipefail; PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=xeng RC_DIR=$(XENG_RC_DIR) DEF_FILE=$(XENG_FINAL)/xeng.def \
+	    MACRO_LEFS="$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef $(XPART_LEF)" \
+	    $(LAYOUT) scripts/extract_rc.tcl 2>&1 | tee $(XENG_RC_DIR)/extract.log
 
 # Tap arrivals, insertion and skew at both corners, flat where the partition's routed netlist exists
 XPART_FINAL ?= $(abspath build/xpart/orfs/results/ihp-sg13g2/xpart/base)
@@ -121,7 +132,7 @@ xeng-clock-report:
 	        PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(XENG_RESULTS) STAGE=$(XENG_CLOCK_STAGE) CORNER=$$corner \
 	        LEVEL=$$level OUT_DIR=$(XENG_CLOCK_DIR) PARASITICS=$(XENG_CLOCK_PARASITICS) XENG_SDC=$(XENG_SDC) \
 	        XENG_FUNC_SDC=$(abspath constraints/xeng_func.sdc) \
-	        XPART_LIB=$$lib XPART_NETLIST=$(XPART_FINAL)/6_final.v XPART_SPEF=$(XPART_FINAL)/6_final.spef \
+	        XPART_LIB=$$lib XPART_NETLIST=$(XPART_RC_DIR)/xpart.v XPART_RC_DIR=$(XPART_RC_DIR) RC_DIR=$(XENG_RC_DIR) \
 	        XENG_CLOCK_TCL=$(abspath flow/xeng/clock_common.tcl) $(LAYOUT) scripts/clock_report.tcl || status=1; \
 	    done; \
 	done; exit $$status) 2>&1 | tee $(XENG_CLOCK_DIR)/clock_report.txt
@@ -137,7 +148,7 @@ xeng-flat-timing:
 	    [ $$mode = shift ] && sdc=$(abspath constraints/xeng_shift.sdc); \
 	    log=$(XENG_FLAT_DIR)/flat_$${corner}_$${mode}.log; \
 	    PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner MODE=$$mode IN_DIR=$(XENG_FLAT_IN) SDC_FILES="$$sdc" \
-	        XPART_NETLIST=$(XPART_FINAL)/6_final.v XPART_SPEF=$(XPART_FINAL)/6_final.spef \
+	        XPART_NETLIST=$(XPART_RC_DIR)/xpart.v XPART_RC_DIR=$(XPART_RC_DIR) \
 	        $(LAYOUT) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 	    grep -E '^(flat timing|FAIL|  |Found)' $$log; \
 	done; done; exit $$status) 2>&1 | tee $(XENG_FLAT_DIR)/summary.txt
@@ -159,27 +170,39 @@ xeng-views:
 	    fast) libs="$(XENG_CELL_LIB)_fast_1p32V_m40C.lib $(XENG_SRAM_LIB)_fast_1p32V_m55C.lib $(XPART_FAST_LIB)";; \
 	    esac; \
 	    PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner CORNER_LIBS="$$libs" ODB_FILE=$(XENG_RESULTS)/6_final.odb \
-	        SPEF_FILE=$(XENG_RESULTS)/6_final.spef VIEWS_SDC=$(XENG_VIEWS)/xeng_views.sdc VIEWS_DIR=$(XENG_VIEWS) \
+	        SPEF_FILE=$(XENG_RC_DIR)/xeng_$$corner.spef VIEWS_SDC=$(XENG_VIEWS)/xeng_views.sdc VIEWS_DIR=$(XENG_VIEWS) \
 	        XENG_CLOCK_TCL=$(abspath flow/xeng/clock_common.tcl) $(LAYOUT) flow/xeng/views.tcl 2>&1 \
 	        | tee $(XENG_VIEWS)/views_$$corner.log || exit 1; \
 	done
-	cp $(XENG_RESULTS)/6_final.v $(XENG_VIEWS)/xeng.v
-	cp $(XENG_RESULTS)/6_final.spef $(XENG_VIEWS)/xeng.spef
+	cp $(XENG_RC_DIR)/xeng.v $(XENG_VIEWS)/xeng.v
+	cp $(XENG_RC_DIR)/xeng_slow.spef $(XENG_RC_DIR)/xeng_typ.spef $(XENG_RC_DIR)/xeng_fast.spef $(XENG_VIEWS)/
 	cp $(XENG_FINAL)/xeng.def $(XENG_FINAL)/xeng.gds $(XENG_VIEWS)/
 	cp $(XENG_SDC) constraints/xeng_func.sdc constraints/xeng_shift.sdc $(XENG_VIEWS)/
 	set -o pipefail; ODB_FILE=$(XENG_RESULTS)/6_final.odb HTREE_VIEW=$(XENG_VIEWS)/xeng_htree.csv \
 	    $(LAYOUT) scripts/htree_view.tcl 2>&1 | tee $(XENG_VIEWS)/htree_view.log
 
-# Read-back of the hand-off views of both levels, then the check of files, corners, GDS,
-# H-tree view and flat timing logs
+# Read-back of the hand-off views of both levels, each mode's constraints in a plain timing session
+# against sign-off's port slacks, and the H-tree view against the DEF, then the check of files,
+# corners, GDS, port budgets, H-tree view and flat timing logs
 VIEWS_DIR ?= $(abspath build/views)
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+VIEWS_STA ?= sta -no_init -exit
+VIEWS_SIGNOFF ?= $(abspath build/signoff)
 views-check:
 	set -o pipefail; (status=0; for level in xpart xeng; do for step in physical liberty timing; do \
 	    PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_DIR) LEVEL=$$level STEP=$$step \
 	        $(CHECKER) scripts/views_readback.tcl > $(VIEWS_DIR)/readback_$${level}_$$step.log 2>&1 || status=1; \
 	    grep -E '^(views|FAIL)' $(VIEWS_DIR)/readback_$${level}_$$step.log; \
 	done; done; \
+	for level in xpart xeng; do for mode in func shift; do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_DIR) LEVEL=$$level MODE=$$mode \
+	        SIGNOFF_DIR=$(VIEWS_SIGNOFF)/$$level/timing/$$mode \
+	        $(VIEWS_STA) scripts/sdc_readback.tcl > $(VIEWS_DIR)/readback_$${level}_sdc_$$mode.log 2>&1 || status=1; \
+	    grep -E '^(views|FAIL|Error|  )' $(VIEWS_DIR)/readback_$${level}_sdc_$$mode.log; \
+	done; done; \
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_DIR) $(CHECKER) scripts/htree_check.tcl \
+	    > $(VIEWS_DIR)/htree_check.log 2>&1 || status=1; \
+	grep -E '^(htree|FAIL|Error)' $(VIEWS_DIR)/htree_check.log; \
 	$(VIEWS_PYTHON) scripts/check_views.py $(VIEWS_DIR) || status=1; exit $$status) 2>&1 | tee $(VIEWS_DIR)/check_views.txt
 
 xeng-clean:
