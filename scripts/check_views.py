@@ -175,6 +175,31 @@ def check_flat(root):
             fail(f"{path}: unfinished, failed or without broadcast and readout rows")
 
 
+RC_CORNERS = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
+
+
+# Check that each SPEF view is of its level and at its corner's RC corner, by its capacitance unit
+def check_spef(root):
+    print("views: SPEF headers")
+    for level in ("xpart", "xeng"):
+        for corner, unit in RC_CORNERS.items():
+            path = root / level / f"{level}_{corner}.spef"
+            if not path.is_file():
+                continue
+            with path.open() as spef:
+                header = spef.read(2000)
+            design = re.search(r'^\*DESIGN "(\w+)"', header, re.M)
+            found = re.search(r"^\*C_UNIT (\S+) PF$", header, re.M)
+            if not (design and found):
+                fail(f"{path}: no *DESIGN or *C_UNIT line")
+                continue
+            print(f"  {path.name:16s} design {design.group(1)}, capacitance unit {found.group(1)} pF")
+            if design.group(1) != level:
+                fail(f"{path}: design {design.group(1)}, not {level}")
+            if abs(float(found.group(1)) - unit) > 1e-9:
+                fail(f"{path}: capacitance unit {found.group(1)} pF, not {unit} pF of the {corner} RC corner")
+
+
 # Signal pins of an abstract and their directions
 def lef_directions(path):
     directions = {}
@@ -320,8 +345,8 @@ def check_budgets(root):
               f"not compared: {', '.join(notes) or 'none'}")
 
 
-CHECKS = {"files": check_files, "liberty": check_liberty, "gds": check_gds, "htree": check_htree,
-          "budgets": check_budgets, "flat": check_flat}
+CHECKS = {"files": check_files, "liberty": check_liberty, "spef": check_spef, "gds": check_gds,
+          "htree": check_htree, "budgets": check_budgets, "flat": check_flat}
 
 
 def main():

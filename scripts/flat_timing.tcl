@@ -29,6 +29,18 @@ foreach file [list $top_netlist $top_spef $htree $::env(XPART_NETLIST) $partitio
     }
 }
 
+# Refuse an extraction that is not at the corner's RC corner, by its capacitance unit
+set capacitance_unit [dict get {slow 1.12 fast 0.88} $corner]
+foreach spef [list $top_spef $partition_spef] {
+    set in [open $spef]
+    set header [read $in 2000]
+    close $in
+    if {![regexp -line {^\*C_UNIT (\S+) PF$} $header -> unit] || $unit != $capacitance_unit} {
+        fail "[file tail $spef] is not at the $corner corner's RC corner (capacitance unit $capacitance_unit pF)"
+        exit 1
+    }
+}
+
 # Link both levels flat
 puts "flat timing: $corner corner, $mode mode, [file tail $top_spef] and [file tail $partition_spef]"
 read_liberty $platform/lib/sg13g2_stdcell_${cell_corner}.lib
