@@ -111,14 +111,15 @@ check: $(PLACED_DEF) $(FLOORPLAN_DEF)
 	    $(CHECKER) $(ROOT)/scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/place/check_floorplan.rpt
 
 # Extraction of the final layout at the sign-off's RC corners (typical at nominal RC, slow at
-# maximum and fast at minimum), and the netlist that goes with it
+# maximum and fast at minimum), and the netlist that goes with it. It runs in OpenROAD, whose
+# extraction matches sign-off's: the router's own gave the clock net 0.7% less capacitance.
 RC_DIR := $(BUILD)/rc
 RC_SPEFS := $(RC_DIR)/xpart_typ.spef $(RC_DIR)/xpart_slow.spef $(RC_DIR)/xpart_fast.spef
 rc: $(RC_SPEFS)
 $(RC_SPEFS) $(RC_DIR)/xpart.v &: $(FINAL_DIR)/xpart.def $(ROOT)/scripts/extract_rc.tcl
 	mkdir -p $(RC_DIR)
 	DESIGN=xpart RC_DIR=$(RC_DIR) DEF_FILE=$< MACRO_LEFS=$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
-	    $(LAYOUT) $(ROOT)/scripts/extract_rc.tcl 2>&1 | tee $(RC_DIR)/extract.log
+	    $(CHECKER) $(ROOT)/scripts/extract_rc.tcl 2>&1 | tee $(RC_DIR)/extract.log
 
 # Abstract and timing views of the routed partition, each corner in a session of its own,
 # from function-mode constraints without driving cells, which would count into every arc
