@@ -111,13 +111,14 @@ xeng-final:
 	$(MAKE) -f tools/flow_xeng.mk xeng-rc
 
 # Extraction of the final layout at the sign-off's RC corners (typical at nominal RC, slow at
-# maximum and fast at minimum), and the netlist that goes with it
+# maximum and fast at minimum), and the netlist that goes with it. It runs in OpenROAD, whose
+# extraction equals sign-off's, where laypnr's gave the partition's clock net 0.7% less capacitance.
 XENG_RC_DIR = $(XENG_BUILD)/rc
 xeng-rc:
 	mkdir -p $(XENG_RC_DIR)
 	set -o pipefail; PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=xeng RC_DIR=$(XENG_RC_DIR) DEF_FILE=$(XENG_FINAL)/xeng.def \
 	    MACRO_LEFS="$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef $(XPART_LEF)" \
-	    $(LAYOUT) scripts/extract_rc.tcl 2>&1 | tee $(XENG_RC_DIR)/extract.log
+	    $(CHECKER) scripts/extract_rc.tcl 2>&1 | tee $(XENG_RC_DIR)/extract.log
 
 # Tap arrivals, insertion and skew at both corners, flat where the partition's routed netlist exists
 XPART_FINAL ?= $(abspath build/xpart/orfs/results/ihp-sg13g2/xpart/base)
