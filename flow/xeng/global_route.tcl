@@ -1,12 +1,15 @@
 # Global route: layer capacity
 
 # Reserve more of Metal2 than of the layers above, since crowding it slows detailed routing most.
-# Metal3 keeps 0.3, since the channel's west end carries the sample bus on Metal3 and Metal5 alone.
+# The horizontal layers keep less: the channel carries the sample bus and every wire from the
+# spine to the partitions' channel-side pins on Metal3 and Metal5 alone. With 0.3 on Metal3 and
+# 0.15 on Metal5 the channel's mouth at the spine was one track short on four gcell edges, and
+# with 0.05 on Metal5 alone on one (run r14).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.05
 
 # A buffer at each port, which sign-off asks for. A buffer of a fenced port register joins
 # that fence at its pin, where the far side is that fence alone; left out, legalizing put
