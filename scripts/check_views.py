@@ -190,12 +190,16 @@ def check_spef(root):
                 header = spef.read(2000)
             design = re.search(r'^\*DESIGN "(\w+)"', header, re.M)
             found = re.search(r"^\*C_UNIT (\S+) PF$", header, re.M)
-            if not (design and found):
-                fail(f"{path}: no *DESIGN or *C_UNIT line")
+            divider = re.search(r"^\*DIVIDER (\S)$", header, re.M)
+            if not (design and found and divider):
+                fail(f"{path}: no *DESIGN, *C_UNIT or *DIVIDER line")
                 continue
-            print(f"  {path.name:16s} design {design.group(1)}, capacitance unit {found.group(1)} pF")
+            print(f"  {path.name:16s} design {design.group(1)}, capacitance unit {found.group(1)} pF, "
+                  f"divider {divider.group(1)}")
             if design.group(1) != level:
                 fail(f"{path}: design {design.group(1)}, not {level}")
+            if divider.group(1) != "|":
+                fail(f"{path}: divider {divider.group(1)}, where the flat names hold '/' and need '|'")
             if abs(float(found.group(1)) - unit) > 1e-9:
                 fail(f"{path}: capacitance unit {found.group(1)} pF, not {unit} pF of the {corner} RC corner")
 

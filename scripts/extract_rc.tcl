@@ -32,11 +32,21 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/${design}_typ.spef
 puts "extract rc: wrote $out_dir/${design}_typ.spef"
 
-# Write the RC corners, whose capacitance is the nominal one scaled by 1.12 (slow, maximum RC)
-# and 0.88 (fast, minimum RC), with nominal resistance, as sign-off's extraction has them
+# Declare '|' as the divider, as sign-off's extraction does: the flat layout's names hold '/' as
+# a plain character, and a timer that splits them there finds no net
 set in [open $out_dir/${design}_typ.spef]
 set spef [read $in]
 close $in
+if {![regsub -line {^\*DIVIDER /$} $spef {*DIVIDER |} spef]} {
+    puts "Error: no *DIVIDER / line in $out_dir/${design}_typ.spef"
+    exit 1
+}
+set out [open $out_dir/${design}_typ.spef w]
+puts -nonewline $out $spef
+close $out
+
+# Write the RC corners, whose capacitance is the nominal one scaled by 1.12 (slow, maximum RC)
+# and 0.88 (fast, minimum RC), with nominal resistance, as sign-off's extraction has them
 foreach {corner factor} {slow 1.12 fast 0.88} {
     if {![regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT $factor PF" scaled]} {
         puts "Error: no *C_UNIT 1 PF line in $out_dir/${design}_typ.spef"

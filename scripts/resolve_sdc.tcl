@@ -41,18 +41,17 @@ foreach corner $corners {
     }
 }
 
-# Quiet the extraction's names of boundary diode nets, which the layout does not hold
-suppress_message STA 1648
-suppress_message STA 1650
 foreach corner $corners {
     set spef $::env([string toupper $corner]_SPEF)
-    # Read each extraction with its own divider, since a flat name from the layout can hold a '/'
+    # Read each extraction with its own divider, '|': the names of a layout read from DEF hold '/'
+    # as a plain character, which the default divider would split
     set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
     puts "resolve sdc: reading [file tail $spef] at the $corner corner"
     sta::set_path_divider $divider
     read_spef -corner $corner $spef
     sta::set_path_divider /
 }
+report_parasitic_annotation
 
 # Source the mode's constraints as sign-off does, with the tree built
 set ::clock_tree_built 1

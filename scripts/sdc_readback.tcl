@@ -84,6 +84,7 @@ set_propagated_clock [all_clocks]
 foreach corner $corners {
     read_spef -corner $corner [need $dir/${level}_$corner.spef]
 }
+report_parasitic_annotation
 
 # Write the constraints as the timer holds them, for the budget check
 set_cmd_units -time ns -capacitance fF

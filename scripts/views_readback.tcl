@@ -75,6 +75,7 @@ switch $step {
         set_propagated_clock [all_clocks]
         read_spef [need $dir/${level}_slow.spef]
         report_parasitic_annotation
+        report_parasitic_annotation
         puts [format "views: %s.v linked, %d cells, with %s.sdc, %s_func.sdc and %s_slow.spef: setup WNS %.3f ns, hold WNS %.3f ns" \
             $level [llength [get_cells *]] $level $level $level [worst_slack -max] [worst_slack -min]]
     }
