@@ -1,20 +1,20 @@
 name,figure,value
 xeng,bench_array_cells,8
 xeng,bench_sample_cycles,59.977
-xeng,cell_area_um2,138337
-xeng,core_area_um2,6.90161e+06
+xeng,cell_area_um2,138845
+xeng,core_area_um2,6.87936e+06
 xeng,die_area_um2,6.90161e+06
 xeng,excepted_endpoints,526
 xeng,exceptions,16
-xeng,hold_slack_ns,0.075518
+xeng,hold_slack_ns,0.075084
 xeng,max_delays_ns,8
 xeng,period_ns,8.695
-xeng,power_mw,143.081
+xeng,power_mw,143.215
 xeng,sample_period_ratio,0.999617
-xeng,setup_slack_ns,1.27312
+xeng,setup_slack_ns,1.28488
 xeng,synth_cells,5734
 xeng,timed_endpoints,6763
-xeng,wire_length_um,797414
+xeng,wire_length_um,799422
 xpart,bench_array_cells,8
 xpart,bench_sample_cycles,59.977
 xpart,cell_area_um2,511385
