@@ -19,7 +19,7 @@ layer from Metal1 to TopMetal2 over the whole outline, so no chip wire may
 cross it. Signals meet it at pins on the west, east and south edges, the
 clock at one TopMetal2 pin on the south edge, and the supplies at TopMetal2
 straps that end on the west and east edges. The positions are those of the
-final DEF of run r13, and they are the same as in the abstract of run r09.
+final DEF of run r14, and they are the same as in the abstract of run r09.
 
 .. list-table::
    :header-rows: 1
@@ -68,8 +68,8 @@ final DEF of run r13, and they are the same as in the abstract of run r09.
 The south pins stand every 0.96 um in the order of the table, the AHB-Lite
 pins in alphabetical order. On the west and east edges two pins share each
 position, one on Metal3 and one on Metal5, every 0.84 um. The abstract gives
-every pin's shape. Note that the GDS reaches slightly beyond the outline
-(Known weaknesses and waived checks).
+every pin's shape. Every shape of the GDS lies inside the outline (views
+read-back, run r14).
 
 Budgets count from the mean clock arrival at the block's port registers, as
 for a block in a balanced chip tree. Every input is timed as driven by
@@ -87,15 +87,16 @@ and is delayed to match the partitions' trees.
 
 Bring the chip's clock to the pin on TopMetal2 from the south. The lowest
 ``VSS`` strap lies 17 um above the pin, at y 20.96 to 24.96 um. The pin loads
-the chip's tree with 113.8 fF in the slow view (views of run r13). A diode
+the chip's tree with 108.6 fF in the slow view (views of run r14). A diode
 stands beside the trunk buffer's input, and the abstract gives the pin's
 antenna figures on TopMetal2 (gate area 1.45 um2, diode area 2.02 um2) for
-your antenna check. ``hclk`` is an ordinary Metal2 pin of 23.4 fF in the same
+your antenna check. ``hclk`` is an ordinary Metal2 pin of 22.3 fF in the same
 view, buffered by the top's own tree.
 
 The figures below run from the ``clk`` pin to every flop and SRAM clock pin
-of both levels, timed flat with the extracted parasitics of both levels
-(run r13, clock report on the final database).
+of both levels, timed flat with the extracted parasitics of both levels at
+sign-off's RC corners, maximum RC at the slow corner and minimum RC at the
+fast one (run r14, clock report on the final database).
 
 .. list-table::
    :header-rows: 1
@@ -105,45 +106,45 @@ of both levels, timed flat with the extracted parasitics of both levels
      - Fast (1.32 V, -40 C)
      - Limit
    * - insertion, worst of 19,797 clock pins
-     - 2.007 ns
-     - 0.841 ns
+     - 2.036 ns
+     - 0.853 ns
      - 5.1 ns
    * - top's 1,061 clock pins
-     - 1.595 to 1.923 ns, mean 1.742 ns
-     - 0.679 to 0.825 ns, mean 0.741 ns
+     - 1.663 to 2.010 ns, mean 1.829 ns
+     - 0.699 to 0.853 ns, mean 0.769 ns
      -
    * - partitions' 18,736 clock pins
-     - 1.684 to 2.007 ns, mean 1.855 ns
-     - 0.715 to 0.841 ns, mean 0.785 ns
+     - 1.718 to 2.036 ns, mean 1.877 ns
+     - 0.699 to 0.841 ns, mean 0.781 ns
      -
    * - skew over both levels, derates included
-     - 0.412 ns
-     - 0.162 ns
+     - 0.374 ns
+     - 0.155 ns
      - 0.6 ns
    * - arrival at the four partition clock pins, with the partition's
        timing view (estimate)
-     - 0.777 to 0.859 ns
-     - 0.322 to 0.356 ns
+     - 0.738 to 0.816 ns
+     - 0.289 to 0.320 ns
      - spread 0.1 ns
    * - partition's own tree, from its ``clk`` pin to its 4,684 clock pins,
-       on the partition's layout alone (tree report, run r13)
-     - 1.014 to 1.267 ns, skew 0.253 ns
-     - 0.438 to 0.534 ns, skew 0.097 ns
+       on the partition's layout alone (tree report, run r14)
+     - 1.087 to 1.339 ns, skew 0.252 ns
+     - 0.438 to 0.552 ns, skew 0.115 ns
      -
-   * - mean ``clk`` arrival at the top's 228 port registers (sign-off,
-       run r13)
-     - 1.751 ns
-     - 0.726 ns
+   * - mean ``clk`` arrival at the top's registers, the reference of the
+       port budgets (sign-off, run r14)
+     - 1.830 ns
+     - 0.769 ns
      -
-   * - mean ``hclk`` arrival at the top's 145 port registers (sign-off,
-       run r13)
-     - 0.543 ns
-     - 0.239 ns
+   * - mean ``hclk`` arrival at the top's registers, the reference of the
+       port budgets (sign-off, run r14)
+     - 0.497 ns
+     - 0.241 ns
      -
 
 Hold repair added buffers of 2.84% of the cell area in the partition and
-0.877% in the top (run r13). At the typical corner the mean arrivals at the
-port registers are 1.094 ns for ``clk`` and 0.347 ns for ``hclk`` (run r13).
+0.565% in the top (run r14). At the typical corner the mean arrivals at the
+registers are 1.149 ns for ``clk`` and 0.331 ns for ``hclk`` (run r14).
 Plan the chip's tree with the block as one sink whose latency is the mean
 arrival at its port registers, so that the chip's flops next to the block
 share its clock edge and the port budgets hold. The Liberty views carry this latency inside, so a
@@ -160,7 +161,7 @@ Supplies and IR drop
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.20 V nominal
 (1.08 V at the slow corner and 1.32 V at the fast). Their pins are the top's
 TopMetal2 straps, 4.0 um wide, which run east to west across the whole
-block, from x 0 to 2608.32 um (run r13).
+block, from x 0 to 2608.32 um (run r14).
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +182,7 @@ the abstract has a 2 um pin shape at each end. Feed both ends of every strap.
 Inside, the top joins the partitions' TopMetal1 straps from TopMetal2, and
 each partition carries its own grid on Metal5 and TopMetal1.
 
-The static IR drop was measured by sign-off's IR check (run r13) with the
+The static IR drop was measured by sign-off's IR check (run r14) with the
 currents of the workload run at the typical corner (see Power) and with
 ideal supplies. At the top the ideal sources are the 33 straps of each net
 over their whole length. The partitions enter the top's analysis by their
@@ -199,9 +200,9 @@ layout with ideal supplies at its 16 TopMetal1 straps of each net.
      - Worst place
    * - ``xeng``
      - 1.5%
-     - 0.093% (1.12 mV)
-     - 0.59% (7.05 mV)
-     - ``VSS`` at (0.93, 1345.47) um, an input buffer at the west end of
+     - 0.098% (1.18 mV)
+     - 0.62% (7.44 mV)
+     - ``VSS`` at (2601.09, 1345.47) um, an output buffer at the east end of
        the channel
    * - ``xpart``
      - 1.5%
@@ -212,13 +213,13 @@ layout with ideal supplies at its 16 TopMetal1 straps of each net.
 The specification shares the limit of 3% a rail as 1.5% in the partition and
 1.5% in the top, and gives the chip's grid no share of its own. The chip's
 grid must therefore fit in what the top leaves of its 1.5%, which is
-1.5 - 0.59 = 0.91% (10.9 mV at 1.20 V) at the block's TopMetal2 straps, with
-the block drawing 119 mA (143.1 mW at 1.20 V). ``VDD`` has more room
-(1.5 - 0.09 = 1.41%), but hold both rails to 0.91% unless your analysis
+1.5 - 0.62 = 0.88% (10.6 mV at 1.20 V) at the block's TopMetal2 straps, with
+the block drawing 119 mA (143.2 mW at 1.20 V). ``VDD`` has more room
+(1.5 - 0.10 = 1.40%), but hold both rails to 0.88% unless your analysis
 treats them apart.
 
-Note that the 0.59% takes the straps themselves as ideal, so the drop along
-them belongs to the chip's 0.91%. A hand estimate, not a run, from
+Note that the 0.62% takes the straps themselves as ideal, so the drop along
+them belongs to the chip's 0.88%. A hand estimate, not a run, from
 TopMetal2's 0.0145 ohm a square in the kit's LEF gives about 4.3 mV (0.36%)
 at the middle of a strap fed at both ends and loaded evenly with its 3.6 mA,
 and four times that for a strap fed at one end, which would break the
@@ -250,19 +251,19 @@ so no figure here rests on a typical-only SRAM model.
      - 6.09 mW
      - 0.008 mW
      - 34.26 mW, of which 5.82 mW clock and 8.72 mW the four SRAMs
-     - r13
+     - r14
    * - ``xeng``, its own logic and the coefficient SRAM
-     - 4.23 mW
-     - 1.81 mW
+     - 4.38 mW
+     - 1.79 mW
      - 0.002 mW
-     - 6.04 mW, of which 1.75 mW clock and 0.10 mW the SRAM
-     - r13
+     - 6.18 mW, of which 1.88 mW clock and 0.10 mW the SRAM
+     - r14
    * - ``xeng`` with the four partitions
      -
      -
      -
-     - 143.1 mW, 119 mA at 1.20 V, 42.4 uJ over the workload
-     - r13
+     - 143.2 mW, 119 mA at 1.20 V, 42.5 uJ over the workload
+     - r14
 
 The top's total counts each partition with the figure of the partition's own
 run.
@@ -292,7 +293,7 @@ that crosses between them.
      - on an ``hclk`` edge, as AHB-Lite releases it
      - 2 ``hclk`` cycles
      - recovery and removal against the 8.0 ns AHB-Lite budget, worst
-       removal slack +0.361 ns at the fast corner (run r13)
+       removal slack +0.103 ns at the fast corner (run r14)
 
 Bring the block up in this order.
 
@@ -345,7 +346,7 @@ Test
 
 Scan is full, with 20 chains on ``scan_in[19:0]`` and ``scan_out[19:0]``. No
 chain mixes clocks. The lengths are those that the scan flush of the final
-netlists found (``make dft`` on the layout of run r13).
+netlists found (``make dft`` on the layout of run r14).
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +399,7 @@ The longest chain, 1,170 flops, sets the shift cycles of a pattern.
 In ``test_mode`` every clock gate is held open by its test enable, and the
 reset synchronizer passes ``rst_n`` straight through, so no reset fires while
 patterns shift with both resets held high. Shift was timed flat over both levels at both corners
-(run r13, setup +6.219 ns slow, hold +0.098 ns fast). Sign-off times only
+(run r14, setup +6.126 ns slow, hold +0.075 ns fast). Sign-off times only
 function (both controls low) and shift (both high). Capture, with
 ``test_mode`` high and ``scan_en`` low, is not a mode of its own, so give
 capture cycles the shift period unless you time that mode in the chip.
@@ -406,7 +407,7 @@ capture cycles the shift period unless you time that mode in the chip.
 Known weaknesses and waived checks
 ----------------------------------
 
-The block passes the whole sign-off at both levels (run r13). These are the
+The block passes the whole sign-off at both levels (run r14). These are the
 checks that were waived, skipped or limited, and the weaknesses of the
 tests, with their reasons.
 
@@ -438,10 +439,10 @@ tests, with their reasons.
        bursts act as single accesses and NONSEQ and SEQ act alike. Connect
        them as your bus requires
    * - the kit's extra DRC rules
-     - run at both levels in every normal sign-off (run r13). A release run
+     - run at both levels in every normal sign-off (run r14). A release run
        of sign-off leaves them out at the partition, which has over 10,000
        cells. ``make drc-full`` ran them on both final GDS files, with
-       0 markers (run r13)
+       0 markers (run r14)
      - they run on one core and add most of an hour at the partition's size.
        After a release run, ``make drc-full`` covers the partition's GDS
    * - DRC density
@@ -450,20 +451,24 @@ tests, with their reasons.
        the first over the block
    * - DRC and LVS of the top
      - the partitions and the coefficient SRAM are black boxes
-     - each partition passed on its own GDS (run r13). The SRAMs are the
+     - each partition passed on its own GDS (run r14). The SRAMs are the
        kit's and were checked at neither level
    * - top sign-off timing
-     - timed with the partition's Liberty views (setup +1.273 ns, hold
-       +0.076 ns, run r13), so these are estimates
+     - timed with the partition's Liberty views (setup +1.285 ns, hold
+       +0.075 ns, run r14), so these are estimates
      - flat timing over both netlists is the figure to judge by (setup
-       +1.124 ns slow, hold +0.098 ns fast, run r13)
+       +1.132 ns slow, hold +0.075 ns fast, run r14)
    * - RC corners
      - the kit's extraction rules are nominal only. Maximum and minimum RC
-       are the nominal capacitance times 1.12 and 0.88
-     - sign-off's corner check
+       are the nominal capacitance times 1.12 and 0.88, with nominal
+       resistance, as sign-off takes them. Every flat figure, Liberty view
+       and SPEF view here is at those corners
+     - sign-off's corner check. The layout flow's own timing repair used
+       the platform's via resistances, a tenth of the LEF's, and nominal
+       RC, so its own slack figures are kinder than sign-off's
    * - flat parasitics
-     - 16 tie-cell outputs inside the partitions carry no parasitics
-       (run r13)
+     - 16 tie-cell outputs inside the partitions and the top's nine unread
+       AHB-Lite inputs carry no parasitics (run r14)
      - they drive constants
    * - SRAM fast model
      - characterized at -55 C, against -40 C for the standard cells
@@ -472,10 +477,10 @@ tests, with their reasons.
      - skips some LEF58_ENCLOSURE rules, and holds nets with a non-default
        rule to the LEF's spacing
      - sign-off's routing check. The KLayout deck found 0 violations at both
-       levels (run r13)
+       levels (run r14)
    * - sign-off's RTL comparison of the partition
      - 184 of 15,220 compare points rest on 20,000 random cycles, not a
-       proof (run r13)
+       proof (run r14)
      - the final netlists of both levels are proved equivalent to the RTL
        by ``make equiv``
    * - clock crossings
@@ -486,11 +491,11 @@ tests, with their reasons.
    * - partition mutants at a release
      - a release run leaves extra benches out, so accumulator bank 0's
        enable stuck at 1 survives and 19 of 20 control mutants are caught,
-       against a bar of 14 (run r13, by the design's own bench alone)
+       against a bar of 14 (run r14, by the design's own bench alone)
      - no output differs in any cycle, so no port-level test can see it.
        A normal sign-off catches it with the partition's extra bench, whose
        probes check the bank enables (``tb/xeng_tb_probes.sv``), and catches
-       20 of 20 (run r13)
+       20 of 20 (run r14)
    * - phase-set rules
      - the bound on ``ph_apply`` is checked by the probes alone. They bind
        in the four-state runs on the RTL (``make sim4``) and on both final
@@ -506,24 +511,14 @@ tests, with their reasons.
        whose unknown value lasts
      - they show the chains' order and the resets' reach, not their timing,
        which the ``shift`` mode and flat timing cover
-   * - top GDS beyond the abstract's outline
-     - the GDS reaches 0.24 um beyond the LEF outline in x and 0.63 um in y
-       (run r13)
-     - in x these are the wells of the edge-row cells at the channel ends.
-       In y they are the TopMetal1 ends and via stacks of two ``VSS``
-       stripes in the spine, centred on the south and north edges, and the
-       edge rows' Metal1 rails. Sign-off's DRC and LVS pass on this GDS.
-       Place the chip's neighbouring shapes that much further from the
-       outline than their spacing rules alone require
-   * - SDC views and sign-off's SDC procedures
-     - ``xeng.sdc``, ``xeng_shift.sdc`` and ``xeng_views.sdc``, and the
-       partition's ``xpart.sdc``, ``xpart_shift.sdc`` and
-       ``xpart_abstract.sdc``, source ``/opt/signoff/sdc.tcl`` and take the
-       reference of every port budget from its ``at_mean_arrival``
-     - that procedure picks the port register whose clock arrival is
-       nearest the mean. A chip flow that reads these files needs it, or
-       must set ``main`` and ``ahb`` to the values it gives. The Liberty
-       views do not need it
+   * - resolved SDC views
+     - each port budget counts from one named register, the one nearest the
+       mean clock arrival at both the slow and the fast corner. Sign-off
+       picks the nearest at each corner alone, so its reference differs by
+       up to 1.0 ps (run r14)
+     - the views read back within 1.1 ps of sign-off's worst port slacks.
+       ``xpart_abstract.sdc`` and ``xeng_views.sdc`` are checked as plain
+       SDC only, since sign-off times no mode from them
 
 The verification document's section on weaknesses gives the test
 weaknesses in full.
@@ -533,9 +528,11 @@ Views
 
 ``make views`` copies the hand-off views of both levels from the built
 layout into ``build/views``, writes the top's abstract, timing views and
-H-tree view, runs the flat timing, then reads every view back. It does not
-rebuild the layout and stops on a missing view or a failed check. Paths are
-under ``build/views``.
+H-tree view, runs the flat timing, writes the resolved SDC views, then reads
+every view back. It does not rebuild the layout, it needs the sign-off runs
+of the same layouts (``make signoff``), whose port slacks it compares, and
+it stops on a missing view or a failed check. Paths are under
+``build/views``.
 
 .. list-table::
    :header-rows: 1
@@ -546,97 +543,125 @@ under ``build/views``.
      - Run
    * - Partition GDS, with its SRAMs
      - ``xpart/xpart.gds``
-     - streamed by KLayout, top cell ``xpart`` covers the abstract's outline
-     - r13
+     - streamed by KLayout, top cell ``xpart`` exactly on the abstract's
+       outline, no shape outside it
+     - r14
    * - Partition DEF
      - ``xpart/xpart.def``
      - read back by OpenROAD, 213 ports as in the abstract
-     - r13
+     - r14
    * - Partition LEF abstract, with a TopMetal1 corridor and a Metal5 window
        over the clock pin
      - ``xpart/xpart.lef``
      - read back by OpenROAD, 1201.92 x 1296.96 um
-     - r13
+     - r14
    * - Partition Liberty, one a corner
      - ``xpart/xpart_slow.lib``, ``xpart_typ.lib``, ``xpart_fast.lib``
      - read back by OpenROAD, header corner checked, ``clk`` to ``rdo_valid``
-       falls from 1.820 ns (slow) to 1.158 ns (typ) and 0.773 ns (fast)
-     - r13
-   * - Partition netlist
+       falls from 1.942 ns (slow) to 1.205 ns (typ) and 0.789 ns (fast)
+     - r14
+   * - Partition netlist, with the antenna diodes and without fill
      - ``xpart/xpart.v``
-     - linked by OpenROAD with the kit's slow libraries
-     - r13
-   * - Partition SPEF, one extraction for every corner
-     - ``xpart/xpart.spef``
-     - read by OpenROAD onto ``xpart.v``
-     - r13
-   * - Partition SDC by mode
+     - linked by OpenROAD and OpenSTA with the kit's libraries
+     - r14
+   * - Partition SPEF, one a corner
+     - ``xpart/xpart_slow.spef``, ``xpart_typ.spef``, ``xpart_fast.spef``
+     - header checked for design, corner and divider, read by OpenSTA onto
+       ``xpart.v`` with every net but four tie outputs annotated
+     - r14
+   * - Partition SDC by mode, resolved
      - ``xpart/xpart.sdc``, ``xpart_func.sdc``, ``xpart_shift.sdc``, and
        ``xpart_abstract.sdc``, from which the Liberty views were written
-     - function mode read by OpenROAD, shift mode not checked
-     - r13
+     - refused unless plain SDC; ``func`` and ``shift`` read by OpenSTA with
+       nothing else sourced, worst port slacks at both corners within 0.1 ps
+       of sign-off's
+     - r14
    * - Partition port budgets
      - ``xpart/xpart_ports.toml``
-     - not checked
-     - r13
+     - each budget compared with the delays of the resolved SDC as OpenSTA
+       writes them back, in both modes
+     - r14
    * - Top GDS, with the four partitions and the coefficient SRAM
      - ``xeng/xeng.gds``
      - streamed by KLayout, four ``xpart`` instances, the ``xpart`` cell
-       compared with ``xpart.gds`` by shape and cell count
-     - r13
+       compared with ``xpart.gds`` by shape and cell count, no shape outside
+       the abstract's outline
+     - r14
    * - Top DEF
      - ``xeng/xeng.def``
      - read back by OpenROAD, four partitions, 244 ports as in the abstract
-     - r13
+     - r14
    * - Top LEF abstract
      - ``xeng/xeng.lef``
      - read back by OpenROAD, 2608.32 x 2646.00 um
-     - r13
+     - r14
    * - Top Liberty, one a corner
      - ``xeng/xeng_slow.lib``, ``xeng_typ.lib``, ``xeng_fast.lib``
      - read back by OpenROAD, header corner checked, ``clk`` to ``vis_valid``
-       falls from 2.212 ns (slow) to 1.402 ns (typ) and 0.943 ns (fast)
-     - r13
-   * - Top netlist, with the partitions as instances
+       falls from 2.208 ns (slow) to 1.394 ns (typ) and 0.942 ns (fast)
+     - r14
+   * - Top netlist, with the partitions as instances, the antenna diodes and
+       without fill
      - ``xeng/xeng.v``
-     - linked by OpenROAD with ``xpart_slow.lib``
-     - r13
-   * - Top SPEF, the top alone, one extraction for every corner
-     - ``xeng/xeng.spef``
-     - read by OpenROAD onto ``xeng.v``
-     - r13
-   * - Top SDC by mode
+     - linked by OpenROAD and OpenSTA with ``xpart_slow.lib``
+     - r14
+   * - Top SPEF, the top alone, one a corner
+     - ``xeng/xeng_slow.spef``, ``xeng_typ.spef``, ``xeng_fast.spef``
+     - header checked for design, corner and divider, read by OpenSTA onto
+       ``xeng.v``
+     - r14
+   * - Top SDC by mode, resolved
      - ``xeng/xeng.sdc``, ``xeng_func.sdc``, ``xeng_shift.sdc``, and
        ``xeng_views.sdc``, from which the Liberty views were written
-     - function mode read by OpenROAD, shift mode not checked
-     - r13
+     - refused unless plain SDC; ``func`` and ``shift`` read by OpenSTA with
+       nothing else sourced, worst port slacks at both corners within 1.1 ps
+       of sign-off's
+     - r14
    * - H-tree scripts
      - ``xeng/htree/htree.tcl``, ``htree_wires.tcl``, ``clock_common.tcl``
-     - not checked
-     - r13
+     - not checked; they are the layout flow's own scripts, for reference
+     - r14
    * - H-tree geometry: layers, widths, buffer sites, taps and the TopMetal1
        and TopMetal2 corridors to keep free
      - ``xeng/htree/xeng_htree.csv``
-     - compared by hand with the H-tree step's log of the layout run
-     - r13
+     - every row compared with ``xeng.def`` by OpenROAD, and every wide shape
+       of the tree in the DEF with the rows; no other net or strap enters a
+       corridor
+     - r14
    * - Partition port budgets and the division of the clock insertion. The
        top's budgets are in ``xeng.sdc`` and under Placement in the chip.
      - ``port_budgets.rst``
-     - not checked
-     - r13
-   * - Flat timing over both levels with extracted parasitics, slow and fast
+     - not checked; the budgets it derives are those of ``xpart_ports.toml``
+     - r14
+   * - Flat timing over both levels at sign-off's RC corners, slow and fast
        corners, function and shift modes
      - ``xeng/flat_timing/flat_slow_func.log`` and the three other runs,
        ``summary.txt``
      - each run ends with no failure and holds the broadcast and readout rows
-     - r13
+     - r14
 
-The kit has one set of extraction rules, for one corner, so each level has
-one SPEF, which you read at every corner. The corners differ in their
-libraries alone.
+Each level's final layout is extracted by OpenROAD from its LEF and DEF,
+with the kit's rules and the technology LEF's cut resistances. The kit has
+one set of rules, at nominal RC, which ``LEVEL_typ.spef`` holds. The slow and
+fast SPEF views are the same extraction at sign-off's RC corners: their
+capacitance unit scales every capacitance by 1.12 (maximum RC) and by 0.88
+(minimum RC), and resistance is nominal. Read ``LEVEL_slow.spef`` with the
+slow libraries, ``LEVEL_typ.spef`` with the typical ones and
+``LEVEL_fast.spef`` with the fast ones. The SPEF views declare ``|`` as the
+hierarchy divider, since the flat names of each level hold ``/`` as a plain
+character. Read onto the netlist views they need nothing more. Each netlist
+view holds the antenna diodes that its SPEF names.
 
-Each Liberty view is written in a session with that corner's libraries
-alone, from the function-mode constraints without ``set_driving_cell``, with
-the clock tree's latency inside the view. To time the chip flat, read both
-netlists, link ``xeng``, read ``xeng.spef`` and ``xpart.spef`` once for each
-partition with ``-path u_partN``, as ``scripts/flat_timing.tcl`` does.
+Each Liberty view is written in a session with that corner's libraries and
+that corner's SPEF alone, from the function-mode constraints without
+``set_driving_cell``, with the clock tree's latency inside the view. To time
+the chip flat, read both netlists, link ``xeng``, read the corner's
+``xeng_CORNER.spef`` and ``xpart_CORNER.spef`` once for each partition with
+``-path u_partN``, as ``scripts/flat_timing.tcl`` does.
+
+The SDC views are plain SDC with nothing sourced. Every port budget counts
+from a named register (``-reference_pin``), the one nearest the mean clock
+arrival of the level's registers at both the slow and the fast corner, which
+stands for that mean. Each file that creates clocks ends with
+``set_propagated_clock [all_clocks]``, since the references count from the
+built tree.

@@ -10,55 +10,59 @@ four instances of one hardened partition `xpart`, each of which correlates
 three channels with an 8-cell multiply-accumulate array and four 512x64
 SRAMs.
 
-![Top level routed, run r13](runs/xeng_routed.png)
+![Top level routed, run r14](runs/xeng_routed.png)
 
-Release 1.0 of the design is **signed off**. On a fresh clone of commit
-`f46f290`, `make signoff` gives `SIGNOFF PASS xpart` (30 checks) and
+Release 1.0.1 of the design is **signed off**. On a fresh clone of commit
+`6da69d0`, `make signoff` gives `SIGNOFF PASS xpart` (30 checks) and
 `SIGNOFF PASS xeng` (31 checks) on the routed layouts and GDS of both levels,
 and `signoff run --release` gives the same verdicts at both levels (run
-r13). The project's own checks pass on the same layouts: the clock targets
-and flat timing over both levels at both corners and modes, the boundary
-antenna check, the scan flush through all 20 chains and the reset check from
-an unknown state. The pending list `signoff/pending` is empty. The section
-Release 1.0 below says what is listed and what was waived.
+r14). The project's own checks pass on the same layouts: the clock targets
+and flat timing over both levels at sign-off's RC corners in both modes, the
+boundary antenna check, the scan flush through all 20 chains, the reset
+check from an unknown state and the read-back of every hand-off view. The
+pending list `signoff/pending` is empty. The sections Release 1.0.1 and
+Release 1.0 below say what changed, what is listed and what was waived.
 
 ## Targets and results
 
 Each figure names the run that made it; the records are in `runs/`. The
-figures of run r13 come from commit `f46f290`.
+figures of run r14 come from commit `6da69d0`, those of run r13 from
+commit `f46f290`. From run r14 on, flat timing and the clock figures are
+taken at sign-off's RC corners, maximum RC at the slow corner and minimum RC
+at the fast one.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, cycles a time sample | max(480 / cells, 24) = 60 | 59.977 (`sample_cycles`, 8 cells) | r13, `test=workload` |
+| Throughput, cycles a time sample | max(480 / cells, 24) = 60 | 59.977 (`sample_cycles`, 8 cells) | r14, `test=workload` |
 | Partition cells, first synthesis | estimate 17,000, ceiling 34,000 | 27,697 with 16 array cells | r01 |
-| Partition cells, chosen size | nearest 17,000 | 22,553 with 8 array cells (20,818 without buffers and ties) | r13 |
-| Top cells | estimate 13,000, ceiling 26,000 | 5,734 (5,366 without buffers and ties) | r13 |
-| Partition utilization at the start | 52% | 51.9% at the floorplan after scan swap | r13 |
-| Outlines | fixed at RTL freeze, in the locked limits | 1201.92 x 1296.96 um and 2608.32 x 2646.00 um, `goals` pass at both levels | r13 |
+| Partition cells, chosen size | nearest 17,000 | 22,553 with 8 array cells (20,818 without buffers and ties) | r14 |
+| Top cells | estimate 13,000, ceiling 26,000 | 5,734 (5,366 without buffers and ties) | r14 |
+| Partition utilization at the start | 52% | 51.9% at the floorplan after scan swap | r14 |
+| Outlines | fixed at RTL freeze, in the locked limits | 1201.92 x 1296.96 um and 2608.32 x 2646.00 um, `goals` pass at both levels; every GDS shape inside its outline | r14 |
 | Channel between rows | 50 um at most | 49.44 um | r05 |
 | Partition setup at placement, slow corner | WNS no worse than -0.43 ns | +0.736 ns, TNS 0 | r05 |
 | Top setup at placement, slow corner | WNS no worse than -0.43 ns | +1.49 ns, TNS 0 | r08 |
-| Global routing | no overflow before detailed routing | 0 at both levels, with no spare allowed | r11, r13 |
-| Partition setup and hold after extraction | slack not negative at slow and fast corners | setup +1.133 ns, hold +0.081 ns | r13 |
-| Partition clock skew | 0.6 ns over both levels | 0.131 ns inside the partition | r13 |
-| Partition hold buffers | under 10% of cell area | 2.84% | r13 |
-| Partition IR drop | 1.5% | 0.07% | r13 |
-| Top setup and hold after extraction | slack not negative at slow and fast corners | setup +1.273 ns, hold +0.076 ns with the partition views | r13 |
-| Flat timing over both levels | setup and hold met in `func` and `shift`, both corners | setup +1.124 ns (slow, `func`), hold +0.098 ns (fast); partition to partition +0.550 ns, top to partition +0.302 ns, partition to top +0.258 ns at the fast corner | r13 |
-| New phase parameters after the strobe | 5 cycles at most, same cycle in all four | 2 cycles after the strobe, on one edge in all four partitions (`FIGURE apply_cycles 2`, probes at the `ph_apply` ports, RTL and both final netlists) | r13, `make sim4`, `make sim4-netlist` |
-| Phase broadcast into the partitions, flat | one cycle, OCV on the branches | `ph_apply` setup +6.067 ns (slow), hold +0.434 ns (fast); `ph_` bus setup +4.380 ns, hold +0.322 ns | r13 |
-| Readout hops, flat | one cycle a hop | setup +4.662 ns (slow), hold +0.550 ns (fast), worst of the five hops | r13 |
-| Tap arrivals | within 100 ps, slow and fast | spread 0 ps at both corners, extracted | r13 |
-| Insertion delay, both levels | 5.1 ns at most | 2.007 ns slow, 0.841 ns fast, flat, extracted | r13 |
-| Skew, both levels | 0.6 ns at most | 0.412 ns slow, 0.162 ns fast, flat, extracted | r13 |
-| Top hold buffers | under 10% of cell area | 0.88% | r13 |
-| Routing | no violation | 0 router violations and 0 antenna violations at both levels | r13 |
-| DRC, the kit's full deck | no marker | 0 at both levels, extra rules included | r13, `make drc-full` |
-| Boundary antennas | ratio 220 at most with the stricter deck | 0 violations | r13 |
-| Top static IR drop | 1.5% | 0.59%, supplies ideal at the TopMetal2 pins | r13 |
-| Power at the workload | none set | 143.1 mW at the typical corner (each partition 34.3 mW) | r13 |
-| Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20; partition 30 of 30 and 20 of 20 (19 of 20 at a release, which leaves the probed bench out) | r13 |
-| Coverage | 90% of lines and branches | top 99.3% of lines, 98.5% of branches; partition 100% and 99.0% | r13 |
+| Global routing | no overflow before detailed routing | 0 at both levels, with no spare allowed | r11, r14 |
+| Partition setup and hold after extraction | slack not negative at slow and fast corners | setup +1.133 ns, hold +0.081 ns | r14 |
+| Partition clock skew | 0.6 ns over both levels | 0.131 ns inside the partition | r14 |
+| Partition hold buffers | under 10% of cell area | 2.84% | r14 |
+| Partition IR drop | 1.5% | 0.07% | r14 |
+| Top setup and hold after extraction | slack not negative at slow and fast corners | setup +1.285 ns, hold +0.075 ns with the partition views | r14 |
+| Flat timing over both levels | setup and hold met in `func` and `shift`, both corners | setup +1.132 ns (slow, `func`), hold +0.075 ns (fast); partition to partition +0.512 ns, top to partition +0.318 ns, partition to top +0.236 ns at the fast corner | r14 |
+| New phase parameters after the strobe | 5 cycles at most, same cycle in all four | 2 cycles after the strobe, on one edge in all four partitions (`FIGURE apply_cycles 2`, probes at the `ph_apply` ports, RTL and both final netlists) | r14, `make sim4`, `make sim4-netlist` |
+| Phase broadcast into the partitions, flat | one cycle, OCV on the branches | `ph_apply` setup +5.862 ns (slow), hold +0.423 ns (fast); `ph_` bus setup +3.998 ns, hold +0.354 ns | r14 |
+| Readout hops, flat | one cycle a hop | setup +4.538 ns (slow), hold +0.512 ns (fast), worst of the five hops | r14 |
+| Tap arrivals | within 100 ps, slow and fast | spread 0 ps at both corners, extracted | r14 |
+| Insertion delay, both levels | 5.1 ns at most | 2.036 ns slow, 0.853 ns fast, flat, extracted | r14 |
+| Skew, both levels | 0.6 ns at most | 0.374 ns slow, 0.155 ns fast, flat, extracted | r14 |
+| Top hold buffers | under 10% of cell area | 0.57% | r14 |
+| Routing | no violation | 0 router violations and 0 antenna violations at both levels | r14 |
+| DRC, the kit's full deck | no marker | 0 at both levels, extra rules included | r14, `make drc-full` |
+| Boundary antennas | ratio 220 at most with the stricter deck | 0 violations | r14 |
+| Top static IR drop | 1.5% | 0.62%, supplies ideal at the TopMetal2 pins | r14 |
+| Power at the workload | none set | 143.2 mW at the typical corner (each partition 34.3 mW) | r14 |
+| Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20; partition 30 of 30 and 20 of 20 (19 of 20 at a release, which leaves the probed bench out) | r14 |
+| Coverage | 90% of lines and branches | top 99.3% of lines, 98.5% of branches; partition 100% and 99.0% | r14 |
 | Equivalence of final netlists | proved | both levels proved | `make equiv` |
 | Early sign-off | constraints at both levels | lock, sdc, constrained, exceptions pass at both levels | `make early` |
 
@@ -78,6 +82,43 @@ held as goals in the locked limits):
 |---|---|---|---|
 | `xpart` | 1201.92 | 1296.96 | 1.5588 |
 | `xeng` | 2608.32 | 2646.00 | 6.9016 |
+
+## Release 1.0.1
+
+Release 1.0.1 makes the hand-off views stand on their own, at sign-off's RC
+corners, with the top's layout inside its abstract. The RTL, the outlines,
+the pins and the partition's layout are those of release 1.0; the top was
+laid out again. The release run r14 on a fresh clone of commit `6da69d0`
+gives SIGNOFF PASS at both levels in `make signoff` and in
+`signoff run --release`, `make views` passes and `make drc-full` finds no
+marker. The record `runs/r14_release_1_0_1.rst` gives each fault, its
+failing case and its fix.
+
+| Change | Reason |
+|---|---|
+| The top's rows on the south and north edges of the die are dropped, and the channel rows end one site short of the west and east edges | the cells' Metal1 rails and the grid's via stacks on them reached 0.63 um beyond the LEF outline, and the N-wells of the channel's end cells 0.24 um; the GDS now lies exactly on the outline, and the views check fails on any shape outside it |
+| Each level's final layout is extracted by OpenROAD from LEF and DEF, at nominal, maximum and minimum RC, with the technology LEF's cut resistances and a netlist that holds the antenna diodes | flat timing, the clock targets, the Liberty views and the SPEF view had used one nominal extraction with a tenth of the cut resistance at both corners, kinder than sign-off's RC corners; OpenROAD's SPEF equals sign-off's, the router's did not |
+| Flat timing, the clock report, the Liberty views and the SPEF views use the extraction of their own corner, and refuse one at another corner | the slow Liberty views were optimistic for the top and the chip |
+| The SDC views are written resolved, as plain SDC with the reference registers named | a chip timing run can't read sign-off's procedures |
+| The views read-back times every SDC view in OpenSTA against sign-off's port slacks, compares the H-tree view with the DEF and the port budgets with the SDC | these were read in function mode only, compared by hand or not checked |
+| The top's global route keeps 0.25 of Metal3 and 0.05 of Metal5, from 0.3 and 0.15 | with the partition's views at their RC corners, the channel's mouth beside the spine was 4 tracks short |
+
+Flat hold lost 23 ps at the RC corners on the layout of release 1.0 and is
++0.075 ns on the new layout, so no timing fix was needed. Every port slack of
+the resolved SDC views reads back within 1.1 ps of sign-off's. The items
+listed and waived under Release 1.0 stand, except the two that this release
+removes: the top's GDS beyond its outline and the SDC views that sourced
+sign-off's procedures.
+
+**Rebuild.** On this machine, from a fresh clone:
+
+| Command | What it does | Time (run r14) |
+|---|---|---|
+| `make signoff` | both levels from the RTL to GDS, scan and reset checks, whole sign-off of both levels, boundary antennas | 40 minutes, beside a CI run |
+| `signoff run signoff/NAME.toml --release` | release sign-off of one level, after `make signoff` | 22 minutes for both levels side by side at `-j 4` |
+| `make views` | hand-off views of both levels in `build/views`, resolved and read back against the sign-off runs of `make signoff` | 3 minutes after `make signoff` |
+| `make drc-full` | the kit's whole DRC deck on both final GDS | 21 minutes beside the release runs |
+| `make ci` | what CI runs | 16 minutes |
 
 ## Release 1.0
 
@@ -107,16 +148,6 @@ verification document or the integration notes:
 | Capture mode | not timed as a mode of its own | only `func` and `shift` are constrained; give capture cycles the shift period |
 | Test weaknesses | crossing check proves held words by structure; scan flush and reset check in zero-delay models; reset check blind to a lost reset that idle clocking makes known; 184 of 15,220 partition RTL compare points on random cycles | verification document, Weaknesses |
 
-**Rebuild.** On this machine, from a fresh clone:
-
-| Command | What it does | Time |
-|---|---|---|
-| `make signoff` | both levels from the RTL to GDS, scan and reset checks, whole sign-off of both levels, boundary antennas | 50 minutes beside a CI run (run r13) |
-| `signoff run signoff/NAME.toml --release` | release sign-off of one level, after `make signoff` | 20 minutes for both levels side by side at `-j 6` (run r13) |
-| `make views` | hand-off views of both levels in `build/views`, read back and checked | 38 seconds after `make signoff` (run r13) |
-| `make drc-full` | the kit's whole DRC deck on both final GDS | 28 minutes beside the release runs (run r13) |
-| `make ci` | what CI runs | 15 minutes |
-
 ## Running it
 
 The project needs the machine's sign-off command `signoff`, which is the
@@ -131,8 +162,8 @@ four-state simulator on the RTL and on both final netlists, both levels from
 synthesis to GDS with the top's clock report and flat timing, equivalence of
 both final netlists with the RTL, early sign-off on the placed databases, the
 floorplan checks, and the scan flush and reset checks of the final netlists.
-On a clean clone of commit 93ebfb2 it gave `ci: 10 passed, 0 failed` in 15
-minutes (896 s) on this machine. `make help`
+On a clean clone of commit 6da69d0 it gave `ci: 10 passed, 0 failed` in 16
+minutes (937 s) on this machine, beside a release run. `make help`
 lists the single steps.
 Every result goes under `build/`.
 
