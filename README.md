@@ -106,9 +106,9 @@ failing case and its fix.
 Flat hold lost 23 ps at the RC corners on the layout of release 1.0 and is
 +0.075 ns on the new layout, so no timing fix was needed. Every port slack of
 the resolved SDC views reads back within 1.1 ps of sign-off's. The items
-listed and waived under Release 1.0 stand, except the two that this release
-removes: the top's GDS beyond its outline and the SDC views that sourced
-sign-off's procedures.
+listed and waived under Release 1.0 stand. The integration notes no longer
+list the top's GDS beyond its outline or the SDC views that sourced
+sign-off's procedures, since this release removes both.
 
 **Rebuild.** On this machine, from a fresh clone:
 
