@@ -89,6 +89,9 @@ eco-layout:
 	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(BASE_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/1_2_yosys.sdc
 	cp $(BASE_BUILD)/xeng_floorplan.def $(ECO_BUILD)/xeng_floorplan.def
+	python3 scripts/eco_frozen.py $(ECO_BUILD)/layout/eco.txt $(ECO_BUILD)/patch/patch.txt $(ECO_BUILD)/frozen.toml
+	diff signoff/xeng_eco_frozen.toml $(ECO_BUILD)/frozen.toml || \
+	    { echo "eco-layout: the ECO's [frozen] table and goals differ from signoff/xeng_eco_frozen.toml"; exit 1; }
 	$(MAKE) -f tools/eco.mk eco-final
 
 # Final report, DEF, netlist and GDS in the stock flow, then the extraction at the RC corners
