@@ -7,6 +7,7 @@ SHELL := /bin/bash
 OUT := build/checks
 SIGNOFF_CORES ?= 8
 
+.PHONY: eco-src eco-bench eco-mutants eco eco-checks
 .PHONY: help ci model bench mutants sim4 dft xpart xeng layout equiv early check signoff drc-full views pictures clean sim4-netlist
 
 help:
@@ -141,6 +142,35 @@ views:
 	    done; \
 	done
 	$(MAKE) -f tools/flow_xeng.mk views-check
+
+# Release 1.1 sources: the frozen RTL, bench, model and cases with the input-flag patch applied
+ECO := build/eco
+eco-src:
+	rm -rf $(ECO)/src
+	mkdir -p $(ECO)/src
+	cp -r rtl tb model tests $(ECO)/src/
+	patch -d $(ECO)/src -p1 --no-backup-if-mismatch --quiet < eco/flags.patch
+	@echo "eco-src: patched copy in $(ECO)/src"
+
+eco-bench: eco-src
+	mkdir -p $(OUT)
+	signoff run signoff/xeng_eco.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(OUT)/xeng_eco_bench
+
+eco-mutants: eco-src
+	mkdir -p $(OUT)
+	signoff run signoff/xeng_eco.toml --only mutants -j $(SIGNOFF_CORES) --out $(OUT)/xeng_eco_mutants
+
+# Release 1.1 top: the ECO on release 1.0.1's routed top, its clock report and flat timing
+eco: layout eco-src
+	$(MAKE) -f tools/eco.mk eco-base-check eco-synth eco-diff eco-patch eco-layout
+	$(MAKE) -f tools/eco.mk eco-clock
+	$(MAKE) -f tools/eco.mk eco-flat-timing
+
+# Floorplan and scan rules, equivalence with the patched RTL, scan flush and reset on the ECO'd top
+eco-checks: eco
+	$(MAKE) -f tools/eco.mk eco-check eco-equiv
+	$(MAKE) -f tools/dft.mk XENG_DFT_ODB=$(CURDIR)/$(ECO)/orfs/results/ihp-sg13g2/xeng/eco/6_final.odb \
+	    DFT_DIR=$(CURDIR)/$(ECO)/dft SCAN_BENCH=$(CURDIR)/$(ECO)/src/tb/scan_flush_tb.sv scan-flush reset-x
 
 # Small pictures of both levels, placed and routed, and of the top's clock structure, for runs/
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2

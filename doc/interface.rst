@@ -187,6 +187,22 @@ so inputs 8h to 8h+7. A block is 64 time samples, 1,536 words. The block
 count starts at the first word after reset, and continues across stops and
 starts, since words are only held back, never dropped.
 
+Input flags
+-----------
+
+From release 1.1 you can flag inputs that carry no useful signal. Bit i of
+the ``FLAG`` register flags input i. The top replaces the 4+4-bit sample of
+every flagged input with 0+0j in every word that it sends to a partition, in
+byte field i mod 8 of the words of half i/8. Every visibility that involves a
+flagged input, its autocorrelation included, then integrates to exactly zero.
+Every other visibility is bit for bit the one that the same run gives with
+``FLAG`` at 0.
+
+``FLAG`` is taken together with ``INTLEN`` when a run starts and holds for the
+whole run, as described under Running and stopping. Flagging changes nothing
+else: the ports, the throughput and latency, the order and framing of the
+frames, the partitions and the coefficient path are those of release 1.0.1.
+
 Block strobe and phase sets
 ---------------------------
 
@@ -350,14 +366,26 @@ Running and stopping
 --------------------
 
 The ``clk`` domain runs once it sees ``CTRL.ENABLE`` rise. It then captures
-``INTLEN``, clears ``STATUS.STROBE_ERR`` and accepts words. When it sees
+``INTLEN`` and, from release 1.1, ``FLAG``, clears ``STATUS.STROBE_ERR`` and
+accepts words. Both captured values hold until the run ends. When it sees
 ``ENABLE`` fall it accepts words to the end of the current block, waits until
 all four partitions have no block in flight, and then discards the partial
 integration. A frame already complete still drains, including one that the
 last block of the run completed. ``STATUS.RUNNING`` is
 high from the start until the stop completes. With no block in flight, it
-falls within 40 ``hclk`` cycles of the write that clears ``ENABLE``. Write ``INTLEN`` only while
-``RUNNING`` reads low.
+falls within 40 ``hclk`` cycles of the write that clears ``ENABLE``.
+
+If ``ENABLE`` rises again before the stop completes, the next run starts as
+soon as the stop completes and captures ``INTLEN`` and ``FLAG`` at that
+moment. Every frame of the run that is stopping is integrated with the values
+that it captured at its own start (stated from release 1.1).
+
+From release 1.1, write ``INTLEN`` and ``FLAG`` only while ``ENABLE`` is low
+and ``RUNNING`` reads low. Release 1.0.1 asked only for ``RUNNING`` low, which
+allowed a write to race the start of a run. A write at another time changes
+what the register reads back at once. Which run it acts on is then not
+specified, but it never changes a run already in progress, so every frame of
+one run is integrated with one value of each.
 
 AHB-Lite slave
 --------------
@@ -405,6 +433,12 @@ Register accesses take no wait state. A coefficient access crosses to the
      - RW
      - 0
      - [15:0] sky channel number of global channel 0
+   * - 0x014
+     - FLAG
+     - RW
+     - 0
+     - [15:0] bit i flags input i, [31:16] read zero and ignore writes
+       (from release 1.1)
    * - 0x400 to 0x5FC
      - COEF
      - RW
@@ -555,3 +589,7 @@ Requests that meet
        off until software enables them again.
    * - ``hresetn`` alone while running
      - Stops at the end of the current block in every partition.
+   * - ``ENABLE`` rise and a write to ``INTLEN`` or ``FLAG`` within a few
+       cycles of each other (from release 1.1)
+     - The run takes either the old or the new value, and keeps it for all
+       its frames.

@@ -395,3 +395,89 @@ straps are the block's supply pins, and joins the partitions from TopMetal2
 through a macro grid. The static IR drop limit of 3% a rail is shared as
 1.5% in the partition and 1.5% in the top, since the drops of the two levels
 add.
+
+Input flags by ECO (release 1.1)
+--------------------------------
+
+Release 1.1 adds the ``FLAG`` register of the interface specification to the
+top as a functional ECO on the routed top of release 1.0.1. The partition and
+its layout are those of release 1.0.1. The RTL, bench, model and cases of
+release 1.0.1 stay as they are, so that ``make`` still builds that release's
+top, and the change lives in one patch (``eco/flags.patch``) that ``make
+eco-src`` applies to a copy. The RTL change is small: ``FLAG`` and its read
+path in the AHB slave, its ``clk``-domain copy ``cfg_flag``, taken with
+``cfg_intlen`` on the start of a run, and a byte mask in front of the router's
+``smp_data`` register.
+
+The ECO runs in these steps, each a scripted stage:
+
+#. The base top's routed DEF is compared with the digest recorded from the
+   release 1.0.1 build (header lines left out), so the ECO is known to start
+   from the released layout.
+#. The patched copy is synthesized with the top's own synthesis script.
+#. The equivalence checker compares the base netlist with the patched one,
+   registers paired by name, and lists every point that differs. Points that
+   rest on a new register are found from the netlist's structure.
+#. The patch script copies the cones of the changed registers and outputs
+   from the patched netlist into the base. It reuses a base net only where an
+   exhaustive comparison over the cone's inputs proves it carries the same
+   function, where it is no more than two cells deeper than its twin, and
+   where it has a load to spare under the fanout limit of 8. Gates of the
+   old cones that are left with no load are swept.
+#. The ECO stage on the base's routed database removes the fill, holds the
+   H-tree as special wires, locks every start cell, adds the copied cones and
+   the new flops next to their logic, gives the new flops leaf buffers of
+   their own on the parent nets of the ``clk`` and ``hclk`` trees (8 flops a
+   leaf at most), stitches the ``hclk`` flops into the ``hclk`` chain and
+   spreads the ``clk`` flops over the three ``clk`` chains, repairs the new
+   nets' slew, capacitance and fanout, routes incrementally, fills, and
+   rewrites the H-tree with the flow's own step.
+#. One repair round times the routed ECO on its own extraction at the slow
+   corner (sign-off's RC, with the technology LEF's cut resistances), sizes
+   and buffers only the ECO's own cells and nets, and routes what changed.
+
+Start cells are locked through every step, so none moves or changes size.
+
+ECO targets
+~~~~~~~~~~~
+
+The targets follow from the size of the change, which is the cell count of
+the patch (copied gates, leaf-of-copy buffers and new registers) as the patch
+script reports it, called C below. The sign-off configuration of the ECO
+holds them as goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Reason
+   * - ``cells_moved``
+     - 0
+     - Every start cell is locked.
+   * - ``cells_resized``
+     - 0
+     - Repairs size only the ECO's own cells.
+   * - ``cells_added``
+     - at most 1.5 C
+     - The patch's cells, four leaf buffers, and buffers of the electrical and
+       setup repairs of the new nets, which may take up to half of C again.
+       Fill put back after routing takes the same places and names and does
+       not count.
+   * - ``cells_removed``
+     - at most C
+     - Only gates of replaced cones are swept, and the patch replaces each
+       cone with its own copy.
+   * - ``nets_rerouted``
+     - at most 4 C
+     - Each new cell drives one net and joins up to three nets of the base,
+       and the router may move some neighbours.
+   * - H-tree
+     - the H-tree view of release 1.0.1, row by row
+     - The tree is held as special wires while the ECO routes.
+   * - Tap spread, insertion, skew
+     - the targets of the clock tree above
+     - New flops hang on new leaves, so the existing sinks keep their leaves.
+   * - Scan chains
+     - one clock a chain, ``clk`` chains within one flop of each other
+     - The chain rules of the floorplan check.

@@ -112,6 +112,68 @@ Bench runs
    * - ``test=model_case``
      - the ``poly`` and ``smoke`` cases of the Python model
 
+Release 1.1 bench
+-----------------
+
+Release 1.1 adds input flags to the routed top as an ECO, so the changes to
+the bench, the models and the cases travel in ``eco/flags.patch`` together
+with the RTL. ``make eco-src`` applies the patch to a copy of the frozen
+sources, and ``make eco-bench`` and ``make eco-mutants`` run that copy through
+sign-off. The bench's own model takes ``FLAG`` with ``INTLEN`` at the start of
+each run and zeroes the samples of flagged inputs before the rotation, as the
+Python model does. Beside the comparison with the model, the bench checks every
+beat whose product involves a flagged input to be exactly zero.
+
+Sign-off allows twelve runs, so the four new tests share one run. ``+test=``
+takes a list separated by commas, and every test after the first starts from
+both resets with the bench's usual stream. Every run starts in the repository
+root, so the ``model_case`` run reads the patched cases through
+``+cases=build/eco/src/tests/cases``.
+
+Two cases of the running rules are tested with a FLAG write outside the
+software rule. In case E4 (a) software clears ``ENABLE``, writes ``FLAG`` and
+sets ``ENABLE`` again during the last block of an integration, so the rise
+arrives while the run is stopping. In case E4 (b) software sets ``ENABLE`` and
+writes ``FLAG`` in the very next access, while ``RUNNING`` still reads low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (release 1.1)
+     - What it covers
+   * - ``test=ahb``
+     - as in release 1.0.1, except that the sweep of unmapped addresses
+       writes 0x01C in place of 0x014, which is now ``FLAG``
+   * - ``test=model_case``
+     - also the ``flagged`` case, with inputs 3, 4, 8 and 15 flagged, one in
+       each group
+   * - ``test=flag_register``
+     - ``FLAG`` reset value, walking one and walking zero over all 32 bits
+       with bits 31:16 reading zero, writes to ``FLAG`` and to the other
+       registers that leave each other unchanged, eight unmapped addresses
+       near 0x014, a pipelined burst, a refused byte write, and ``hresetn``
+   * - ``test=flag_patterns``
+     - one integration each with ``FLAG`` 0000, 2004 (one input in each
+       half), A599 (several in each half), FFFF (all 16) and 0000 again, each
+       written while stopped and taken at the start, every beat against the
+       model and 7,608 beats of flagged inputs checked zero
+   * - ``test=flag_restart``
+     - case E4 (a) with ``FLAG`` 0001. The frame in flight must equal the
+       model without flags and the two frames of the restarted run the model
+       with ``FLAG`` 0001. The run fails if the last block has ended before
+       the rise.
+   * - ``test=flag_race``
+     - case E4 (b), twice: pipelined (0000 to 8001) and one cycle later
+       (8001 to 0660). Every frame of the run must match the model with the
+       old ``FLAG`` or with the new one, the same for all its frames. A
+       ``STATUS`` read right after the write must show ``RUNNING`` low. A
+       further ``FLAG`` write during each run must change only the read-back.
+   * - ``test=flag_register,flag_patterns,flag_restart,flag_race``
+     - the four tests above in one sign-off run, in that order
+
+In this bench's timing the pipelined race takes the new ``FLAG`` and the other
+takes the old one, so both outcomes are seen.
+
 Results
 -------
 
@@ -186,6 +248,44 @@ gives the commands.
      - five broken netlists, each failing as it must
      - ``make dft``
 
+Release 1.1 results
+-------------------
+
+The patched copy was checked on its own, and the frozen bench was run again
+with ``make bench`` to show that release 1.0.1 is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run
+   * - bench, patched top
+     - 16 of 16 items, 12 runs, 21.9 s of simulation
+     - ``make eco-bench``, sign-off 1.6d
+   * - coverage, patched RTL
+     - 99.6% of lines (924 of 928) and 98.8% of branches (412 of 417)
+     - ``make eco-bench``
+   * - mutants, patched top
+     - 30 of 30, one more proved equivalent, and 20 of 20 in control logic
+       caught. None of the draw fell in the flag register, its capture or
+       the mask.
+     - ``make eco-mutants``, sign-off 1.6d
+   * - reference model self-checks, patched copy
+     - 15 passed, 0 failed
+     - ``python3 model/test_model.py`` in ``build/eco/src``
+   * - bad-input runs of the new checks
+     - each fails: byte field 7 of both halves never masked (model
+       comparison and zero check, ``flag_patterns`` and ``model_case``),
+       ``FLAG`` reset to 1 and bits 31:16 reading ``FLAG`` again, 0x01C
+       decoded as ``FLAG`` and a ``FLAG`` write also writing ``SKYCHAN``
+       (``flag_register``), ``FLAG`` followed in every cycle
+       (``flag_restart`` and ``flag_race``), ``FLAG`` taken on every rise of
+       ``ENABLE`` (``flag_restart``), the bench's model without flags
+       (``model_case`` against the ``flagged`` case), and the bench's setup
+       checks with the writes after the last block and a changed pattern
+     - RTL and bench copies outside the repository
+
 Weaknesses
 ----------
 
@@ -215,6 +315,14 @@ Weaknesses
 * The scan flush and the reset check run in zero-delay cell models, so they
   show the chains' order and the resets' reach, not their timing; shift
   timing is sign-off's ``shift`` mode and the flat timing script's.
+* Release 1.1 (input flags). Which ``FLAG`` a racing start takes depends on
+  the phase of ``hclk`` against ``clk``. The bench tries two access timings
+  at one phase and accepts either value, so it shows that a run keeps one
+  value, not where the boundary lies.
+* Release 1.1. No mutant of the draw fell in the flag logic, so the mutant
+  figures say nothing about it. The bad-input runs above stand in for them.
+  Gate-level runs, the four-state runs and the layout checks of the patched
+  top were not run with these bench changes.
 * The reset check from an unknown state sees only registers whose unknown
   value lasts: a lost reset on a register that idle clocking makes known,
   such as the ``vis_valid`` flop, goes unseen.

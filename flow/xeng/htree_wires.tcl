@@ -19,9 +19,13 @@ proc width_rule {layer width} {
     set name "htree_$width"
     set rule [$::block findNonDefaultRule $name]
     if {$rule eq "NULL"} { set rule [odb::dbTechNonDefaultRule_create $::block $name] }
-    set layer_rule [odb::dbTechLayerRule_create $rule $layer]
-    $layer_rule setWidth $width
-    $layer_rule setSpacing [$layer getSpacing]
+    # A rewritten database already holds the rule, as after an ECO
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} {
+        set layer_rule [odb::dbTechLayerRule_create $rule $layer]
+        $layer_rule setWidth $width
+        $layer_rule setSpacing [$layer getSpacing]
+    }
     dict set ::htree_rules $key $layer_rule
     return $layer_rule
 }
