@@ -22,7 +22,7 @@ XENG_SDC = $(abspath constraints/xeng.sdc)
 # The top's flow steps, pointed at the ECO's build
 ECO_FLOW = $(MAKE) -f tools/flow_xeng.mk XENG_BUILD=$(ECO_BUILD) XENG_RESULTS=$(ECO_RESULTS)
 
-.PHONY: eco-base-check eco-synth eco-diff eco-patch eco-layout eco-final eco-clock eco-flat-timing eco-check eco-equiv
+.PHONY: eco-base-check eco-synth eco-diff eco-patch eco-layout eco-final eco-clock eco-flat-timing eco-check eco-equiv eco-htree
 
 # Routed DEF of the base against the digest recorded from release 1.0.1
 eco-base-check:
@@ -113,7 +113,7 @@ eco-clock:
 	$(ECO_FLOW) XENG_CLOCK_STAGE=6_final XENG_CLOCK_PARASITICS=extracted xeng-clock-report
 
 eco-flat-timing:
-	$(ECO_FLOW) xeng-flat-timing
+	$(ECO_FLOW) NEW_FLOPS="u_ahb.flag* u_control.cfg_flag*" NEW_LEAVES="eco_leaf_*" xeng-flat-timing
 
 # Floorplan and scan rules on the ECO'd DEF
 eco-check:
@@ -123,3 +123,14 @@ eco-check:
 eco-equiv:
 	$(MAKE) -f tools/equiv.mk xeng-equiv XENG_EQUIV_RTL="$(ECO_RTL)" \
 	    XENG_EQUIV_ODB=$(ECO_RESULTS)/6_final.odb XENG_EQUIV_DIR=$(ECO_BUILD)/equiv
+
+# The ECO'd DEF against release 1.0.1's H-tree view, row by row
+eco-htree:
+	rm -rf $(ECO_BUILD)/htree
+	mkdir -p $(ECO_BUILD)/htree/xeng $(ECO_BUILD)/htree/xpart
+	set -o pipefail; ODB_FILE=$(BASE_RESULTS)/6_final.odb HTREE_VIEW=$(ECO_BUILD)/htree/base_htree.csv \
+	    $(LAYOUT) scripts/htree_view.tcl 2>&1 | tee $(ECO_BUILD)/htree/htree_view.log
+	cp $(ECO_BUILD)/final/xeng.def $(ECO_BUILD)/htree/xeng/xeng.def
+	cp $(XPART_LEF) $(ECO_BUILD)/htree/xpart/xpart.lef
+	set -o pipefail; PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(ECO_BUILD)/htree HTREE_VIEW=$(ECO_BUILD)/htree/base_htree.csv \
+	    $(CHECKER) scripts/htree_check.tcl 2>&1 | tee $(ECO_BUILD)/htree/htree_check.log

@@ -149,6 +149,7 @@ xeng-flat-timing:
 	    [ $$mode = shift ] && sdc=$(abspath constraints/xeng_shift.sdc); \
 	    log=$(XENG_FLAT_DIR)/flat_$${corner}_$${mode}.log; \
 	    PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner MODE=$$mode IN_DIR=$(XENG_FLAT_IN) SDC_FILES="$$sdc" \
+	        NEW_FLOPS="$(NEW_FLOPS)" NEW_LEAVES="$(NEW_LEAVES)" \
 	        XPART_NETLIST=$(XPART_RC_DIR)/xpart.v XPART_RC_DIR=$(XPART_RC_DIR) \
 	        $(LAYOUT) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 	    grep -E '^(flat timing|FAIL|  |Found)' $$log; \
