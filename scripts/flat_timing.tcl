@@ -171,6 +171,56 @@ foreach partition $partitions {
 print_both "$chain_tail rdo_out_top" [bus_pins $chain_tail {rdo_valid rdo_data* rdo_last}]
 puts "  broadcast and readout done"
 
+# Paths into and out of the flops that an ECO added, and the clock arrivals at their own
+# leaves against the other leaves of the same parent nets
+if {[info exists ::env(NEW_FLOPS)] && $::env(NEW_FLOPS) ne ""} {
+    set flops [get_cells -quiet $::env(NEW_FLOPS)]
+    if {[llength $flops] == 0} { fail "no flop matches $::env(NEW_FLOPS)" }
+    puts "  new flops, setup and hold ($corner $mode)"
+    foreach flop $flops {
+        set name [get_full_name $flop]
+        foreach {side pins} [list in [bus_pins $name {D SCD SCE RESET_B}] out [bus_pins $name Q]] {
+            foreach {check delay} {setup max hold min} {
+                set worst [worst_path $delay $pins]
+                if {$worst eq ""} {
+                    puts [format "  %-40s %-5s no timed path" "$name $side" $check]
+                    continue
+                }
+                lassign $worst slack start end
+                puts [format "  %-40s %-5s %7.3f ns  %s -> %s" "$name $side" $check $slack $start $end]
+                if {$slack < 0} { fail "$name $side: $check misses by [format %.3f $slack] ns" }
+            }
+        }
+    }
+    puts "  new flops done"
+}
+proc any_clock_arrival {pin} {
+    with_output_to_variable text { report_arrival -digits 4 $pin }
+    if {[regexp {\((h?clk) \^\) r ([0-9.]+):([0-9.]+)} $text -> clock early late]} { return [list $early $late] }
+    return {}
+}
+if {[info exists ::env(NEW_LEAVES)] && $::env(NEW_LEAVES) ne ""} {
+    set leaves [get_cells -quiet $::env(NEW_LEAVES)]
+    if {[llength $leaves] == 0} { fail "no leaf matches $::env(NEW_LEAVES)" }
+    puts "  new leaves against their neighbours ($corner $mode), late arrival at the flops"
+    foreach leaf $leaves {
+        set parent [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction == input"]]
+        foreach sibling_pin [get_pins -of_objects $parent -filter "direction == input"] {
+            set sibling [get_cells -of_objects $sibling_pin]
+            set late {}
+            foreach sink [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $sibling -filter "direction == output"]] -filter "direction == input"] {
+                set arrival [any_clock_arrival $sink]
+                if {$arrival ne ""} { lappend late [lindex $arrival 1] }
+            }
+            if {![llength $late]} continue
+            puts [format "  %-16s parent %-24s %-28s %2d sinks  %.3f to %.3f ns" [get_full_name $leaf] \
+                [get_full_name $parent] [get_full_name $sibling] [llength $late] \
+                [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
+        }
+    }
+    puts "  new leaves done"
+}
+
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay min -fields {slew cap input_pins} -digits 3
