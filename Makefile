@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 OUT := build/checks
+ECO := build/eco
 SIGNOFF_CORES ?= 8
 
 .PHONY: eco-src eco-bench eco-mutants eco eco-checks
@@ -22,9 +23,12 @@ help:
 	@echo "make early     early sign-off of constraints on the placed databases"
 	@echo "make check     floorplan and scan targets of both placed levels"
 	@echo "make dft       scan flush through all 20 chains and reset from an unknown state, with their bad-input runs"
-	@echo "make views     hand-off views of both levels in build/views"
-	@echo "make signoff   whole sign-off of both levels and the boundary antenna check (outside CI)"
-	@echo "make drc-full  the kit's DRC with its extra rules on both existing GDS files (outside CI, about 17 minutes)"
+	@echo "make eco-bench, eco-mutants  lock, design, bench, coverage and mutants of the release 1.1 patched top"
+	@echo "make eco       release 1.1: the input-flag ECO on release 1.0.1's routed top, with its clock report and flat timing"
+	@echo "make eco-checks  floorplan, equivalence, H-tree, frozen, scan flush and reset checks of the ECO'd top"
+	@echo "make views     hand-off views of the partition and the ECO'd top in build/views"
+	@echo "make signoff   whole sign-off of the partition and both tops, and the boundary antenna checks (outside CI)"
+	@echo "make drc-full  the kit's DRC with its extra rules on the existing GDS files (outside CI)"
 
 # Reference model
 model:
@@ -77,17 +81,20 @@ check: layout
 dft: layout
 	$(MAKE) -f tools/dft.mk scan-flush reset-x dft-mutants
 
-CI_STEPS := model bench mutants sim4 layout sim4-netlist equiv early check dft
+CI_STEPS := model bench mutants sim4 layout sim4-netlist equiv early check dft eco-bench eco-mutants eco eco-checks
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# Whole sign-off of both levels, and the boundary antenna check of the top's GDS
-signoff: layout dft
+# Whole sign-off of the partition, the top of release 1.0.1 and the ECO'd top of release 1.1,
+# and the boundary antenna check of both tops' GDS
+signoff: layout dft eco-checks
 	signoff run signoff/xpart.toml -j $(SIGNOFF_CORES) --out build/signoff/xpart
 	signoff run signoff/xeng.toml -j $(SIGNOFF_CORES) --out build/signoff/xeng
+	signoff run signoff/xeng_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/xeng_eco
 	scripts/boundary_antenna.sh build/xeng/final/xeng.gds xeng build/antenna
+	scripts/boundary_antenna.sh build/eco/final/xeng.gds xeng build/eco/antenna
 
-# Kit's full DRC deck on both existing GDS files
+# Kit's full DRC deck on the existing GDS files of the partition and both tops
 # It depends on nothing, so that it checks the layout already built rather than
 # starting the whole flow again. Both levels run even when the first fails.
 drc-full:
@@ -95,39 +102,44 @@ drc-full:
 	xpart=$$?; \
 	signoff run signoff/xeng_full_drc.toml --only drc -j 4 --out build/signoff/xeng_full_drc; \
 	xeng=$$?; \
-	exit $$((xpart | xeng))
+	signoff run signoff/xeng_eco_full_drc.toml --only drc -j 4 --out build/signoff/xeng_eco_full_drc; \
+	eco=$$?; \
+	exit $$((xpart | xeng | eco))
 
-# Hand-off views of both levels, read back and checked. They read the built layout, and build it
-# only when a file is missing, since the layout target's steps always run again.
+# Hand-off views of release 1.1, the partition and the ECO'd top, read back and checked. They read
+# the built layout, and build it only when a file is missing, since the layout target's steps
+# always run again.
 VIEWS := build/views
 XPART_RESULTS := build/xpart/orfs/results/ihp-sg13g2/xpart/base
-XENG_RESULTS := build/xeng/orfs/results/ihp-sg13g2/xeng/base
+XENG_RESULTS := $(ECO)/orfs/results/ihp-sg13g2/xeng/eco
+VIEWS_TOP := $(CURDIR)/$(ECO)
+VIEWS_FLOW := $(MAKE) -f tools/flow_xeng.mk XENG_BUILD=$(VIEWS_TOP) XENG_RESULTS=$(CURDIR)/$(XENG_RESULTS)
 XPART_VIEWS := build/xpart/final/xpart.gds build/xpart/final/xpart.def build/xpart/abstract/xpart.lef \
     build/xpart/abstract/xpart_slow.lib build/xpart/abstract/xpart_typ.lib build/xpart/abstract/xpart_fast.lib \
     build/xpart/abstract/xpart_abstract.sdc constraints/xpart.sdc constraints/xpart_func.sdc constraints/xpart_shift.sdc \
     signoff/xpart_ports.toml
 XPART_SPEFS := build/xpart/rc/xpart_slow.spef build/xpart/rc/xpart_typ.spef build/xpart/rc/xpart_fast.spef
 VIEWS_INPUTS := $(XPART_VIEWS) build/xpart/rc/xpart.v $(XPART_SPEFS) $(XENG_RESULTS)/6_final.odb \
-    build/xeng/rc/xeng_slow.spef build/xeng/rc/xeng.v build/xeng/final/xeng.gds build/xeng/final/xeng.def build/xeng/clock/6_final/xeng.v
+    $(ECO)/rc/xeng_slow.spef $(ECO)/rc/xeng.v $(ECO)/final/xeng.gds $(ECO)/final/xeng.def $(ECO)/clock/6_final/xeng.v
 views:
 	@for file in $(VIEWS_INPUTS); do test -s $$file || { echo "views: no $$file, building the layout"; exit 1; }; done \
-	    || $(MAKE) layout
-	$(MAKE) -f tools/flow_xeng.mk xeng-views xeng-flat-timing
+	    || $(MAKE) eco
+	$(VIEWS_FLOW) NEW_FLOPS="u_ahb.flag* u_control.cfg_flag*" NEW_LEAVES="eco_leaf_*" xeng-views xeng-flat-timing
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/xpart $(VIEWS)/xeng/htree $(VIEWS)/xeng/flat_timing
 	cp $(filter-out %.sdc,$(XPART_VIEWS)) $(VIEWS)/xpart/
 	cp build/xpart/rc/xpart.v $(VIEWS)/xpart/xpart.v
 	cp $(XPART_SPEFS) $(VIEWS)/xpart/
-	cp build/xeng/views/xeng.gds build/xeng/views/xeng.def build/xeng/views/xeng.lef build/xeng/views/xeng_*.lib \
-	    build/xeng/views/xeng.v build/xeng/views/xeng_*.spef $(VIEWS)/xeng/
-	cp flow/xeng/htree.tcl flow/xeng/htree_wires.tcl flow/xeng/clock_common.tcl build/xeng/views/xeng_htree.csv \
+	cp $(ECO)/views/xeng.gds $(ECO)/views/xeng.def $(ECO)/views/xeng.lef $(ECO)/views/xeng_*.lib \
+	    $(ECO)/views/xeng.v $(ECO)/views/xeng_*.spef $(VIEWS)/xeng/
+	cp flow/xeng/htree.tcl flow/xeng/htree_wires.tcl flow/xeng/clock_common.tcl $(ECO)/views/xeng_htree.csv \
 	    $(VIEWS)/xeng/htree/
-	cp build/xeng/flat_timing/*.log build/xeng/flat_timing/summary.txt $(VIEWS)/xeng/flat_timing/
+	cp $(ECO)/flat_timing/*.log $(ECO)/flat_timing/summary.txt $(VIEWS)/xeng/flat_timing/
 	cp doc/port_budgets.rst $(VIEWS)/
 	for level in xpart xeng; do \
 	    sram=$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist; written=build/xpart/abstract/xpart_abstract.sdc; partition=; \
 	    if [ $$level = xeng ]; then \
-	        sram=$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist; written=build/xeng/views/xeng_views.sdc; \
+	        sram=$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist; written=$(ECO)/views/xeng_views.sdc; \
 	        partition=$(VIEWS)/xpart/xpart; \
 	    fi; \
 	    for sdc in "constraints/$${level}_func.sdc constraints/$$level.sdc" constraints/$${level}_shift.sdc $$written; do \
@@ -141,10 +153,9 @@ views:
 	        grep -E '^(resolve|FAIL)' $$log; \
 	    done; \
 	done
-	$(MAKE) -f tools/flow_xeng.mk views-check
+	$(MAKE) -f tools/flow_xeng.mk VIEWS_XENG_SIGNOFF=xeng_eco views-check
 
 # Release 1.1 sources: the frozen RTL, bench, model and cases with the input-flag patch applied
-ECO := build/eco
 eco-src:
 	rm -rf $(ECO)/src
 	mkdir -p $(ECO)/src
@@ -166,9 +177,11 @@ eco: layout eco-src
 	$(MAKE) -f tools/eco.mk eco-clock
 	$(MAKE) -f tools/eco.mk eco-flat-timing
 
-# Floorplan and scan rules, equivalence with the patched RTL, scan flush and reset on the ECO'd top
+# Floorplan and scan rules, equivalence with the patched RTL, the H-tree against release 1.0.1's
+# view, sign-off's frozen and equivalence checks, scan flush and reset on the ECO'd top
 eco-checks: eco
-	$(MAKE) -f tools/eco.mk eco-check eco-equiv
+	$(MAKE) -f tools/eco.mk eco-check eco-equiv eco-htree
+	signoff run signoff/xeng_eco.toml --only frozen,equiv -j $(SIGNOFF_CORES) --out $(OUT)/xeng_eco_frozen
 	$(MAKE) -f tools/dft.mk XENG_DFT_ODB=$(CURDIR)/$(ECO)/orfs/results/ihp-sg13g2/xeng/eco/6_final.odb \
 	    DFT_DIR=$(CURDIR)/$(ECO)/dft SCAN_BENCH=$(CURDIR)/$(ECO)/src/tb/scan_flush_tb.sv scan-flush reset-x
 
