@@ -185,7 +185,8 @@ eco-checks: eco
 	$(MAKE) -f tools/dft.mk XENG_DFT_ODB=$(CURDIR)/$(ECO)/orfs/results/ihp-sg13g2/xeng/eco/6_final.odb \
 	    DFT_DIR=$(CURDIR)/$(ECO)/dft SCAN_BENCH=$(CURDIR)/$(ECO)/src/tb/scan_flush_tb.sv scan-flush reset-x
 
-# Small pictures of both levels, placed and routed, and of the top's clock structure, for runs/
+# Small pictures of both levels, placed and routed, of the top's clock structure, and of the ECO'd
+# top with its new cells, for runs/
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 pictures:
 	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=640 PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/xpart/place/xpart_placed.def \
@@ -196,6 +197,13 @@ pictures:
 	    IMAGE_FILE=$(CURDIR)/runs/xpart_routed.png openroad -exit -no_init -threads 4 flow/common/save_picture.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=640 PLATFORM_DIR=$(PLATFORM_DIR) XPART_LEF=$(CURDIR)/build/xpart/abstract/xpart.lef \
 	    DEF_FILE=build/xeng/final/xeng.def IMAGE_FILE=$(CURDIR)/runs/xeng_routed.png openroad -exit -no_init -threads 4 flow/xeng/picture.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=640 PLATFORM_DIR=$(PLATFORM_DIR) XPART_LEF=$(CURDIR)/build/xpart/abstract/xpart.lef \
+	    DEF_FILE=$(ECO)/final/xeng.def IMAGE_FILE=$(CURDIR)/runs/xeng_eco_routed.png openroad -exit -no_init -threads 4 flow/xeng/picture.tcl
+	rm -f runs/xeng_eco_cells.png
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=640 PLATFORM_DIR=$(PLATFORM_DIR) XPART_LEF=$(CURDIR)/build/xpart/abstract/xpart.lef \
+	    DEF_FILE=$(ECO)/final/xeng.def START_CELLS=$(ECO)/layout/start_cells.txt IMAGE_FILE=$(CURDIR)/runs/xeng_eco_cells.png \
+	    timeout 300 openroad -gui -no_init -threads 4 flow/xeng/eco_picture.tcl
+	test -s runs/xeng_eco_cells.png
 	rm -f runs/xeng_clock.png
 	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=800 PLATFORM_DIR=$(PLATFORM_DIR) XPART_LEF=$(CURDIR)/build/xpart/abstract/xpart.lef \
 	    DEF_FILE=build/xeng/final/xeng.def IMAGE_FILE=$(CURDIR)/runs/xeng_clock.png \

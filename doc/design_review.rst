@@ -153,3 +153,85 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - bench ``test=coef_reset``: ``rst_n`` during a coefficient write with
        evaluation on. The run found that the ``clk`` domain restarted from a
        ``CTRL`` value left high, which was fixed (run record r04).
+
+Input flags (release 1.1)
+-------------------------
+
+The plan for input flags, added to the top as a functional ECO on the routed
+top of release 1.0.1, was reviewed the same way. Rows E1 to E7 give its cases.
+The runs named are those of release 1.1's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - The routed database has fill in every empty site, so with every start
+       cell locked the new flops and gates find no site. Removing the fill
+       makes sign-off count each filler as a removed start cell.
+     - high
+     - The ECO stage removes the fill before it places anything and fills
+       again after routing.
+     - the ECO log (every new cell placed, start cells checked in place after
+       each legalisation); sign-off's ``frozen`` passes with the removed cone
+       gates, the new flops and the new leaves as its only exceptions.
+       Sign-off's comparison finds no change among the fill cells and refuses
+       an exception that matches no change, so the fill is not listed.
+   * - E2
+     - An incremental route of the saved database is free to reroute the
+       H-tree on TopMetal1 and TopMetal2 and move the tap arrivals.
+     - high
+     - The ECO holds the five H-tree nets as special wires while it routes,
+       and rewrites them afterwards with the flow's own step, which compares
+       the shapes.
+     - ``make eco-checks``: the ECO'd DEF against release 1.0.1's H-tree
+       view, row by row; tap spread at both corners in the clock report.
+   * - E3
+     - The 16 ``hclk`` flops stitched into a nearby ``clk`` chain mix clocks,
+       and 16 ``clk`` flops in one chain unbalance the chains.
+     - high
+     - ``hclk`` flops go on the ``hclk`` chain alone, and the ``clk`` flops
+       are shared out so that the three ``clk`` chains stay within one flop.
+     - the floorplan check's chain rules on the ECO'd DEF; the scan flush
+       through all 20 chains on the ECO'd netlist (359, 359, 358 and 169
+       flops on the top's chains).
+   * - E4
+     - FLAG taken on the ENABLE rise during a stop zeroes input 0 in the rest
+       of a frame that still drains; and a write in the access after the
+       ENABLE write can be taken half old, half new. ``INTLEN`` of 1.0.1 has
+       the second case too.
+     - high
+     - FLAG is taken with ``INTLEN`` when the run starts, a restart after a
+       stop included, and software writes both only while ``ENABLE`` is low
+       and ``RUNNING`` reads low.
+     - bench ``test=flag_restart`` (the frame in flight against the
+       unflagged model, the restarted run against the flagged one) and
+       ``test=flag_race`` (every frame of the run against the old or the new
+       FLAG, one of them for the whole run).
+   * - E5
+     - Sixteen new ``clk`` flops joined to the nearest leaves give them 9 to
+       24 loads, over the fanout limit, and shift every sink on them.
+     - high
+     - The new flops get leaf buffers of their own on the parent nets, 8
+       flops a leaf at most, listed under ``frozen``'s exceptions.
+     - sign-off's electrical checks; the new leaves' arrivals beside the
+       other leaves of their parent nets, and hold on every path into and
+       out of the new flops at the fast corner, in flat timing.
+   * - E6
+     - CI grows by the ECO's incremental routing and antenna rounds.
+     - low
+     - None to the plan. CI runs the base, the ECO and its checks, with a
+       bound of about 30 minutes.
+     - the CI time in the README.
+   * - E7
+     - With ``files.synth`` the ECO stage's own netlist, ``equiv`` compares
+       the layout with itself.
+     - low
+     - ``files.synth`` is the resynthesized patched RTL that the cones were
+       copied from.
+     - sign-off's ``equiv`` in the ECO's configuration.
