@@ -22,7 +22,7 @@ XENG_SDC = $(abspath constraints/xeng.sdc)
 # The top's flow steps, pointed at the ECO's build
 ECO_FLOW = $(MAKE) -f tools/flow_xeng.mk XENG_BUILD=$(ECO_BUILD) XENG_RESULTS=$(ECO_RESULTS)
 
-.PHONY: eco-base-check eco-synth eco-diff eco-patch eco-layout eco-final eco-clock eco-flat-timing eco-check eco-equiv eco-htree
+.PHONY: eco-base-check eco-synth eco-diff eco-patch eco-layout eco-final eco-clock eco-flat-timing eco-check eco-equiv eco-htree eco-lef
 
 # Routed DEF of the base against the digest recorded from release 1.0.1
 eco-base-check:
@@ -134,3 +134,14 @@ eco-htree:
 	cp $(XPART_LEF) $(ECO_BUILD)/htree/xpart/xpart.lef
 	set -o pipefail; PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(ECO_BUILD)/htree HTREE_VIEW=$(ECO_BUILD)/htree/base_htree.csv \
 	    $(CHECKER) scripts/htree_check.tcl 2>&1 | tee $(ECO_BUILD)/htree/htree_check.log
+
+# The ECO'd top's abstract against release 1.0.1's, written the same way, comments aside
+eco-lef:
+	mkdir -p $(ECO_BUILD)/lef
+	ODB_FILE=$(BASE_RESULTS)/6_final.odb LEF_FILE=$(ECO_BUILD)/lef/base.lef $(LAYOUT) scripts/write_lef.tcl
+	ODB_FILE=$(ECO_RESULTS)/6_final.odb LEF_FILE=$(ECO_BUILD)/lef/eco.lef $(LAYOUT) scripts/write_lef.tcl
+	grep -v '^#' $(ECO_BUILD)/lef/base.lef > $(ECO_BUILD)/lef/base.body
+	grep -v '^#' $(ECO_BUILD)/lef/eco.lef > $(ECO_BUILD)/lef/eco.body
+	test -s $(ECO_BUILD)/lef/base.body
+	diff -q $(ECO_BUILD)/lef/base.body $(ECO_BUILD)/lef/eco.body
+	@echo "eco-lef: the ECO'd top's LEF equals release 1.0.1's ($$(wc -l < $(ECO_BUILD)/lef/eco.body) lines)"
