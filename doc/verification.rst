@@ -321,8 +321,10 @@ Weaknesses
   value, not where the boundary lies.
 * Release 1.1. No mutant of the draw fell in the flag logic, so the mutant
   figures say nothing about it. The bad-input runs above stand in for them.
-  Gate-level runs, the four-state runs and the layout checks of the patched
-  top were not run with these bench changes.
+  The patched bench runs on the ECO'd netlist only in sign-off's gate-level
+  check; the four-state runs with the probes (``make sim4``,
+  ``make sim4-netlist``) are release 1.0.1's and were not run on the patched
+  top.
 * The reset check from an unknown state sees only registers whose unknown
   value lasts: a lost reset on a register that idle clocking makes known,
   such as the ``vis_valid`` flop, goes unseen.

@@ -565,7 +565,7 @@ def main():
     # Index the base nets by signature
     by_signature = defaultdict(list)
     base_ports = set(base.netlist.inputs)
-    for net in set(list(base.driver) + list(base.leaf_of_net)):
+    for net in sorted(set(base.driver) | set(base.leaf_of_net)):
         if net in base_ports:
             continue
         signature = base.value(net)
@@ -711,7 +711,10 @@ def main():
                     spare.append(leaf[1])
                 if not spare:
                     raise SystemExit(f"eco_patch: no base net with room carries leaf {leaf}")
-                source = min(spare, key=lambda candidate: (base.depth(candidate), -room(candidate)))
+                # The port's own net only as a last resort, since a load on it changes the
+                # antenna figures of the block's LEF
+                source = min(spare, key=lambda candidate: (candidate in base_ports, base.depth(candidate),
+                                                           -room(candidate)))
                 revive(source)
                 instance = fresh("cell")
                 output = fresh("net")
