@@ -15,6 +15,22 @@ xeng,setup_slack_ns,1.28488
 xeng,synth_cells,5734
 xeng,timed_endpoints,6763
 xeng,wire_length_um,799422
+xeng_eco,bench_array_cells,8
+xeng_eco,bench_sample_cycles,59.977
+xeng_eco,cell_area_um2,144058
+xeng_eco,core_area_um2,6.87936e+06
+xeng_eco,die_area_um2,6.90161e+06
+xeng_eco,excepted_endpoints,592
+xeng_eco,exceptions,16
+xeng_eco,hold_slack_ns,0.072857
+xeng_eco,max_delays_ns,8
+xeng_eco,period_ns,8.695
+xeng_eco,power_mw,143.476
+xeng_eco,sample_period_ratio,0.999617
+xeng_eco,setup_slack_ns,1.06088
+xeng_eco,synth_cells,5881
+xeng_eco,timed_endpoints,6924
+xeng_eco,wire_length_um,880193
 xpart,bench_array_cells,8
 xpart,bench_sample_cycles,59.977
 xpart,cell_area_um2,511385
