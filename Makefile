@@ -180,7 +180,7 @@ eco: layout eco-src
 # Floorplan and scan rules, equivalence with the patched RTL, the H-tree against release 1.0.1's
 # view, sign-off's frozen and equivalence checks, scan flush and reset on the ECO'd top
 eco-checks: eco
-	$(MAKE) -f tools/eco.mk eco-check eco-equiv eco-htree
+	$(MAKE) -f tools/eco.mk eco-check eco-equiv eco-htree eco-lef
 	signoff run signoff/xeng_eco.toml --only frozen,equiv -j $(SIGNOFF_CORES) --out $(OUT)/xeng_eco_frozen
 	$(MAKE) -f tools/dft.mk XENG_DFT_ODB=$(CURDIR)/$(ECO)/orfs/results/ihp-sg13g2/xeng/eco/6_final.odb \
 	    DFT_DIR=$(CURDIR)/$(ECO)/dft SCAN_BENCH=$(CURDIR)/$(ECO)/src/tb/scan_flush_tb.sv scan-flush reset-x
