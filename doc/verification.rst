@@ -274,6 +274,30 @@ with ``make bench`` to show that release 1.0.1 is unchanged.
    * - reference model self-checks, patched copy
      - 15 passed, 0 failed
      - ``python3 model/test_model.py`` in ``build/eco/src``
+   * - ECO'd top: floorplan check's chain rules, scan flush through all 20
+       chains, reset from an unknown state
+     - pass; chains 359, 359, 358 (``clk``) and 169 (``hclk``)
+     - ``make eco-checks``, run r15
+   * - ECO'd top: equivalence with the patched RTL, and sign-off's ``equiv``
+       against the resynthesized patched netlist
+     - proved
+     - ``make eco-checks`` and ``make signoff``, run r15
+   * - ECO'd top: H-tree against release 1.0.1's view, abstract against
+       release 1.0.1's
+     - 51 rows, 0 failed; LEF equal, comments aside
+     - ``make eco-checks`` and ``make -f tools/eco.mk eco-lef``, run r15
+   * - bad-input runs of the ECO's own checks
+     - each fails: the base DEF digest on a DEF with one row moved
+       (``eco-base-check``), the list of changed points on a report that
+       the checker ended equivalent and on one that lists fewer points than
+       it found (``eco_points.py``), the committed ``[frozen]`` table against
+       one generated from a report short of one removed cell, the ECO'd
+       abstract against release 1.0.1's on a layout whose ``hresetn`` net
+       took a new load (``eco-lef``), and the new-flop report of flat timing
+       on a pattern that matches no flop. The new-flop report's failure on a
+       negative slack was not seen on a bad layout.
+     - by hand, on the build of run r15 (the abstract on an earlier ECO
+       layout of the working build)
    * - bad-input runs of the new checks
      - each fails: byte field 7 of both halves never masked (model
        comparison and zero check, ``flag_patterns`` and ``model_case``),

@@ -10,33 +10,37 @@ four instances of one hardened partition `xpart`, each of which correlates
 three channels with an 8-cell multiply-accumulate array and four 512x64
 SRAMs.
 
-![Top level routed, run r14](runs/xeng_routed.png)
+![Top level of release 1.1 routed, run r15](runs/xeng_eco_routed.png)
 
-Release 1.0.1 of the design is **signed off**. On a fresh clone of commit
-`6da69d0`, `make signoff` gives `SIGNOFF PASS xpart` (30 checks) and
-`SIGNOFF PASS xeng` (31 checks) on the routed layouts and GDS of both levels,
-and `signoff run --release` gives the same verdicts at both levels (run
-r14). The project's own checks pass on the same layouts: the clock targets
-and flat timing over both levels at sign-off's RC corners in both modes, the
-boundary antenna check, the scan flush through all 20 chains, the reset
-check from an unknown state and the read-back of every hand-off view. The
-pending list `signoff/pending` is empty. The sections Release 1.0.1 and
-Release 1.0 below say what changed, what is listed and what was waived.
+Release 1.1 of the design is **signed off**. It adds input flags (the `FLAG`
+register) to the top as a functional ECO on the routed top of release 1.0.1,
+whose RTL, scripts and layout stay in the repository as the ECO's base. On a
+fresh clone of commit `64514ec`, `make signoff` gives `SIGNOFF PASS xpart` (30 checks), `SIGNOFF PASS xeng` (31 checks, the base top) and `SIGNOFF PASS xeng_eco` (32 checks, the ECO'd top, its `[frozen]` table and goals included) on the routed layouts and GDS, and
+`signoff run --release` gives the same verdicts for all three (run r15). The project's own
+checks pass on the same layouts: the clock targets and flat timing over
+both levels at sign-off's RC corners in both modes, every path into and out
+of the new flops, the H-tree against release 1.0.1's view, the ECO'd LEF
+against release 1.0.1's, the boundary antenna check, the scan flush through
+all 20 chains, the reset check from an unknown state and the read-back of
+every hand-off view. The pending list `signoff/pending` is empty. The
+sections Release 1.1, Release 1.0.1 and Release 1.0 below say what changed,
+what is listed and what was waived.
 
 ## Targets and results
 
 Each figure names the run that made it; the records are in `runs/`. The
-figures of run r14 come from commit `6da69d0`, those of run r13 from
-commit `f46f290`. From run r14 on, flat timing and the clock figures are
+figures of run r15 come from commit `64514ec` and are those of the ECO'd top
+of release 1.1, those of run r14 from commit `6da69d0`, those of run r13
+from commit `f46f290`. The partition is the same in runs r14 and r15. From run r14 on, flat timing and the clock figures are
 taken at sign-off's RC corners, maximum RC at the slow corner and minimum RC
 at the fast one.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, cycles a time sample | max(480 / cells, 24) = 60 | 59.977 (`sample_cycles`, 8 cells) | r14, `test=workload` |
+| Throughput, cycles a time sample | max(480 / cells, 24) = 60 | 59.977 (`sample_cycles`, 8 cells) | r15, `test=workload` |
 | Partition cells, first synthesis | estimate 17,000, ceiling 34,000 | 27,697 with 16 array cells | r01 |
 | Partition cells, chosen size | nearest 17,000 | 22,553 with 8 array cells (20,818 without buffers and ties) | r14 |
-| Top cells | estimate 13,000, ceiling 26,000 | 5,734 (5,366 without buffers and ties) | r14 |
+| Top cells | estimate 13,000, ceiling 26,000 | 5,881 (5,544 without buffers and ties) from the patched RTL; 5,734 for release 1.0.1 | r15 |
 | Partition utilization at the start | 52% | 51.9% at the floorplan after scan swap | r14 |
 | Outlines | fixed at RTL freeze, in the locked limits | 1201.92 x 1296.96 um and 2608.32 x 2646.00 um, `goals` pass at both levels; every GDS shape inside its outline | r14 |
 | Channel between rows | 50 um at most | 49.44 um | r05 |
@@ -47,23 +51,23 @@ at the fast one.
 | Partition clock skew | 0.6 ns over both levels | 0.131 ns inside the partition | r14 |
 | Partition hold buffers | under 10% of cell area | 2.84% | r14 |
 | Partition IR drop | 1.5% | 0.07% | r14 |
-| Top setup and hold after extraction | slack not negative at slow and fast corners | setup +1.285 ns, hold +0.075 ns with the partition views | r14 |
-| Flat timing over both levels | setup and hold met in `func` and `shift`, both corners | setup +1.132 ns (slow, `func`), hold +0.075 ns (fast); partition to partition +0.512 ns, top to partition +0.318 ns, partition to top +0.236 ns at the fast corner | r14 |
-| New phase parameters after the strobe | 5 cycles at most, same cycle in all four | 2 cycles after the strobe, on one edge in all four partitions (`FIGURE apply_cycles 2`, probes at the `ph_apply` ports, RTL and both final netlists) | r14, `make sim4`, `make sim4-netlist` |
-| Phase broadcast into the partitions, flat | one cycle, OCV on the branches | `ph_apply` setup +5.862 ns (slow), hold +0.423 ns (fast); `ph_` bus setup +3.998 ns, hold +0.354 ns | r14 |
-| Readout hops, flat | one cycle a hop | setup +4.538 ns (slow), hold +0.512 ns (fast), worst of the five hops | r14 |
-| Tap arrivals | within 100 ps, slow and fast | spread 0 ps at both corners, extracted | r14 |
-| Insertion delay, both levels | 5.1 ns at most | 2.036 ns slow, 0.853 ns fast, flat, extracted | r14 |
-| Skew, both levels | 0.6 ns at most | 0.374 ns slow, 0.155 ns fast, flat, extracted | r14 |
-| Top hold buffers | under 10% of cell area | 0.57% | r14 |
-| Routing | no violation | 0 router violations and 0 antenna violations at both levels | r14 |
+| Top setup and hold after extraction | slack not negative at slow and fast corners | setup +1.061 ns, hold +0.073 ns with the partition views (release 1.0.1: +1.285 ns, +0.075 ns) | r15 |
+| Flat timing over both levels | setup and hold met in `func` and `shift`, both corners | setup +1.044 ns (slow, `func`), hold +0.073 ns (fast); partition to partition +0.512 ns, top to partition +0.324 ns, partition to top +0.224 ns at the fast corner | r15 |
+| New phase parameters after the strobe | 5 cycles at most, same cycle in all four | 2 cycles after the strobe, on one edge in all four partitions (`FIGURE apply_cycles 2`, probes at the `ph_apply` ports, RTL and both final netlists of release 1.0.1; not run on the patched top) | r14, `make sim4`, `make sim4-netlist` |
+| Phase broadcast into the partitions, flat | one cycle, OCV on the branches | `ph_apply` setup +5.851 ns (slow), hold +0.427 ns (fast); `ph_` bus setup +3.987 ns, hold +0.355 ns | r15 |
+| Readout hops, flat | one cycle a hop | setup +4.530 ns (slow), hold +0.512 ns (fast), worst of the five hops | r15 |
+| Tap arrivals | within 100 ps, slow and fast | spread 0 ps at both corners, extracted | r15 |
+| Insertion delay, both levels | 5.1 ns at most | 2.038 ns slow, 0.857 ns fast, flat, extracted | r15 |
+| Skew, both levels | 0.6 ns at most | 0.367 ns slow, 0.157 ns fast, flat, extracted | r15 |
+| Top hold buffers | under 10% of cell area | 0.54% | r15 |
+| Routing | no violation | 0 router violations and 0 antenna violations at both levels, the ECO'd top included | r15 |
 | DRC, the kit's full deck | no marker | 0 at both levels, extra rules included | r14, `make drc-full` |
-| Boundary antennas | ratio 220 at most with the stricter deck | 0 violations | r14 |
-| Top static IR drop | 1.5% | 0.62%, supplies ideal at the TopMetal2 pins | r14 |
-| Power at the workload | none set | 143.2 mW at the typical corner (each partition 34.3 mW) | r14 |
-| Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20; partition 30 of 30 and 20 of 20 (19 of 20 at a release, which leaves the probed bench out) | r14 |
-| Coverage | 90% of lines and branches | top 99.3% of lines, 98.5% of branches; partition 100% and 99.0% | r14 |
-| Equivalence of final netlists | proved | both levels proved | `make equiv` |
+| Boundary antennas | ratio 220 at most with the stricter deck | 0 violations on both tops' GDS | r15 |
+| Top static IR drop | 1.5% | 0.62%, supplies ideal at the TopMetal2 pins | r15 |
+| Power at the workload | none set | 143.5 mW at the typical corner (each partition 34.3 mW); 143.2 mW for release 1.0.1 | r15 |
+| Mutants | 85% of 30, 70% of 20 | patched top 30 of 30 and 20 of 20; partition 30 of 30 and 20 of 20 (19 of 20 at a release, which leaves the probed bench out) | r15 |
+| Coverage | 90% of lines and branches | patched top 99.6% of lines, 98.8% of branches; partition 100% and 99.0% | r15 |
+| Equivalence of final netlists | proved | both levels proved, and the ECO'd top against the patched RTL | `make equiv`, `make eco-checks` |
 | Early sign-off | constraints at both levels | lock, sdc, constrained, exceptions pass at both levels | `make early` |
 
 The array size was set after the first synthesis: 16 cells gave 27,697
@@ -82,6 +86,58 @@ held as goals in the locked limits):
 |---|---|---|---|
 | `xpart` | 1201.92 | 1296.96 | 1.5588 |
 | `xeng` | 2608.32 | 2646.00 | 6.9016 |
+
+## Release 1.1
+
+Release 1.1 adds the `FLAG` register of the interface specification: bit i
+flags input i, the router sends a flagged input's samples as 0+0j, and every
+visibility that involves a flagged input integrates to exactly zero. `FLAG`
+is taken with `INTLEN` when a run starts, and software now writes both only
+while `CTRL.ENABLE` is low and `STATUS.RUNNING` reads low. Nothing else
+changes at the block's ports.
+
+The change lands as a functional ECO on the routed top of release 1.0.1, as
+a late change after hand-off does. `make layout` still builds release
+1.0.1's top from the unchanged RTL and scripts, and the ECO checks the
+base's routed DEF against the digest recorded from the build of `6da69d0`
+before it starts. The RTL, bench, model and cases of the change are the
+patch `eco/flags.patch`, which `make eco-src` applies to a copy. The
+specification's section on the ECO gives its steps and targets, and the
+record `runs/r15_release_1_1.rst` its change list, the faults found on the
+way and the before-and-after tables against run r14.
+
+| ECO figure | Target | Run r15 |
+|---|---|---|
+| Start cells moved or resized | 0 | 0 and 0 (`frozen`: ports, pins, pin order, outline, placement and clock tree kept) |
+| Cells added | 1.5 C = 537, C = 358 cells of the patch | 501: 358 of the patch, 4 leaf buffers, 20 of the electrical repair, 119 of the setup repair round |
+| Cells removed | C = 358 | 180 gates of the old cones |
+| Nets rerouted | 4 C = 1,432 | 1,342 |
+| H-tree | release 1.0.1's view, row by row | 51 rows, 0 failed |
+| Abstract | release 1.0.1's LEF | equal, comments aside |
+| Scan chains | one clock a chain, `clk` chains within one flop | 359, 359, 358 (`clk`) and 169 (`hclk`), flushed through all 20 |
+| New flops, every path in and out | setup and hold met | setup +4.425 ns (slow), hold +0.166 ns (fast) |
+| New leaves | at most 8 flops each | 4 leaves of 8 flops; the clock reaches their flops 9 to 17 ps (slow) and 4 to 9 ps (fast) after the latest arrival at the other leaves of the same parent net |
+
+**Listed.** These stand for release 1.1, beside the items of releases 1.0.1
+and 1.0:
+
+| Item | What | Reason |
+|---|---|---|
+| Four-state runs | `make sim4` and `make sim4-netlist` run release 1.0.1's bench and netlists, not the patched ones | sign-off's gate-level check runs the patched bench on the ECO'd netlist |
+| Mutants in the flag logic | none of the draw fell in the flag register, its capture or the mask | bad-input runs of the bench stand in (verification document) |
+| A `FLAG` write racing a start | the bench tries two access timings at one phase of `hclk` against `clk` | it shows that a run keeps one value, not where the boundary lies |
+| Setup repair of the ECO | times the slow corner only | hold at the fast corner was read in flat timing (+0.166 ns on every path into and out of the new flops) and needed none |
+| Abstract comparison | left out of `make eco-checks` at `64514ec` | run on the release build by hand (equal), and part of `make eco-checks` from the next commit |
+
+**Rebuild.** On this machine, from a fresh clone:
+
+| Command | What it does | Time (run r15) |
+|---|---|---|
+| `make signoff` | both levels of release 1.0.1 from the RTL to GDS, the ECO and its checks, scan and reset checks, whole sign-off of the partition, the base top and the ECO'd top, boundary antennas | 68 minutes (4,064 s), beside a CI run for its last quarter |
+| `signoff run signoff/NAME.toml --release` | release sign-off of one configuration, after `make signoff` | 24 minutes (1,438 s) for the three side by side at `-j 4` |
+| `make views` | hand-off views of the partition and the ECO'd top in `build/views`, read back against the sign-off runs of `make signoff` | 3 minutes (164 s) after `make signoff` |
+| `make drc-full` | the kit's whole DRC deck on the partition's and both tops' GDS | 34 minutes (2,012 s), 0 markers on all three |
+| `make ci` | what CI runs | 25 minutes (1,505 s), beside the release runs |
 
 ## Release 1.0.1
 
@@ -158,25 +214,32 @@ their versions and the steps they run. The test command is
 
 which `.ci/run` calls. It runs the reference model's checks, the bench, coverage and
 mutants at both levels through `signoff`, the bench with its probes in the
-four-state simulator on the RTL and on both final netlists, both levels from
-synthesis to GDS with the top's clock report and flat timing, equivalence of
-both final netlists with the RTL, early sign-off on the placed databases, the
-floorplan checks, and the scan flush and reset checks of the final netlists.
-On a clean clone of commit 6da69d0 it gave `ci: 10 passed, 0 failed` in 16
-minutes (937 s) on this machine, beside a release run. `make help`
-lists the single steps.
-Every result goes under `build/`.
+four-state simulator on the RTL and on both final netlists, both levels of
+release 1.0.1 from synthesis to GDS with the top's clock report and flat
+timing, equivalence of both final netlists with the RTL, early sign-off on
+the placed databases, the floorplan checks, and the scan flush and reset
+checks of the final netlists. For release 1.1 it then runs the patched
+copy's bench, coverage and mutants, the ECO on the routed top with its clock
+report and flat timing, and the ECO'd top's checks: floorplan and scan
+rules, equivalence with the patched RTL, the H-tree against release 1.0.1's
+view, the abstract against release 1.0.1's, sign-off's `frozen` and `equiv`
+checks, the scan flush and the reset check. On a clean clone of commit 64514ec it gave `ci: 14 passed, 0 failed` in 25
+minutes (1,505 s) on this machine, beside the release runs of run r15. `make help` lists
+the single steps. Every result goes under `build/`.
 
-`make signoff` rebuilds both levels and runs the whole sign-off of each and
-the boundary antenna check, outside CI, and `make drc-full` runs the kit's
-whole DRC deck on both final GDS files. `make views` writes the hand-off
-views of both levels into `build/views`, as the integration document lists.
+`make signoff` rebuilds both levels, runs the ECO, runs the whole sign-off of
+the partition, the base top and the ECO'd top and the boundary antenna
+checks, outside CI, and `make drc-full` runs the kit's whole DRC deck on the
+three final GDS files. `make views` writes the hand-off views of the
+partition and the ECO'd top into `build/views`, as the integration document
+lists.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of both levels, one module a file |
+| `rtl/` | SystemVerilog of both levels, one module a file (release 1.0.1) |
+| `eco/` | the release 1.1 patch of the RTL, bench, model and cases, and the base DEF's digest |
 | `tb/` | top-level testbench and the clock-gate cell model for simulation |
 | `model/` | Python reference model, its self-checks and the case generator |
 | `tests/cases/` | cases written by the model's generator |
@@ -197,4 +260,5 @@ views of both levels into `build/views`, as the integration document lists.
 - `doc/verification.rst`: bench runs, results and known weaknesses.
 - `doc/integration.rst`: the guide for chip integration: pins, clock entry,
   supplies, power, test, waived checks and the hand-off views.
-- `doc/design_review.rst`: the review table.
+- `doc/design_review.rst`: the review tables, with the input-flag change's
+  rows E1 to E7.
