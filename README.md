@@ -224,7 +224,9 @@ report and flat timing, and the ECO'd top's checks: floorplan and scan
 rules, equivalence with the patched RTL, the H-tree against release 1.0.1's
 view, the abstract against release 1.0.1's, sign-off's `frozen` and `equiv`
 checks, the scan flush and the reset check. On a clean clone of commit 64514ec it gave `ci: 14 passed, 0 failed` in 25
-minutes (1,505 s) on this machine, beside the release runs of run r15. `make help` lists
+minutes (1,505 s) on this machine, beside the release runs of run r15, and
+on commit 2f1122b, which adds the abstract comparison to `make eco-checks`,
+the same in 25 minutes (1,475 s), beside `make drc-full`. `make help` lists
 the single steps. Every result goes under `build/`.
 
 `make signoff` rebuilds both levels, runs the ECO, runs the whole sign-off of
