@@ -1,6 +1,8 @@
 #!/bin/bash
 # Top-level bench in Poppy
 # Usage: tools/sim4_bench.sh [SEED] [rtl|netlist]
+# SIM4_DESIGN, SIM4_SOURCES, SIM4_XENG_NETLIST and SIM4_OUT point it at another copy of the
+# design, such as the release 1.1 patched one
 set -u
 cd "$(dirname "$0")/.."
 
@@ -9,10 +11,12 @@ view=${2:-rtl}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 xpart_netlist=build/xpart/orfs/results/ihp-sg13g2/xpart/base/6_final.v
-xeng_netlist=build/xeng/orfs/results/ihp-sg13g2/xeng/base/6_final.v
+design=${SIM4_DESIGN:-designs/xeng.json}
+sources=${SIM4_SOURCES:-.}
+xeng_netlist=${SIM4_XENG_NETLIST:-build/xeng/orfs/results/ihp-sg13g2/xeng/base/6_final.v}
 case $view in
-  rtl) out=build/poppy ;;
-  netlist) out=build/poppy_netlist ;;
+  rtl) out=${SIM4_OUT:-build/poppy} ;;
+  netlist) out=${SIM4_OUT:-build/poppy_netlist} ;;
   *) echo "four-state: unknown view $view"; exit 1 ;;
 esac
 mkdir -p "$out"
@@ -25,8 +29,8 @@ mkdir -p "$out"
   echo "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
   echo "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
   if [ "$view" = rtl ]; then
-    echo "tb/cells/sg13g2_slgcp_1.sv"
-    python3 -c 'import json; print("\n".join(json.load(open("designs/xeng.json"))["files"]))'
+    echo "$sources/tb/cells/sg13g2_slgcp_1.sv"
+    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design"
   else
     for netlist in "$xpart_netlist" "$xeng_netlist"; do
       [ -s "$netlist" ] || { echo "four-state: FAIL, no netlist $netlist"; exit 1; }
@@ -37,10 +41,10 @@ mkdir -p "$out"
     echo "$xpart_netlist"
     echo "$xeng_netlist"
   fi
-  cat tb/xeng_tb.f
+  sed "s#^tb/#$sources/tb/#" "$sources/tb/xeng_tb.f"
 } > "$out/xeng_tb.f"
 
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("designs/xeng.json"))["bench"]["plusargs"]))')
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 
 failed=0
 
@@ -64,7 +68,7 @@ run() {
 
 for plusargs in "${runs[@]}"; do
   # shellcheck disable=SC2086
-  run "$(echo $plusargs | tr -d '+' | tr ' =' ',-')" --seed "$seed" $plusargs
+  run "$(echo $plusargs | tr -d '+' | tr ' =/' ',-_')" --seed "$seed" $plusargs
 done
 
 # Random two-state start of the design, with resets at their minimum length. The netlist view
