@@ -8,7 +8,7 @@ OUT := build/checks
 ECO := build/eco
 SIGNOFF_CORES ?= 8
 
-.PHONY: eco-src eco-bench eco-mutants eco eco-checks
+.PHONY: eco-src eco-bench eco-mutants eco-sim4 eco-sim4-netlist eco eco-checks
 .PHONY: help ci model bench mutants sim4 dft xpart xeng layout equiv early check signoff drc-full views pictures clean sim4-netlist
 
 help:
@@ -24,6 +24,7 @@ help:
 	@echo "make check     floorplan and scan targets of both placed levels"
 	@echo "make dft       scan flush through all 20 chains and reset from an unknown state, with their bad-input runs"
 	@echo "make eco-bench, eco-mutants  lock, design, bench, coverage and mutants of the release 1.1 patched top"
+	@echo "make eco-sim4, eco-sim4-netlist  the patched bench with its probes in the four-state simulator, RTL and ECO'd netlist"
 	@echo "make eco       release 1.1: the input-flag ECO on release 1.0.1's routed top, with its clock report and flat timing"
 	@echo "make eco-checks  floorplan, equivalence, H-tree, frozen, scan flush and reset checks of the ECO'd top"
 	@echo "make views     hand-off views of the partition and the ECO'd top in build/views"
@@ -81,7 +82,7 @@ check: layout
 dft: layout
 	$(MAKE) -f tools/dft.mk scan-flush reset-x dft-mutants
 
-CI_STEPS := model bench mutants sim4 layout sim4-netlist equiv early check dft eco-bench eco-mutants eco eco-checks
+CI_STEPS := model bench mutants sim4 layout sim4-netlist equiv early check dft eco-bench eco-mutants eco-sim4 eco eco-sim4-netlist eco-checks
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
@@ -166,6 +167,13 @@ eco-src:
 eco-bench: eco-src
 	mkdir -p $(OUT)
 	signoff run signoff/xeng_eco.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(OUT)/xeng_eco_bench
+
+eco-sim4: eco-src
+	SIM4_DESIGN=designs/xeng_eco.json SIM4_SOURCES=$(ECO)/src SIM4_OUT=$(ECO)/poppy tools/sim4_bench.sh 1 rtl
+
+eco-sim4-netlist: eco
+	SIM4_DESIGN=designs/xeng_eco.json SIM4_SOURCES=$(ECO)/src SIM4_OUT=$(ECO)/poppy_netlist \
+	    SIM4_XENG_NETLIST=$(ECO)/orfs/results/ihp-sg13g2/xeng/eco/6_final.v tools/sim4_bench.sh 1 netlist
 
 eco-mutants: eco-src
 	mkdir -p $(OUT)
