@@ -555,13 +555,15 @@ release 1.1 are new with the ECO. The others stand as in release 1.0.1.
        20 of 20 (run r15)
    * - phase-set rules
      - the bound on ``ph_apply`` is checked by the probes alone. They bind
-       in the four-state runs on the RTL (``make sim4``) and on the final
-       netlists of release 1.0.1 (``make sim4-netlist``), and in the
+       in the four-state runs on the RTL and the final netlists, release
+       1.0.1's (``make sim4``, ``make sim4-netlist``) and the patched ones
+       (``make eco-sim4``, ``make eco-sim4-netlist``), and in the
        partition's extra bench in sign-off, except at a release. The change
        of sets on a marked word is asserted in the RTL only
      - neither is observable at the top's ports. Every applied strobe
        reaches all four partitions on the same edge, 2 cycles after the
-       strobe against the limit of 5 (``FIGURE apply_cycles 2``, run r14).
+       strobe against the limit of 5 (``FIGURE apply_cycles 2``, run r14,
+       and on the ECO'd netlist of run r15).
        The frames cover the change of sets
    * - scan flush and reset check
      - run in zero-delay cell models. The reset check sees only registers
@@ -577,11 +579,11 @@ release 1.1 are new with the ECO. The others stand as in release 1.0.1.
        ``RUNNING`` reads low
    * - tests of the flag logic (release 1.1)
      - no mutant of the draw fell in the flag register, its capture or the
-       mask. The four-state runs with the probes were not run on the patched
-       top or the ECO'd netlist
+       mask
      - the bad-input runs of the new checks stand in for mutants. The
        patched bench, with its four flag tests, passes on the ECO'd
-       netlist in sign-off's gate-level check (run r15)
+       netlist in sign-off's gate-level check and in the four-state runs
+       with the probes (run r15)
    * - the ECO's timing repair (release 1.1)
      - the repair round after the ECO's route timed the slow corner only
      - hold at the fast corner was read in flat timing and needed no

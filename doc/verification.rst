@@ -274,6 +274,10 @@ with ``make bench`` to show that release 1.0.1 is unchanged.
    * - reference model self-checks, patched copy
      - 15 passed, 0 failed
      - ``python3 model/test_model.py`` in ``build/eco/src``
+   * - four-state runs with the probes, patched RTL and ECO'd netlist
+     - 13 runs on the RTL, a random start included, and 12 on the ECO'd
+       netlist with the partition's, all passed; ``FIGURE apply_cycles 2``
+     - ``make eco-sim4``, ``make eco-sim4-netlist``, on the build of run r15
    * - ECO'd top: floorplan check's chain rules, scan flush through all 20
        chains, reset from an unknown state
      - pass; chains 359, 359, 358 (``clk``) and 169 (``hclk``)
@@ -345,10 +349,9 @@ Weaknesses
   value, not where the boundary lies.
 * Release 1.1. No mutant of the draw fell in the flag logic, so the mutant
   figures say nothing about it. The bad-input runs above stand in for them.
-  The patched bench runs on the ECO'd netlist only in sign-off's gate-level
-  check; the four-state runs with the probes (``make sim4``,
-  ``make sim4-netlist``) are release 1.0.1's and were not run on the patched
-  top.
+  The four-state runs of the patched bench with its probes
+  (``make eco-sim4``, ``make eco-sim4-netlist``) came after the release run
+  r15, on its ECO'd netlist.
 * The reset check from an unknown state sees only registers whose unknown
   value lasts: a lost reset on a register that idle clocking makes known,
   such as the ``vis_valid`` flop, goes unseen.

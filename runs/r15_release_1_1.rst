@@ -296,9 +296,12 @@ next commit on.
 What was not checked
 --------------------
 
-* Four-state runs with the probes (``make sim4``, ``make sim4-netlist``)
-  were not run on the patched top; sign-off's gate-level check runs the
-  patched bench on the ECO'd netlist.
+* The four-state runs of the patched bench with its probes were not part of
+  the release run. They were run afterwards on its ECO'd netlist by the
+  targets that commit ``9fac93f`` adds (``make eco-sim4``,
+  ``make eco-sim4-netlist``): 13 runs passed on the patched RTL, a random
+  start included, and 12 on the ECO'd netlist with the partition's, with
+  ``FIGURE apply_cycles 2`` in both.
 * No mutant of the draw fell in the flag logic; the bad-input runs of the
   verification document stand in for them.
 * The setup repair round times at the slow corner only. Hold at the fast

@@ -53,7 +53,7 @@ at the fast one.
 | Partition IR drop | 1.5% | 0.07% | r14 |
 | Top setup and hold after extraction | slack not negative at slow and fast corners | setup +1.061 ns, hold +0.073 ns with the partition views (release 1.0.1: +1.285 ns, +0.075 ns) | r15 |
 | Flat timing over both levels | setup and hold met in `func` and `shift`, both corners | setup +1.044 ns (slow, `func`), hold +0.073 ns (fast); partition to partition +0.512 ns, top to partition +0.324 ns, partition to top +0.224 ns at the fast corner | r15 |
-| New phase parameters after the strobe | 5 cycles at most, same cycle in all four | 2 cycles after the strobe, on one edge in all four partitions (`FIGURE apply_cycles 2`, probes at the `ph_apply` ports, RTL and both final netlists of release 1.0.1; not run on the patched top) | r14, `make sim4`, `make sim4-netlist` |
+| New phase parameters after the strobe | 5 cycles at most, same cycle in all four | 2 cycles after the strobe, on one edge in all four partitions (`FIGURE apply_cycles 2`, probes at the `ph_apply` ports, RTL and both final netlists, release 1.0.1's and the patched ones) | r14, r15, `make sim4`, `make eco-sim4`, and their `-netlist` targets |
 | Phase broadcast into the partitions, flat | one cycle, OCV on the branches | `ph_apply` setup +5.851 ns (slow), hold +0.427 ns (fast); `ph_` bus setup +3.987 ns, hold +0.355 ns | r15 |
 | Readout hops, flat | one cycle a hop | setup +4.530 ns (slow), hold +0.512 ns (fast), worst of the five hops | r15 |
 | Tap arrivals | within 100 ps, slow and fast | spread 0 ps at both corners, extracted | r15 |
@@ -123,7 +123,7 @@ and 1.0:
 
 | Item | What | Reason |
 |---|---|---|
-| Four-state runs | `make sim4` and `make sim4-netlist` run release 1.0.1's bench and netlists, not the patched ones | sign-off's gate-level check runs the patched bench on the ECO'd netlist |
+| Four-state runs of the patched bench | not part of the release run | run afterwards on its ECO'd netlist (`make eco-sim4`, `make eco-sim4-netlist`, from commit `9fac93f`): 13 and 12 runs passed, `apply_cycles 2` |
 | Mutants in the flag logic | none of the draw fell in the flag register, its capture or the mask | bad-input runs of the bench stand in (verification document) |
 | A `FLAG` write racing a start | the bench tries two access timings at one phase of `hclk` against `clk` | it shows that a run keeps one value, not where the boundary lies |
 | Setup repair of the ECO | times the slow corner only | hold at the fast corner was read in flat timing (+0.166 ns on every path into and out of the new flops) and needed none |
@@ -219,7 +219,9 @@ release 1.0.1 from synthesis to GDS with the top's clock report and flat
 timing, equivalence of both final netlists with the RTL, early sign-off on
 the placed databases, the floorplan checks, and the scan flush and reset
 checks of the final netlists. For release 1.1 it then runs the patched
-copy's bench, coverage and mutants, the ECO on the routed top with its clock
+copy's bench, coverage and mutants, the patched bench with its probes in the
+four-state simulator on the patched RTL and the ECO'd netlist, the ECO on
+the routed top with its clock
 report and flat timing, and the ECO'd top's checks: floorplan and scan
 rules, equivalence with the patched RTL, the H-tree against release 1.0.1's
 view, the abstract against release 1.0.1's, sign-off's `frozen` and `equiv`
