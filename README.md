@@ -137,7 +137,7 @@ and 1.0:
 | `signoff run signoff/NAME.toml --release` | release sign-off of one configuration, after `make signoff` | 24 minutes (1,438 s) for the three side by side at `-j 4` |
 | `make views` | hand-off views of the partition and the ECO'd top in `build/views`, read back against the sign-off runs of `make signoff` | 3 minutes (164 s) after `make signoff` |
 | `make drc-full` | the kit's whole DRC deck on the partition's and both tops' GDS | 34 minutes (2,012 s), 0 markers on all three |
-| `make ci` | what CI runs | 25 minutes (1,505 s), beside the release runs |
+| `make ci` | what CI runs | 25 minutes (1,505 s), beside the release runs; 26 minutes (1,568 s) with the four-state runs of the patched bench, from commit `9fac93f` |
 
 ## Release 1.0.1
 
@@ -228,7 +228,9 @@ view, the abstract against release 1.0.1's, sign-off's `frozen` and `equiv`
 checks, the scan flush and the reset check. On a clean clone of commit 64514ec it gave `ci: 14 passed, 0 failed` in 25
 minutes (1,505 s) on this machine, beside the release runs of run r15, and
 on commit 2f1122b, which adds the abstract comparison to `make eco-checks`,
-the same in 25 minutes (1,475 s), beside `make drc-full`. `make help` lists
+the same in 25 minutes (1,475 s), beside `make drc-full`. With the four-state
+runs of the patched bench added, commit 9fac93f gave `ci: 16 passed,
+0 failed` in 26 minutes (1,568 s). `make help` lists
 the single steps. Every result goes under `build/`.
 
 `make signoff` rebuilds both levels, runs the ECO, runs the whole sign-off of
