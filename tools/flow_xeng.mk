@@ -11,6 +11,8 @@ PINNED ?=
 XENG_BUILD = $(abspath build/xeng)
 XENG_RTL ?= $(wildcard rtl/xeng*.sv) rtl/xpart_clock_gate.sv
 XENG_SDC ?= $(abspath constraints/xeng.sdc)
+XENG_FUNC_SDC ?= $(abspath constraints/xeng_func.sdc)
+XENG_SHIFT_SDC ?= $(abspath constraints/xeng_shift.sdc)
 XPART_LEF ?= $(abspath build/xpart/abstract/xpart.lef)
 XPART_SLOW_LIB ?= $(abspath build/xpart/abstract/xpart_slow.lib)
 XPART_FAST_LIB ?= $(abspath build/xpart/abstract/xpart_fast.lib)
@@ -24,7 +26,13 @@ XENG_RESULTS = $(XENG_BUILD)/orfs/results/ihp-sg13g2/xeng/base
 XENG_ORFS = $(PINNED) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/xeng/config.mk) \
     WORK_HOME=$(XENG_BUILD)/orfs XENG_NETLIST=$(XENG_NETLIST) XENG_SDC=$(XENG_SDC) \
     XENG_OUTLINE=$(XENG_OUTLINE) XPART_LEF=$(XPART_LEF) XPART_SLOW_LIB=$(XPART_SLOW_LIB) \
-    XPART_FAST_LIB=$(XPART_FAST_LIB) XPART_TYP_LIB=$(XPART_TYP_LIB) XPART_GDS=$(XPART_GDS)
+    XPART_FAST_LIB=$(XPART_FAST_LIB) XPART_TYP_LIB=$(XPART_TYP_LIB) XPART_GDS=$(XPART_GDS) \
+    XENG_GRADE=$(XENG_GRADE) XENG_FUNC_SDC=$(XENG_FUNC_SDC) SLOW_RCX_RULES=$(SLOW_RCX_RULES)
+
+# A speed grade, such as XENG_GRADE=135, takes release 1.0.1's outline and settings of its own
+XENG_GRADE ?=
+XENG_BASE_OUTLINE ?=
+SLOW_RCX_RULES ?=
 
 .PHONY: xeng-synth xeng-outline xeng-place xeng-def xeng-check xeng-check-floorplan xeng-timing xeng-picture xeng-clean \
     xeng-cts xeng-grt xeng-route xeng-final xeng-rc xeng-clock-report xeng-flat-timing xeng-views views-check
@@ -38,9 +46,16 @@ $(XENG_NETLIST): $(XENG_RTL) $(XENG_SDC) $(XPART_SLOW_LIB) $(XPART_LEF) tools/sy
 
 # Outline from the netlist and the partition abstract
 xeng-outline: $(XENG_OUTLINE)
+ifeq ($(XENG_BASE_OUTLINE),)
 $(XENG_OUTLINE): $(XENG_NETLIST) $(XPART_LEF) flow/xeng/outline.tcl
 	set -o pipefail; PLATFORM_DIR=$(PLATFORM_DIR) OUTLINE_FILE=$@ NETLIST=$(XENG_NETLIST) XPART_LEF=$(XPART_LEF) \
 	    XPART_LIB=$(XPART_SLOW_LIB) $(LAYOUT) flow/xeng/outline.tcl 2>&1 | tee $(XENG_BUILD)/outline.log
+else
+$(XENG_OUTLINE): $(XENG_BASE_OUTLINE) $(basename $(XENG_BASE_OUTLINE)).mk
+	mkdir -p $(dir $@)
+	cp $(XENG_BASE_OUTLINE) $@
+	cp $(basename $(XENG_BASE_OUTLINE)).mk $(basename $@).mk
+endif
 
 # Floorplan, grid, scan swap and placement in the stock flow, from the netlist above
 xeng-place: $(XENG_NETLIST) $(XENG_OUTLINE)
@@ -73,7 +88,7 @@ xeng-check-floorplan:
 # Slow-corner timing at placement
 xeng-timing:
 	set -o pipefail; PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(XENG_RESULTS) XPART_SLOW_LIB=$(XPART_SLOW_LIB) \
-	    XENG_FUNC_SDC=$(abspath constraints/xeng_func.sdc) $(LAYOUT) flow/xeng/timing.tcl 2>&1 | tee $(XENG_BUILD)/timing_placed.txt
+	    XENG_FUNC_SDC=$(XENG_FUNC_SDC) $(LAYOUT) flow/xeng/timing.tcl 2>&1 | tee $(XENG_BUILD)/timing_placed.txt
 
 # Picture of the placed design
 xeng-picture: $(XENG_BUILD)/xeng_placed.def
@@ -132,7 +147,7 @@ xeng-clock-report:
 	    for level in top flat; do \
 	        PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(XENG_RESULTS) STAGE=$(XENG_CLOCK_STAGE) CORNER=$$corner \
 	        LEVEL=$$level OUT_DIR=$(XENG_CLOCK_DIR) PARASITICS=$(XENG_CLOCK_PARASITICS) XENG_SDC=$(XENG_SDC) \
-	        XENG_FUNC_SDC=$(abspath constraints/xeng_func.sdc) \
+	        XENG_FUNC_SDC=$(XENG_FUNC_SDC) \
 	        XPART_LIB=$$lib XPART_NETLIST=$(XPART_RC_DIR)/xpart.v XPART_RC_DIR=$(XPART_RC_DIR) RC_DIR=$(XENG_RC_DIR) \
 	        XENG_CLOCK_TCL=$(abspath flow/xeng/clock_common.tcl) $(LAYOUT) scripts/clock_report.tcl || status=1; \
 	    done; \
@@ -145,8 +160,8 @@ XENG_FLAT_IN = $(XENG_BUILD)/clock/6_final
 xeng-flat-timing:
 	mkdir -p $(XENG_FLAT_DIR)
 	set -o pipefail; (status=0; for corner in slow fast; do for mode in func shift; do \
-	    sdc="$(XENG_SDC) $(abspath constraints/xeng_func.sdc)"; \
-	    [ $$mode = shift ] && sdc=$(abspath constraints/xeng_shift.sdc); \
+	    sdc="$(XENG_SDC) $(XENG_FUNC_SDC)"; \
+	    [ $$mode = shift ] && sdc=$(XENG_SHIFT_SDC); \
 	    log=$(XENG_FLAT_DIR)/flat_$${corner}_$${mode}.log; \
 	    PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner MODE=$$mode IN_DIR=$(XENG_FLAT_IN) SDC_FILES="$$sdc" \
 	        NEW_FLOPS="$(NEW_FLOPS)" NEW_LEAVES="$(NEW_LEAVES)" \
@@ -164,7 +179,7 @@ XENG_SRAM_LIB = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist
 xeng-views:
 	test -s $(XENG_RESULTS)/6_final.odb
 	mkdir -p $(XENG_VIEWS)
-	cat $(XENG_SDC) constraints/xeng_func.sdc | grep -v set_driving_cell > $(XENG_VIEWS)/xeng_views.sdc
+	cat $(XENG_SDC) $(XENG_FUNC_SDC) | grep -v set_driving_cell > $(XENG_VIEWS)/xeng_views.sdc
 	set -o pipefail; for corner in slow typ fast; do \
 	    case $$corner in \
 	    slow) libs="$(XENG_CELL_LIB)_slow_1p08V_125C.lib $(XENG_SRAM_LIB)_slow_1p08V_125C.lib $(XPART_SLOW_LIB)";; \
@@ -179,7 +194,7 @@ xeng-views:
 	cp $(XENG_RC_DIR)/xeng.v $(XENG_VIEWS)/xeng.v
 	cp $(XENG_RC_DIR)/xeng_slow.spef $(XENG_RC_DIR)/xeng_typ.spef $(XENG_RC_DIR)/xeng_fast.spef $(XENG_VIEWS)/
 	cp $(XENG_FINAL)/xeng.def $(XENG_FINAL)/xeng.gds $(XENG_VIEWS)/
-	cp $(XENG_SDC) constraints/xeng_func.sdc constraints/xeng_shift.sdc $(XENG_VIEWS)/
+	cp $(XENG_SDC) $(XENG_FUNC_SDC) $(XENG_SHIFT_SDC) $(XENG_VIEWS)/
 	set -o pipefail; ODB_FILE=$(XENG_RESULTS)/6_final.odb HTREE_VIEW=$(XENG_VIEWS)/xeng_htree.csv \
 	    $(LAYOUT) scripts/htree_view.tcl 2>&1 | tee $(XENG_VIEWS)/htree_view.log
 
