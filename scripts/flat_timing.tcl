@@ -103,6 +103,12 @@ proc print_hold {label pins} {
     if {$slack < 0} { fail "$label: hold misses by [format %.3f $slack] ns" }
 }
 
+proc any_clock_arrival {pin} {
+    with_output_to_variable text { report_arrival -digits 4 $pin }
+    if {[regexp {\((h?clk) \^\) r ([0-9.]+):([0-9.]+)} $text -> clock early late]} { return [list $early $late] }
+    return {}
+}
+
 # Partition to partition: the readout chain
 puts "  partition to partition (readout chain)"
 foreach partition $partitions {
@@ -194,11 +200,6 @@ if {[info exists ::env(NEW_FLOPS)] && $::env(NEW_FLOPS) ne ""} {
     }
     puts "  new flops done"
 }
-proc any_clock_arrival {pin} {
-    with_output_to_variable text { report_arrival -digits 4 $pin }
-    if {[regexp {\((h?clk) \^\) r ([0-9.]+):([0-9.]+)} $text -> clock early late]} { return [list $early $late] }
-    return {}
-}
 if {[info exists ::env(NEW_LEAVES)] && $::env(NEW_LEAVES) ne ""} {
     set leaves [get_cells -quiet $::env(NEW_LEAVES)]
     if {[llength $leaves] == 0} { fail "no leaf matches $::env(NEW_LEAVES)" }
@@ -219,6 +220,115 @@ if {[info exists ::env(NEW_LEAVES)] && $::env(NEW_LEAVES) ne ""} {
         }
     }
     puts "  new leaves done"
+}
+
+# Failing endpoints and worst slack by class: SRAM reads and other paths inside the
+# partitions, top paths, and each class of paths across the partition edge
+proc class_worst {delay args} {
+    set ends [find_timing_paths -path_delay $delay {*}$args -group_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} { return "" }
+    return [get_property [lindex $ends 0] slack]
+}
+proc class_failing {delay args} {
+    set ends [find_timing_paths -path_delay $delay {*}$args -slack_max 0 -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint]
+    return [llength $ends]
+}
+# Arrival where the worst setup path crosses the partition edge, less its arrival at the
+# start, the launch register's late clock arrival, which is near what a port budget at the
+# mean clock arrival counts
+proc edge_arrival {direction args} {
+    set ends [find_timing_paths -path_delay max {*}$args -group_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} { return "" }
+    set points [get_property [lindex $ends 0] points]
+    set inside [lmap point $points { regexp {^u_part[0-9]+/} [get_full_name [get_property $point pin]] }]
+    set start [get_property [lindex $ends 0] startpoint]
+    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $start]]/*CLK]
+    if {[llength $clock_pin] != 1} { return "" }
+    set launch [any_clock_arrival $clock_pin]
+    if {$launch eq ""} { return "" }
+    set launch [lindex $launch 1]
+    set wanted [string map {into 01 out 10} $direction]
+    set found ""
+    for {set index 1} {$index < [llength $points]} {incr index} {
+        if {"[lindex $inside $index-1][lindex $inside $index]" eq $wanted} {
+            set found [format %.3f [expr {[get_property [lindex $points $index] arrival] - $launch}]]
+        }
+    }
+    return $found
+}
+proc print_class {label args} {
+    set line [format "  class %-22s" $label]
+    foreach {check delay} {setup max hold min} {
+        set worst [class_worst $delay {*}$args]
+        if {$worst eq ""} {
+            append line [format "  %-5s %8s %5s" $check "-" "-"]
+        } else {
+            append line [format "  %-5s %8.3f %5d" $check $worst [class_failing $delay {*}$args]]
+        }
+    }
+    if {[lindex $args 0] eq "-through"} {
+        set at [edge_arrival [expr {$label eq "partition_to_top" ? "out" : "into"}] {*}$args]
+        append line [format "  edge %7s" [expr {$at eq "" ? "-" : $at}]]
+    }
+    puts $line
+    lappend ::class_paths $label $args
+}
+set class_paths {}
+set partition_srams [get_cells -quiet -hierarchical -filter "ref_name == $sram_partition"]
+set top_regs [get_cells -quiet -filter "is_sequential == true || ref_name == $sram_top"]
+set top_starts [concat [all_inputs] $top_regs]
+set top_ends [concat [all_outputs] $top_regs]
+set inside_regs {}
+foreach partition $partitions {
+    foreach cell [get_cells -quiet $partition/* -filter "is_sequential == true"] { lappend inside_regs $cell }
+}
+set edge_classes {
+    rst_n_recovery {rst_n}
+    smp_words {smp_valid smp_data* smp_chan* smp_half smp_first}
+    ph_apply {ph_apply}
+    ph_bus {ph_valid ph_addr* ph_data*}
+    cfg {cfg_enable cfg_intlen*}
+    readout_hops {rdi_valid rdi_data* rdi_last rdo_ready}
+    partition_to_top {sts_set sts_idle smp_ready}
+    test {test_mode scan_en scan_in* scan_out*}
+}
+puts "  classes ($corner $mode): worst slack in ns and failing endpoints, setup and hold"
+puts [format "  class %-22s  %-5s %8s %5s  %-5s %8s %5s  %s" name setup worst fail hold worst fail "edge (ns after the launch clock)"]
+if {[llength $partition_srams] == 0} {
+    fail "no $sram_partition in the partitions"
+} else {
+    print_class sram_reads -from $partition_srams
+}
+print_class partition_other -from $inside_regs -to [concat $inside_regs $partition_srams]
+print_class top -from $top_starts -to $top_ends
+foreach {label pattern} $edge_classes {
+    set pins {}
+    foreach partition $partitions {
+        foreach pin [bus_pins $partition $pattern] { lappend pins $pin }
+    }
+    # The readout tail's outputs go to the top's collector
+    if {$label eq "partition_to_top"} {
+        foreach pin [bus_pins $chain_tail {rdo_valid rdo_data* rdo_last}] { lappend pins $pin }
+        foreach pin [bus_pins $chain_head rdi_ready] { lappend pins $pin }
+    }
+    if {[llength $pins] == 0} {
+        fail "class $label: no pins"
+        continue
+    }
+    print_class $label -through $pins
+}
+puts "  classes done"
+
+# The worst path of each class that misses
+foreach {label args} $class_paths {
+    foreach delay {max min} {
+        set ends [find_timing_paths -path_delay $delay {*}$args -group_path_count 1 -sort_by_slack]
+        if {[llength $ends] && [get_property [lindex $ends 0] slack] < 0} {
+            puts "worst $delay path of class $label"
+            sta::report_path_end [lindex $ends 0]
+        }
+    }
 }
 
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format end
