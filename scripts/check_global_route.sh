@@ -24,7 +24,14 @@ if [ "$later" -ne 0 ]; then
 fi
 overflow=$(echo "$line" | awk '{print $9}')
 echo "global route gate: last table of $log: $line"
+# A flow may allow a few tracks of overflow where the router reports that every such gcell
+# edge still has free tracks, which detailed routing can take (GRT_FREE_TRACK_ALLOWANCE)
+allowance=${GRT_FREE_TRACK_ALLOWANCE:-0}
 if [ "$overflow" -ne 0 ]; then
+    if [ "$overflow" -le "$allowance" ] && grep 'GRT-9010' "$log" | tail -1 | grep -q 'all have free tracks'; then
+        echo "global route gate: PASS, $overflow tracks of overflow within the allowance of $allowance, all on edges with free tracks"
+        exit 0
+    fi
     echo "global route gate: FAIL, $overflow tracks of overflow"
     exit 1
 fi

@@ -6,7 +6,14 @@ include $(ROOT)/tools/flow.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-BUILD := $(ROOT)/build/xpart
+# A speed grade, such as XPART_GRADE=135, takes its settings from grade_NAME.mk
+XPART_GRADE ?=
+export XPART_GRADE
+ifneq ($(XPART_GRADE),)
+include $(ROOT)/flow/xpart/grade_$(XPART_GRADE).mk
+endif
+
+BUILD := $(or $(GRADE_BUILD),$(ROOT)/build/xpart)
 XPART_RTL ?= $(sort $(wildcard $(ROOT)/rtl/xpart*.sv))
 XPART_SDC ?= $(ROOT)/constraints/xpart.sdc
 XPART_FUNC_SDC ?= $(ROOT)/constraints/xpart_func.sdc
@@ -20,9 +27,10 @@ ORFS_RESULTS := $(ORFS_HOME)/results/ihp-sg13g2/xpart/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/xpart/config.mk \
     WORK_HOME=$(ORFS_HOME) -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 FLOW_SCRIPTS := $(addprefix $(ROOT)/flow/xpart/,config.mk floorplan.tcl pins.tcl macro_place.tcl pdn.tcl place_repair.tcl fence_cells.tcl fence_feeders.tcl pin_registers.tcl) \
-    $(addprefix $(ROOT)/flow/common/,scan_swap.tcl scan_stitch.tcl tracks.tcl fastroute.tcl)
+    $(addprefix $(ROOT)/flow/common/,scan_swap.tcl scan_stitch.tcl tracks.tcl fastroute.tcl) $(GRADE_FLOW_SCRIPTS)
 
-ROUTE_SCRIPTS := $(addprefix $(ROOT)/flow/xpart/,release_fences.tcl cts_repair.tcl global_route.tcl post_global_route.tcl) $(ROUTED_REPAIR_TCL)
+ROUTE_SCRIPTS := $(addprefix $(ROOT)/flow/xpart/,release_fences.tcl cts_repair.tcl global_route.tcl post_global_route.tcl) $(ROUTED_REPAIR_TCL) \
+    $(GRADE_ROUTE_SCRIPTS)
 
 PLACED_DEF := $(BUILD)/place/xpart_placed.def
 FLOORPLAN_DEF := $(BUILD)/place/xpart_floorplan.def
@@ -44,16 +52,29 @@ $(XPART_NETLIST): $(XPART_RTL) $(XPART_SDC) $(ROOT)/tools/synth_xpart.tcl
 	$(call synthesize,$(ROOT)/tools/synth_xpart.tcl,$(dir $@),$(XPART_SDC),$(XPART_RTL)) 2>&1 | tee $(BUILD)/synth/synth.log
 	test -s $@
 
-# Outline from the synthesized area
+# Outline from the synthesized area, or a grade's copy of release 1.0.1's
+ifeq ($(XPART_GRADE),)
 $(XPART_OUTLINE): $(XPART_NETLIST) $(ROOT)/flow/xpart/outline.tcl
 	mkdir -p $(dir $@)
 	rm -f $@
 	OUTLINE_FILE=$@ NETLIST=$(XPART_NETLIST) $(LAYOUT) $(ROOT)/flow/xpart/outline.tcl 2>&1 \
 	    | grep -v ORD-2011 | tee $(BUILD)/floorplan/outline.log
 	test -s $@
+else
+$(XPART_OUTLINE): $(XPART_NETLIST)
+	$(MAKE) -f $(ROOT)/flow/xpart/Makefile XPART_GRADE= XPART_SDC=$(ROOT)/constraints/xpart.sdc outline
+	mkdir -p $(dir $@)
+	cp $(ROOT)/build/xpart/floorplan/outline.tcl $(ROOT)/build/xpart/floorplan/outline.mk $(dir $@)
+endif
+
+# Release 1.0.1's placed partition, whose pin placement a grade takes
+ifneq ($(XPART_GRADE),)
+$(BASE_PIN_PLACEMENT):
+	$(MAKE) -f $(ROOT)/flow/xpart/Makefile XPART_GRADE= XPART_SDC=$(ROOT)/constraints/xpart.sdc place
+endif
 
 # Floorplan, scan, grid and placement, from a fresh copy of the netlist
-$(ORFS_RESULTS)/3_place.odb: $(XPART_NETLIST) $(XPART_SDC) $(XPART_FUNC_SDC) $(XPART_OUTLINE) $(FLOW_SCRIPTS)
+$(ORFS_RESULTS)/3_place.odb: $(XPART_NETLIST) $(XPART_SDC) $(XPART_FUNC_SDC) $(XPART_OUTLINE) $(FLOW_SCRIPTS) $(BASE_PIN_PLACEMENT)
 	rm -rf $(ORFS_HOME)
 	mkdir -p $(ORFS_RESULTS)
 	cp $(XPART_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
@@ -68,8 +89,15 @@ $(FLOORPLAN_DEF): $(ORFS_RESULTS)/3_place.odb
 	mkdir -p $(dir $@)
 	ODB_FILE=$(ORFS_RESULTS)/2_floorplan.odb DEF_FILE=$@ $(LAYOUT) $(ROOT)/flow/common/write_def.tcl
 
+# Extraction rules at sign-off's slow RC corner, for a grade whose routed repair uses them
+ifneq ($(SLOW_RCX_RULES),)
+$(SLOW_RCX_RULES): $(ROOT)/scripts/scale_rcx_rules.py
+	mkdir -p $(dir $@)
+	python3 $< $(PLATFORM_DIR)/rcx_patterns.rules 1.12 $@
+endif
+
 # Clock tree and global route, then detailed route and fill once the global route has no overflow
-$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/3_place.odb $(ROUTE_SCRIPTS) $(ROOT)/scripts/check_global_route.sh
+$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/3_place.odb $(ROUTE_SCRIPTS) $(ROOT)/scripts/check_global_route.sh $(SLOW_RCX_RULES)
 	$(ORFS) do-cts do-grt
 	$(ROOT)/scripts/check_global_route.sh $(ORFS_HOME)/logs/ihp-sg13g2/xpart/base/5_1_grt.log
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

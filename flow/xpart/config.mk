@@ -65,3 +65,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Final, with the SRAM layout merged into the stream
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+
+# Speed grade settings, which replace some of the above
+ifneq ($(XPART_GRADE),)
+include $(XPART_FLOW)/config_$(XPART_GRADE).mk
+endif

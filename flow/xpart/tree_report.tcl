@@ -69,3 +69,55 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "Hold buffers: %d, %.0f um2, %.2f%% of %.0f um2 cell area" $hold_count $hold_area \
     [expr {100 * $hold_area / $cell_area}] $cell_area]
+
+# SRAM leads, where a grade sets the least: each 512x64 clock pin's late arrival against the
+# early arrival at its earliest read register, its clock slew, the read nets without a cell
+# between macro and register, and the worst slack of the read paths. The least holds at the
+# slow corner on extracted parasitics; leads on estimates or at the fast corner are listed only.
+if {[info exists ::env(SRAM_LEAD_MIN)]} {
+    set lead_failures 0
+    set block [ord::get_db_block]
+    set srams {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} continue
+        set name [$inst getName]
+        lappend srams $name
+        set registers {}
+        set bare 0
+        set nets 0
+        foreach iterm [$inst getITerms] {
+            if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            incr nets
+            set loads [lmap other [[$iterm getNet] getITerms] {
+                expr {[$other isInputSignal] ? [$other getInst] : [continue]}
+            }]
+            if {[llength $loads] == 1 && [[[lindex $loads 0] getMaster] isSequential]} {
+                incr bare
+                lappend registers [get_pins [[lindex $loads 0] getName]/CLK]
+            }
+        }
+        set early [lmap pin $registers {
+            with_output_to_variable text { report_arrival -digits 4 $pin }
+            expr {[regexp {\(clk \^\) r ([0-9.]+):} $text -> value] ? $value : [continue]}
+        }]
+        with_output_to_variable text { report_arrival -digits 4 [get_pins $name/A_CLK] }
+        if {![llength $early] || ![regexp {\(clk \^\) r [0-9.]+:([0-9.]+)} $text -> late]} {
+            puts "FAIL  SRAM lead of $name: no arrival"
+            incr lead_failures
+            continue
+        }
+        set lead [expr {[tcl::mathfunc::min {*}$early] - $late}]
+        set slew [get_property [get_pins $name/A_CLK] slew_max]
+        set verdict [expr {$lead >= $::env(SRAM_LEAD_MIN) && $slew < 0.1 && $bare == $nets ? "PASS" : "FAIL"}]
+        if {$::env(CORNER) ne "slow" || ![info exists ::env(SPEF_FILE)]} { set verdict "NOTE" }
+        if {$verdict eq "FAIL"} { incr lead_failures }
+        puts [format "%-4s  SRAM lead %-22s %.3f ns (macro late %.3f, registers early from %.3f), slew %.3f ns, %d of %d read nets bare" \
+            $verdict $name $lead $late [tcl::mathfunc::min {*}$early] $slew $bare $nets]
+    }
+    set ends [find_timing_paths -path_delay max -from [get_cells $srams] -group_path_count 1 -sort_by_slack]
+    puts [format "SRAM read paths: worst setup slack %.3f ns" [get_property [lindex $ends 0] slack]]
+    if {$lead_failures} {
+        puts "SRAM leads: $lead_failures failed"
+        exit 1
+    }
+}

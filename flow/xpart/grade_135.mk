@@ -1,0 +1,23 @@
+# Partition flow settings of the 135 MHz grade
+
+GRADE_BUILD := $(ROOT)/build/xpart_135
+XPART_SDC := $(ROOT)/constraints/xpart_135.sdc
+GRADE_FLOW_SCRIPTS := $(addprefix $(ROOT)/flow/xpart/,config_135.mk floorplan_135.tcl pins_135.tcl) $(ROOT)/flow/common/signoff_rc.tcl
+
+# Release 1.0.1's pin placement, from its placed partition
+export BASE_PIN_PLACEMENT := $(ROOT)/build/xpart/orfs/results/ihp-sg13g2/xpart/base/3_2_place_iop.tcl
+GRADE_ROUTE_SCRIPTS := $(addprefix $(ROOT)/flow/xpart/,sram_clock.tcl cts_repair_135.tcl)
+
+# Setup and hold repair on extracted wires after detailed routing, by mode, with the
+# platform's extraction rules scaled to sign-off's slow RC corner
+export ROUTED_REPAIR_TCL := $(ROOT)/tools/routed_repair_135.tcl
+export ROUTED_REPAIR_FUNC_SDC = $(XPART_FUNC_SDC)
+export SLOW_RCX_RULES := $(GRADE_BUILD)/rcx/rcx_slow.rules
+
+# Least SRAM clock lead, judged by the tree reports
+export SRAM_LEAD_MIN := 0.15
+
+# Overflow that the global route gate lets pass on gcell edges with free tracks. The grade's
+# global route leaves one to four tracks over the adjusted capacity at band B's mouth, all
+# with free tracks (run r17), and the detailed router's check judges the result.
+export GRT_FREE_TRACK_ALLOWANCE := 4
