@@ -206,6 +206,7 @@ VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEWS_STA ?= sta -no_init -exit
 VIEWS_SIGNOFF ?= $(abspath build/signoff)
 VIEWS_XENG_SIGNOFF ?= xeng
+VIEWS_XPART_SIGNOFF ?= xpart
 views-check:
 	set -o pipefail; (status=0; for level in xpart xeng; do for step in physical liberty timing; do \
 	    PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_DIR) LEVEL=$$level STEP=$$step \
@@ -214,7 +215,7 @@ views-check:
 	done; done; \
 	for level in xpart xeng; do for mode in func shift; do \
 	    PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_DIR) LEVEL=$$level MODE=$$mode \
-	        SIGNOFF_DIR=$(VIEWS_SIGNOFF)/$$( [ $$level = xeng ] && echo $(VIEWS_XENG_SIGNOFF) || echo $$level )/timing/$$mode \
+	        SIGNOFF_DIR=$(VIEWS_SIGNOFF)/$$( [ $$level = xeng ] && echo $(VIEWS_XENG_SIGNOFF) || echo $(VIEWS_XPART_SIGNOFF) )/timing/$$mode \
 	        $(VIEWS_STA) scripts/sdc_readback.tcl > $(VIEWS_DIR)/readback_$${level}_sdc_$$mode.log 2>&1 || status=1; \
 	    grep -E '^(views|FAIL|Error|  )' $(VIEWS_DIR)/readback_$${level}_sdc_$$mode.log; \
 	done; done; \
