@@ -1,6 +1,6 @@
 # Partition sign-off configuration, 135 MHz grade
 include = ["signoff/xpart_135.limits.toml", "signoff/xpart_135_ports.toml"]
-design = "designs/xpart.json"
+design = "designs/xpart_135.json"
 
 [files]
 synth = "build/xpart_135/synth/xpart_synth.v"
@@ -28,4 +28,4 @@ reason = "scan flops replace the plain flops after the floorplan and are stitche
 [[extra_bench]]
 top = "xeng_tb"
 files = ["rtl/xeng_sync.sv", "rtl/xeng_reset_sync.sv", "rtl/xeng_coef_sram.sv", "rtl/xeng_ahb.sv", "rtl/xeng_coef_bridge.sv", "rtl/xeng_coef_port.sv", "rtl/xeng_multiplier.sv", "rtl/xeng_evaluator.sv", "rtl/xeng_control.sv", "rtl/xeng_router.sv", "rtl/xeng_collector.sv", "rtl/xeng.sv", "tb/xeng_tb_pkg.sv", "tb/xeng_tb.sv", "tb/xeng_tb_probes.sv"]
-plusargs = ["+test=workload", "+test=first_frame"]
+plusargs = ["+test=workload +period_ns=7.407", "+test=first_frame +period_ns=7.407"]

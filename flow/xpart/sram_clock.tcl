@@ -89,8 +89,7 @@ proc latest_arrival {pins} {
 }
 
 # Latest flop before the changes. The skew over flops and SRAMs is least with the read
-# registers' late arrivals up to that flop's and each macro's clock the lead ahead of them;
-# the read registers end up to one delay stage, about 0.09 ns, apart.
+# registers' late arrivals near that flop's and each macro's clock the lead ahead of them.
 set late_max 0
 set late_ratio 1
 foreach pin [all_registers -clock_pins] {
@@ -98,48 +97,85 @@ foreach pin [all_registers -clock_pins] {
     lassign [slow_arrival $pin] early late
     if {$late > $late_max} { set late_max $late; set late_ratio [expr {$late / $early}] }
 }
-set sram_late_aim [expr {$late_max / $late_ratio - $sram_lead_target - 0.045}]
+set sram_late_aim [expr {$late_max / $late_ratio - $sram_lead_target}]
 puts [format "sram_clock: latest flop at %.3f ns, macro clocks aimed at %.3f ns" $late_max $sram_late_aim]
 
 # Each macro's own leaf buffer hangs SRAM_CLOCK_LEVELS up the tree, and is sized for the
-# clock slew at the macro. The leaf loads the net that it now hangs on, and a weak driver there
+# clock slew at the macro. Where that net already drives as many loads as the tree's fanout
+# limit allows (run r28 passed it) and another macro's leaf hangs there, the two leaves share
+# a buffer on it. The leaf loads the net that it now hangs on, and a weak driver there
 # delayed every register below it by 0.4 ns (run r17), so that driver is sized up until its
 # other loads see the clock no later than before.
+set sram_leaves {}
 foreach sram $srams {
     set name [$sram getName]
     set clock_pin [get_pins $name/A_CLK]
     set leaf_net [[$sram findITerm A_CLK] getNet]
     set leaf [[net_driver $leaf_net] getInst]
+    set levels $::env(SRAM_CLOCK_LEVELS)
     if {[llength [$leaf_net getITerms]] != 2} {
-        # A leaf of its own, beside the shared one and on the same net
+        # A leaf of its own under the shared one, which keeps its count of loads; it then
+        # climbs a level more
         set own [odb::dbInst_create $block [$leaf getMaster] [regsub -all {[/.]} $name _]_clock_leaf]
         set own_net [odb::dbNet_create $block [regsub -all {[/.]} $name _]_clock_leaf_clk]
         $own_net setSigType CLOCK
-        lassign [$leaf getLocation] x y
-        $own setLocation $x $y
+        set pin_box [[$sram findITerm A_CLK] getBBox]
+        $own setLocation [$pin_box xMin] [$pin_box yMin]
         $own setPlacementStatus PLACED
-        [input_iterm_of $own] connect [[input_iterm $leaf] getNet]
-        [output_iterm $own] connect $own_net
         set clock_iterm [$sram findITerm A_CLK]
         $clock_iterm disconnect
+        [input_iterm_of $own] connect $leaf_net
+        [output_iterm $own] connect $own_net
         $clock_iterm connect $own_net
         estimate_parasitics -placement
-        puts "sram_clock: $name shared [$leaf getName], now has [$own getName]"
+        puts "sram_clock: $name shared [$leaf getName], now has [$own getName] under it"
         set leaf $own
         set leaf_net $own_net
+        incr levels
     }
     set up_net ""
-    for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
+    set paired 0
+    for {set level 0} {$level < $levels} {incr level} {
         set leaf_input [input_iterm $leaf]
         set parent_driver [net_driver [$leaf_input getNet]]
         if {$parent_driver eq "" || [input_iterm [$parent_driver getInst]] eq ""} break
-        set up_net [[input_iterm [$parent_driver getInst]] getNet]
-        set siblings [sibling_pins $up_net]
+        set next_net [[input_iterm [$parent_driver getInst]] getNet]
+        set next_siblings [sibling_pins $next_net]
+        if {[llength $next_siblings] >= $::env(CTS_CLUSTER_SIZE)} {
+            if {![dict exists $sram_leaves [$next_net getName]]} {
+                puts "sram_clock: $name stays, since [$next_net getName] drives $::env(CTS_CLUSTER_SIZE) loads already"
+                break
+            }
+            # Another macro's leaf hangs on the full net: both go under a shared buffer, which
+            # keeps the net's count of loads
+            set other [dict get $sram_leaves [$next_net getName]]
+            set pair [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] [regsub -all {[/.]} $name _]_clock_pair]
+            set pair_net [odb::dbNet_create $block [regsub -all {[/.]} $name _]_clock_pair_clk]
+            $pair_net setSigType CLOCK
+            lassign [$other getLocation] x y
+            $pair setLocation $x $y
+            $pair setPlacementStatus PLACED
+            set other_input [input_iterm $other]
+            $other_input disconnect
+            [input_iterm_of $pair] connect $next_net
+            [output_iterm $pair] connect $pair_net
+            $other_input connect $pair_net
+            $leaf_input disconnect
+            $leaf_input connect $pair_net
+            dict unset sram_leaves [$next_net getName]
+            estimate_parasitics -placement
+            puts "sram_clock: $name and the macro under [$other getName] share [$pair getName] on [$next_net getName]"
+            set paired 1
+            break
+        }
+        set up_net $next_net
+        set siblings $next_siblings
         set sibling_late [latest_arrival $siblings]
         $leaf_input disconnect
         $leaf_input connect $up_net
         estimate_parasitics -placement
     }
+    if {$up_net ne "" && !$paired} { dict set sram_leaves [$up_net getName] $leaf }
     foreach size {4 8 16} {
         if {[get_property $clock_pin slew_max] <= $sram_slew_target} break
         if {![regexp {^sg13g2_buf_([0-9]+)$} [[$leaf getMaster] getName] -> current] || $current >= $size} continue
@@ -158,7 +194,14 @@ foreach sram $srams {
             [$leaf getName] [[$leaf getMaster] getName] [$driver getName] [[$driver getMaster] getName] \
             [latest_arrival $siblings] $sibling_late]
     }
+}
 
+# Then, with every leaf where it hangs, delay buffers of about 0.09 ns beside each macro
+# while its clock is ahead of the aim by over half of that, and the leaf size nearest the aim
+foreach sram $srams {
+    set name [$sram getName]
+    set clock_pin [get_pins $name/A_CLK]
+    set leaf [[net_driver [[$sram findITerm A_CLK] getNet]] getInst]
     # Delay buffers of about 0.09 ns beside the macro while its clock is ahead of the aim by
     # over half of that
     set pin_box [[$sram findITerm A_CLK] getBBox]
