@@ -75,3 +75,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Final, with the SRAM's and the partition's layouts merged into the stream
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds $(XPART_GDS)
+
+# Speed grade settings, which replace some of the above
+ifneq ($(XENG_GRADE),)
+include $(XENG_FLOW_DIR)/config_$(XENG_GRADE).mk
+endif
