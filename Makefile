@@ -28,8 +28,14 @@ help:
 	@echo "make eco       release 1.1: the input-flag ECO on release 1.0.1's routed top, with its clock report and flat timing"
 	@echo "make eco-checks  floorplan, equivalence, H-tree, frozen, scan flush and reset checks of the ECO'd top"
 	@echo "make views     hand-off views of the partition and the ECO'd top in build/views"
-	@echo "make signoff   whole sign-off of the partition and both tops, and the boundary antenna checks (outside CI)"
+	@echo "make signoff   whole sign-off of all five configurations, the base digests and boundary antennas (outside CI)"
 	@echo "make drc-full  the kit's DRC with its extra rules on the existing GDS files (outside CI)"
+	@echo "make base-check  release 1.0.1's routed DEFs of both levels against their recorded digests"
+	@echo "make trial-135  release 1.1's layout timed flat at 7.407 ns, by path class"
+	@echo "make xpart-135-checks  grade partition placed, its floorplan check, early sign-off and equivalence"
+	@echo "make xpart-135, xeng-135  release 1.2, the 135 MHz grade, to GDS at both levels"
+	@echo "make xeng-135-checks  floorplan, equivalence, H-tree, scan flush and reset checks of the grade top"
+	@echo "make views-135  hand-off views of the grade in build/views_135, read back"
 
 # Reference model
 model:
@@ -82,68 +88,90 @@ check: layout
 dft: layout
 	$(MAKE) -f tools/dft.mk scan-flush reset-x dft-mutants
 
-CI_STEPS := model bench mutants sim4 layout sim4-netlist equiv early check dft eco-bench eco-mutants eco-sim4 eco eco-sim4-netlist eco-checks
+CI_STEPS := model bench mutants sim4 layout base-check sim4-netlist equiv early check dft eco-bench eco-mutants eco-sim4 eco \
+    eco-sim4-netlist eco-checks xpart-135-checks
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# Whole sign-off of the partition, the top of release 1.0.1 and the ECO'd top of release 1.1,
-# and the boundary antenna check of both tops' GDS
-signoff: layout dft eco-checks
+# Whole sign-off of the five configurations: the partition, the top of release 1.0.1, the ECO'd
+# top of release 1.1, and the grade's partition and top of release 1.2; release 1.0.1's routed
+# DEFs against their digests, and the boundary antenna check of the three tops' GDS
+signoff: layout dft eco-checks base-check xeng-135-checks
 	signoff run signoff/xpart.toml -j $(SIGNOFF_CORES) --out build/signoff/xpart
 	signoff run signoff/xeng.toml -j $(SIGNOFF_CORES) --out build/signoff/xeng
 	signoff run signoff/xeng_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/xeng_eco
+	signoff run signoff/xpart_135.toml -j $(SIGNOFF_CORES) --out build/signoff/xpart_135
+	signoff run signoff/xeng_135.toml -j $(SIGNOFF_CORES) --out build/signoff/xeng_135
 	scripts/boundary_antenna.sh build/xeng/final/xeng.gds xeng build/antenna
 	scripts/boundary_antenna.sh build/eco/final/xeng.gds xeng build/eco/antenna
+	scripts/boundary_antenna.sh $(XENG_135)/final/xeng.gds xeng $(XENG_135)/antenna
 
-# Kit's full DRC deck on the existing GDS files of the partition and both tops
+# Kit's full DRC deck on the existing GDS files of both partitions and the three tops
 # It depends on nothing, so that it checks the layout already built rather than
-# starting the whole flow again. Both levels run even when the first fails.
+# starting the whole flow again. Every configuration runs even when one fails.
 drc-full:
-	signoff run signoff/xpart_full_drc.toml --only drc -j 4 --out build/signoff/xpart_full_drc; \
-	xpart=$$?; \
-	signoff run signoff/xeng_full_drc.toml --only drc -j 4 --out build/signoff/xeng_full_drc; \
-	xeng=$$?; \
-	signoff run signoff/xeng_eco_full_drc.toml --only drc -j 4 --out build/signoff/xeng_eco_full_drc; \
-	eco=$$?; \
-	exit $$((xpart | xeng | eco))
+	status=0; for name in xpart xeng xeng_eco xpart_135 xeng_135; do \
+	    signoff run signoff/$${name}_full_drc.toml --only drc -j 4 --out build/signoff/$${name}_full_drc || status=1; \
+	done; exit $$status
 
 # Hand-off views of release 1.1, the partition and the ECO'd top, read back and checked. They read
 # the built layout, and build it only when a file is missing, since the layout target's steps
-# always run again.
+# always run again. The grade's views (views-135) take the same steps over the grade's builds,
+# with its constraints under the released names.
 VIEWS := build/views
-XPART_RESULTS := build/xpart/orfs/results/ihp-sg13g2/xpart/base
-XENG_RESULTS := $(ECO)/orfs/results/ihp-sg13g2/xeng/eco
+VIEWS_PART := build/xpart
+VIEWS_PART_SDC := constraints/xpart.sdc
+VIEWS_PART_PORTS := signoff/xpart_ports.toml
 VIEWS_TOP := $(CURDIR)/$(ECO)
-VIEWS_FLOW := $(MAKE) -f tools/flow_xeng.mk XENG_BUILD=$(VIEWS_TOP) XENG_RESULTS=$(CURDIR)/$(XENG_RESULTS)
-XPART_VIEWS := build/xpart/final/xpart.gds build/xpart/final/xpart.def build/xpart/abstract/xpart.lef \
-    build/xpart/abstract/xpart_slow.lib build/xpart/abstract/xpart_typ.lib build/xpart/abstract/xpart_fast.lib \
-    build/xpart/abstract/xpart_abstract.sdc constraints/xpart.sdc constraints/xpart_func.sdc constraints/xpart_shift.sdc \
-    signoff/xpart_ports.toml
-XPART_SPEFS := build/xpart/rc/xpart_slow.spef build/xpart/rc/xpart_typ.spef build/xpart/rc/xpart_fast.spef
-VIEWS_INPUTS := $(XPART_VIEWS) build/xpart/rc/xpart.v $(XPART_SPEFS) $(XENG_RESULTS)/6_final.odb \
-    $(ECO)/rc/xeng_slow.spef $(ECO)/rc/xeng.v $(ECO)/final/xeng.gds $(ECO)/final/xeng.def $(ECO)/clock/6_final/xeng.v
+VIEWS_TOP_RESULTS := $(ECO)/orfs/results/ihp-sg13g2/xeng/eco
+VIEWS_TOP_SDC := constraints/xeng.sdc
+VIEWS_TOP_SHIFT_SDC := constraints/xeng_shift.sdc
+VIEWS_TOP_SIGNOFF := xeng_eco
+VIEWS_PART_SIGNOFF := xpart
+VIEWS_LAYOUT := eco
+VIEWS_NEW := NEW_FLOPS="u_ahb.flag* u_control.cfg_flag*" NEW_LEAVES="eco_leaf_*"
+VIEWS_FLOW = $(MAKE) -f tools/flow_xeng.mk XENG_BUILD=$(VIEWS_TOP) XENG_RESULTS=$(CURDIR)/$(VIEWS_TOP_RESULTS) \
+    XENG_SDC=$(CURDIR)/$(VIEWS_TOP_SDC) XENG_SHIFT_SDC=$(CURDIR)/$(VIEWS_TOP_SHIFT_SDC) \
+    XPART_LEF=$(CURDIR)/$(VIEWS_PART)/abstract/xpart.lef XPART_SLOW_LIB=$(CURDIR)/$(VIEWS_PART)/abstract/xpart_slow.lib \
+    XPART_FAST_LIB=$(CURDIR)/$(VIEWS_PART)/abstract/xpart_fast.lib XPART_TYP_LIB=$(CURDIR)/$(VIEWS_PART)/abstract/xpart_typ.lib \
+    XPART_RC_DIR=$(CURDIR)/$(VIEWS_PART)/rc
+XPART_VIEWS = $(VIEWS_PART)/final/xpart.gds $(VIEWS_PART)/final/xpart.def $(VIEWS_PART)/abstract/xpart.lef \
+    $(VIEWS_PART)/abstract/xpart_slow.lib $(VIEWS_PART)/abstract/xpart_typ.lib $(VIEWS_PART)/abstract/xpart_fast.lib \
+    $(VIEWS_PART)/abstract/xpart_abstract.sdc $(VIEWS_PART_SDC) constraints/xpart_func.sdc constraints/xpart_shift.sdc \
+    $(VIEWS_PART_PORTS)
+XPART_SPEFS = $(VIEWS_PART)/rc/xpart_slow.spef $(VIEWS_PART)/rc/xpart_typ.spef $(VIEWS_PART)/rc/xpart_fast.spef
+VIEWS_INPUTS = $(XPART_VIEWS) $(VIEWS_PART)/rc/xpart.v $(XPART_SPEFS) $(VIEWS_TOP_RESULTS)/6_final.odb \
+    $(VIEWS_TOP)/rc/xeng_slow.spef $(VIEWS_TOP)/rc/xeng.v $(VIEWS_TOP)/final/xeng.gds $(VIEWS_TOP)/final/xeng.def \
+    $(VIEWS_TOP)/clock/6_final/xeng.v
 views:
 	@for file in $(VIEWS_INPUTS); do test -s $$file || { echo "views: no $$file, building the layout"; exit 1; }; done \
-	    || $(MAKE) eco
-	$(VIEWS_FLOW) NEW_FLOPS="u_ahb.flag* u_control.cfg_flag*" NEW_LEAVES="eco_leaf_*" xeng-views xeng-flat-timing
+	    || $(MAKE) $(VIEWS_LAYOUT)
+	$(VIEWS_FLOW) $(VIEWS_NEW) xeng-views xeng-flat-timing
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/xpart $(VIEWS)/xeng/htree $(VIEWS)/xeng/flat_timing
-	cp $(filter-out %.sdc,$(XPART_VIEWS)) $(VIEWS)/xpart/
-	cp build/xpart/rc/xpart.v $(VIEWS)/xpart/xpart.v
+	cp $(filter-out %.sdc %.toml,$(XPART_VIEWS)) $(VIEWS)/xpart/
+	cp $(VIEWS_PART_PORTS) $(VIEWS)/xpart/xpart_ports.toml
+	cp $(VIEWS_PART)/rc/xpart.v $(VIEWS)/xpart/xpart.v
 	cp $(XPART_SPEFS) $(VIEWS)/xpart/
-	cp $(ECO)/views/xeng.gds $(ECO)/views/xeng.def $(ECO)/views/xeng.lef $(ECO)/views/xeng_*.lib \
-	    $(ECO)/views/xeng.v $(ECO)/views/xeng_*.spef $(VIEWS)/xeng/
-	cp flow/xeng/htree.tcl flow/xeng/htree_wires.tcl flow/xeng/clock_common.tcl $(ECO)/views/xeng_htree.csv \
+	cp $(VIEWS_TOP)/views/xeng.gds $(VIEWS_TOP)/views/xeng.def $(VIEWS_TOP)/views/xeng.lef $(VIEWS_TOP)/views/xeng_*.lib \
+	    $(VIEWS_TOP)/views/xeng.v $(VIEWS_TOP)/views/xeng_*.spef $(VIEWS)/xeng/
+	cp flow/xeng/htree.tcl flow/xeng/htree_wires.tcl flow/xeng/clock_common.tcl $(VIEWS_TOP)/views/xeng_htree.csv \
 	    $(VIEWS)/xeng/htree/
-	cp $(ECO)/flat_timing/*.log $(ECO)/flat_timing/summary.txt $(VIEWS)/xeng/flat_timing/
+	cp $(VIEWS_TOP)/flat_timing/*.log $(VIEWS_TOP)/flat_timing/summary.txt $(VIEWS)/xeng/flat_timing/
 	cp doc/port_budgets.rst $(VIEWS)/
+	mkdir -p $(VIEWS)/sdc_in
+	cp $(VIEWS_PART_SDC) $(VIEWS)/sdc_in/xpart.sdc
+	cp $(VIEWS_TOP_SDC) $(VIEWS)/sdc_in/xeng.sdc
+	cp $(VIEWS_TOP_SHIFT_SDC) $(VIEWS)/sdc_in/xeng_shift.sdc
 	for level in xpart xeng; do \
-	    sram=$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist; written=build/xpart/abstract/xpart_abstract.sdc; partition=; \
+	    sram=$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist; written=$(VIEWS_PART)/abstract/xpart_abstract.sdc; partition=; \
+	    shift_sdc=constraints/xpart_shift.sdc; \
 	    if [ $$level = xeng ]; then \
-	        sram=$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist; written=$(ECO)/views/xeng_views.sdc; \
-	        partition=$(VIEWS)/xpart/xpart; \
+	        sram=$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist; written=$(VIEWS_TOP)/views/xeng_views.sdc; \
+	        partition=$(VIEWS)/xpart/xpart; shift_sdc=$(VIEWS)/sdc_in/xeng_shift.sdc; \
 	    fi; \
-	    for sdc in "constraints/$${level}_func.sdc constraints/$$level.sdc" constraints/$${level}_shift.sdc $$written; do \
+	    main=$(VIEWS)/sdc_in/$$level.sdc; \
+	    for sdc in "constraints/$${level}_func.sdc $$main" $$shift_sdc $$written; do \
 	        log=$(VIEWS)/resolve_$$(basename $${sdc%% *} .sdc).log; \
 	        PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(VIEWS)/$$level/$$level.def XPART_LEF=$${partition:+$$partition.lef} \
 	            SLOW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $${sram}_slow_1p08V_125C.lib $${partition:+$${partition}_slow.lib}" \
@@ -154,7 +182,16 @@ views:
 	        grep -E '^(resolve|FAIL)' $$log; \
 	    done; \
 	done
-	$(MAKE) -f tools/flow_xeng.mk VIEWS_XENG_SIGNOFF=xeng_eco views-check
+	$(MAKE) -f tools/flow_xeng.mk VIEWS_DIR=$(CURDIR)/$(VIEWS) VIEWS_XENG_SIGNOFF=$(VIEWS_TOP_SIGNOFF) \
+	    VIEWS_XPART_SIGNOFF=$(VIEWS_PART_SIGNOFF) views-check
+
+# Hand-off views of release 1.2, the 135 MHz grade, in build/views_135
+views-135:
+	$(MAKE) views VIEWS=build/views_135 VIEWS_PART=$(XPART_135) VIEWS_PART_SDC=constraints/xpart_135.sdc \
+	    VIEWS_PART_PORTS=signoff/xpart_135_ports.toml VIEWS_TOP=$(CURDIR)/$(XENG_135) \
+	    VIEWS_TOP_RESULTS=$(XENG_135_RESULTS) VIEWS_TOP_SDC=constraints/xeng_135.sdc \
+	    VIEWS_TOP_SHIFT_SDC=constraints/xeng_135_shift.sdc VIEWS_TOP_SIGNOFF=xeng_135 VIEWS_PART_SIGNOFF=xpart_135 \
+	    VIEWS_LAYOUT=xeng-135 VIEWS_NEW=
 
 # Release 1.1 sources: the frozen RTL, bench, model and cases with the input-flag patch applied
 eco-src:
@@ -217,6 +254,76 @@ pictures:
 	    DEF_FILE=build/xeng/final/xeng.def IMAGE_FILE=$(CURDIR)/runs/xeng_clock.png \
 	    timeout 300 openroad -gui -no_init -threads 4 flow/xeng/clock_picture.tcl
 	test -s runs/xeng_clock.png
+
+# Release 1.2, the 135 MHz grade: release 1.1's function laid out afresh at 7.407 ns in release
+# 1.0.1's outlines. The partition takes release 1.0.1's outline and pin placement, the top its
+# outline, floorplan and H-tree, over the grade's partition views.
+XPART_135 := build/xpart_135
+XENG_135 := build/xeng_135
+XPART_135_RESULTS := $(XPART_135)/orfs/results/ihp-sg13g2/xpart/base
+XENG_135_RESULTS := $(XENG_135)/orfs/results/ihp-sg13g2/xeng/base
+XPART_135_VIEWS := XPART_LEF=$(CURDIR)/$(XPART_135)/abstract/xpart.lef XPART_SLOW_LIB=$(CURDIR)/$(XPART_135)/abstract/xpart_slow.lib \
+    XPART_FAST_LIB=$(CURDIR)/$(XPART_135)/abstract/xpart_fast.lib XPART_TYP_LIB=$(CURDIR)/$(XPART_135)/abstract/xpart_typ.lib \
+    XPART_GDS=$(CURDIR)/$(XPART_135)/final/xpart.gds XPART_RC_DIR=$(CURDIR)/$(XPART_135)/rc
+# The global route gate lets up to ten tracks of overflow pass where every such gcell edge has
+# free tracks, as at the grade's partition: one track over the adjusted capacity at the
+# router's corner of the channel (run r32)
+GRADE_FLOW = $(MAKE) -f tools/flow_xeng.mk XENG_GRADE=135 XENG_BUILD=$(CURDIR)/$(XENG_135) GRT_FREE_TRACK_ALLOWANCE=10 \
+    XENG_RTL="$(sort $(wildcard $(ECO)/src/rtl/xeng*.sv)) $(ECO)/src/rtl/xpart_clock_gate.sv" \
+    XENG_SDC=$(CURDIR)/constraints/xeng_135.sdc XENG_SHIFT_SDC=$(CURDIR)/constraints/xeng_135_shift.sdc \
+    XENG_BASE_OUTLINE=$(CURDIR)/build/xeng/outline/outline.tcl SLOW_RCX_RULES=$(CURDIR)/$(XPART_135)/rcx/rcx_slow.rules \
+    $(XPART_135_VIEWS)
+
+.PHONY: trial-135 xpart-135 xpart-135-placed xpart-135-checks xeng-135 xeng-135-checks base-check
+
+# Release 1.1's routed layout timed flat at 7.407 ns, both corners and modes, by path class
+trial-135: eco
+	$(MAKE) -f tools/flow_xeng.mk XENG_BUILD=$(CURDIR)/$(ECO) XENG_SDC=$(CURDIR)/constraints/xeng_135.sdc \
+	    XENG_SHIFT_SDC=$(CURDIR)/constraints/xeng_135_shift.sdc XENG_FLAT_DIR=$(CURDIR)/build/trial_135 xeng-flat-timing \
+	    || echo "trial-135: release 1.1 misses at 7.407 ns, as run r16 records"
+
+# Grade partition through placement, then to GDS with its views and tree reports
+xpart-135-placed: xpart
+	$(MAKE) -f flow/xpart/Makefile XPART_GRADE=135 synth outline place def layout_check timing
+
+xpart-135: xpart
+	$(MAKE) -f flow/xpart/Makefile XPART_GRADE=135 all tree_reports
+
+# Grade partition's floorplan check, early sign-off and equivalence on the placed database
+xpart-135-checks: xpart-135-placed
+	$(MAKE) -f flow/xpart/Makefile XPART_GRADE=135 check
+	mkdir -p $(OUT)
+	signoff run signoff/xpart_135.toml --early $(XPART_135)/place/xpart_placed.def --out $(OUT)/xpart_135_early
+	$(MAKE) -f tools/equiv.mk xpart-equiv XPART_EQUIV_ODB=$(CURDIR)/$(XPART_135_RESULTS)/3_place.odb \
+	    XPART_EQUIV_DIR=$(CURDIR)/$(XPART_135)/equiv
+
+# Grade top to GDS, its clock report and flat timing over both grade levels
+xeng-135: xpart-135 xeng eco-src
+	$(GRADE_FLOW) xeng-synth xeng-outline xeng-place xeng-check xeng-timing xeng-picture \
+	    xeng-cts xeng-grt xeng-route xeng-final
+	$(GRADE_FLOW) XENG_CLOCK_STAGE=6_final XENG_CLOCK_PARASITICS=extracted xeng-clock-report
+	$(GRADE_FLOW) XENG_FLAT_DIR=$(CURDIR)/$(XENG_135)/flat_timing xeng-flat-timing
+
+# The grade partition's abstract against release 1.0.1's; floorplan, equivalence with the patched
+# RTL, H-tree against release 1.0.1's, scan flush and reset on the grade top
+xeng-135-checks: xeng-135
+	scripts/compare_lef.sh build/xpart/abstract/xpart.lef $(XPART_135)/abstract/xpart.lef $(XPART_135)/lef_check
+	$(GRADE_FLOW) XENG_CHECK_DEF=$(CURDIR)/$(XENG_135)/final/xeng.def xeng-check-floorplan
+	$(MAKE) -f tools/equiv.mk xeng-equiv XENG_EQUIV_RTL="$(sort $(wildcard $(ECO)/src/rtl/xeng*.sv)) $(ECO)/src/rtl/xpart_clock_gate.sv" \
+	    XENG_EQUIV_ODB=$(CURDIR)/$(XENG_135_RESULTS)/6_final.odb XENG_EQUIV_DIR=$(CURDIR)/$(XENG_135)/equiv \
+	    XPART_EQUIV_LIB=$(CURDIR)/$(XPART_135)/abstract/xpart_slow.lib
+	$(MAKE) -f tools/eco.mk ECO_BUILD=$(CURDIR)/$(XENG_135) XPART_LEF=$(CURDIR)/$(XPART_135)/abstract/xpart.lef eco-htree
+	$(MAKE) -f tools/dft.mk XENG_DFT_ODB=$(CURDIR)/$(XENG_135_RESULTS)/6_final.odb XPART_DFT_ODB=$(CURDIR)/$(XPART_135_RESULTS)/6_final.odb \
+	    DFT_DIR=$(CURDIR)/$(XENG_135)/dft SCAN_BENCH=$(CURDIR)/$(ECO)/src/tb/scan_flush_tb.sv scan-flush reset-x
+
+# Routed DEFs of release 1.0.1, both levels, against the digests recorded from its release build,
+# then the same check on a copy of the partition's DEF with one line changed, which must fail
+base-check: layout
+	scripts/check_base_defs.sh signoff/release_1_0_1_defs.sha256 xpart=build/xpart/final/xpart.def xeng=build/xeng/final/xeng.def
+	mkdir -p build/checks/base_check
+	sed '0,/^COMPONENTS /s//COMPONENTS  /' build/xpart/final/xpart.def > build/checks/base_check/xpart.def
+	! scripts/check_base_defs.sh signoff/release_1_0_1_defs.sha256 xpart=build/checks/base_check/xpart.def
+	@echo "base-check: a changed partition DEF fails the check, as it must"
 
 clean:
 	rm -rf build/xpart build/xeng $(OUT)

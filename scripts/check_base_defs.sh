@@ -1,0 +1,29 @@
+#!/bin/bash
+# Release 1.0.1 routed DEFs against their recorded digests
+# Usage: check_base_defs.sh DIGESTS LEVEL=DEF...
+set -uo pipefail
+digests=$1
+shift
+failed=0
+for pair in "$@"; do
+    level=${pair%%=*}
+    def=${pair#*=}
+    recorded=$(awk -v level="$level" '$1 == level { print $2 }' "$digests")
+    if [ -z "$recorded" ]; then
+        echo "FAIL  $level: no digest in $digests"
+        failed=1
+        continue
+    fi
+    if ! digest=$(scripts/def_digest.sh "$def"); then
+        echo "FAIL  $level: no DEF at $def"
+        failed=1
+        continue
+    fi
+    if [ "$digest" = "$recorded" ]; then
+        echo "PASS  $level: $def is release 1.0.1's ($digest)"
+    else
+        echo "FAIL  $level: $def has digest $digest, release 1.0.1's is $recorded"
+        failed=1
+    fi
+done
+exit $failed
