@@ -235,3 +235,58 @@ The runs named are those of release 1.1's record.
      - ``files.synth`` is the resynthesized patched RTL that the cones were
        copied from.
      - sign-off's ``equiv`` in the ECO's configuration.
+
+The 135 MHz grade
+-----------------
+
+The plan for release 1.2, a 135 MHz grade of release 1.1's function in the
+same outlines, was reviewed with its budgets worked again at 7.407 ns. Rows
+G1 to G4 give its cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - With the read register's buffer gone and the macro clocked with its
+       read register, a read path keeps +0.067 ns before any wire; the
+       macro's own branch with 5% derates and a slow clock edge at the macro
+       take more than that.
+     - high
+     - Read nets stay bare, and the partition's tree brings each 512x64 clock
+       pin at least 0.15 ns ahead of its read registers at the slow corner,
+       derates included, with a clock slew under 0.1 ns at the macro.
+     - the grade's sign-off timing; the tree report's lead, slew and bare
+       read nets of every 512x64 and the read paths' worst slack; the flat
+       skew in the clock report (run r31, run r33).
+   * - G2
+     - The figures that justify the grade time the partition alone, with
+       budgets at its ports; ``rst_n`` recovery and the ``smp_`` words miss
+       across the edge by the budgets of release 1.0.1.
+     - high
+     - Release 1.1's layout is timed flat at 7.407 ns first, every failing
+       path listed by class, and the partition's budgets are derived from the
+       measured edge arrivals.
+     - run r16 (``make trial-135``); flat timing of the grade at both corners
+       in both modes with every edge class listed (run r33).
+   * - G3
+     - A change for the grade in the partition's shared scripts would change
+       release 1.0.1's partition with no check failing.
+     - high
+     - The grade's settings are files and variables of its own, with release
+       1.0.1's defaults unchanged; the routed DEFs of both levels of release
+       1.0.1 are held to recorded digests.
+     - ``make base-check`` in CI and in ``make signoff``, and its run on a
+       changed DEF, which fails.
+   * - G4
+     - Release 1.1's flat worst, the byte mask in front of ``smp_data`` at
+       +1.044 ns, would miss by about 0.24 ns at 7.407 ns.
+     - low
+     - The grade synthesizes and lays out the patched top afresh, so the mask
+       is placed and repaired with the rest.
+     - run r16's top and edge classes; the grade's flat timing (run r33).

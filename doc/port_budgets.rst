@@ -166,6 +166,112 @@ first repeater. Every minimum delay is 0. Hold across the edge, where the two
 trees can differ by up to the skew limit, is closed on flat timing with
 extracted parasitics at both corners.
 
+Budgets of the 135 MHz grade
+----------------------------
+
+The grade keeps the top's port budgets in ns, since the neighbouring blocks'
+delays do not shrink with the period, and derives the partition's again at
+7.407 ns. The usable cycle is 7.407 - 0.26 = 7.147 ns. The partition's input
+budget B leaves it 7.147 - B. Where release 1.0.1's derivation set the
+budgets, the flat timing of release 1.1's layout at 7.407 ns (run r16) now
+gives the measured figure: the arrival at the partition's edge after the
+launching register's clock. A budget is that arrival, the skew across the
+edge (the top's registers sit about 0.26 ns behind the partition's) and
+room for the regrown top, rounded to 0.5 ns. ``rst_n`` and the ``smp_``
+words come first, since they leave the partition least.
+
+The grade's budgets stand in ``constraints/xpart_135.sdc`` and, per port, in
+``signoff/xpart_135_ports.toml``. Release 1.0.1's column is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Release 1.0.1 (8.695 ns)
+     - Edge arrival, run r16 (ns)
+     - Grade (7.407 ns)
+     - Partition share
+   * - ``rst_n``, recovery and removal
+     - in
+     - 3.0 ns
+     - 1.825
+     - 2.5 ns
+     - 4.647 ns
+   * - ``smp_valid``, ``smp_data``, ``smp_chan``, ``smp_half``, ``smp_first``
+     - in
+     - 3.0 ns
+     - 0.940
+     - 2.5 ns
+     - 4.647 ns
+   * - ``ph_apply``
+     - in
+     - 3.0 ns
+     - 1.539
+     - 3.0 ns
+     - 4.147 ns
+   * - ``ph_valid``, ``ph_addr``, ``ph_data``
+     - in
+     - 3.0 ns
+     - 3.508
+     - 4.0 ns
+     - 3.147 ns
+   * - ``cfg_enable``, ``cfg_intlen``, ``part_id``
+     - in
+     - 3.0 ns
+     - 1.793
+     - 3.0 ns
+     - 4.147 ns
+   * - ``smp_ready``, ``sts_set``, ``sts_idle``
+     - out
+     - 4.0 ns
+     - 1.053 (partition to top)
+     - 4.0 ns
+     - 3.147 ns
+   * - ``rdi_valid``, ``rdi_data``, ``rdi_last``
+     - in
+     - 5.2 ns
+     - 1.618 (readout hop)
+     - 4.0 ns
+     - 3.147 ns
+   * - ``rdo_valid``, ``rdo_data``, ``rdo_last``
+     - out
+     - 5.2 ns
+     - 1.618 (readout hop)
+     - 4.0 ns
+     - 3.147 ns
+   * - ``rdo_ready``
+     - in
+     - 4.2 ns
+     - readout hop
+     - 3.5 ns
+     - 3.647 ns
+   * - ``rdi_ready``
+     - out
+     - 6.2 ns
+     - readout hop
+     - 5.0 ns
+     - 2.147 ns
+   * - ``test_mode``, ``scan_en``, flow only
+     - in
+     - 3.0 ns
+     - 
+     - 3.0 ns
+     - 4.147 ns
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4.0 ns
+     - 
+     - 4.0 ns
+     - 3.147 ns
+
+The readout hop's two budgets now add up to 8.0 ns. The measured hop of run
+r16 reaches the edge 1.618 ns after its launching clock, so each side's
+3.147 ns share holds it with 1.5 ns to spare. The ``ph_`` bus arrives
+latest (3.508 ns), since it is wide and reaches all four partitions; it gets
+4.0 ns, and the partition's ``ph_`` registers keep 3.147 ns for the phase
+load. In ``shift`` the budgets of release 1.0.1 stand.
+
 Trial against the budgets
 -------------------------
 
