@@ -33,6 +33,7 @@ XENG_ORFS = $(PINNED) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath f
 XENG_GRADE ?=
 XENG_BASE_OUTLINE ?=
 SLOW_RCX_RULES ?=
+SRAM_LEAD_MIN ?=
 
 .PHONY: xeng-synth xeng-outline xeng-place xeng-def xeng-check xeng-check-floorplan xeng-timing xeng-picture xeng-clean \
     xeng-cts xeng-grt xeng-route xeng-final xeng-rc xeng-clock-report xeng-flat-timing xeng-views views-check
@@ -147,6 +148,7 @@ xeng-clock-report:
 	    for level in top flat; do \
 	        PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(XENG_RESULTS) STAGE=$(XENG_CLOCK_STAGE) CORNER=$$corner \
 	        LEVEL=$$level OUT_DIR=$(XENG_CLOCK_DIR) PARASITICS=$(XENG_CLOCK_PARASITICS) XENG_SDC=$(XENG_SDC) \
+	        SRAM_LEAD_MIN=$(SRAM_LEAD_MIN) \
 	        XENG_FUNC_SDC=$(XENG_FUNC_SDC) \
 	        XPART_LIB=$$lib XPART_NETLIST=$(XPART_RC_DIR)/xpart.v XPART_RC_DIR=$(XPART_RC_DIR) RC_DIR=$(XENG_RC_DIR) \
 	        XENG_CLOCK_TCL=$(abspath flow/xeng/clock_common.tcl) $(LAYOUT) scripts/clock_report.tcl || status=1; \

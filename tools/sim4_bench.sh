@@ -1,8 +1,8 @@
 #!/bin/bash
 # Top-level bench in Poppy
 # Usage: tools/sim4_bench.sh [SEED] [rtl|netlist]
-# SIM4_DESIGN, SIM4_SOURCES, SIM4_XENG_NETLIST and SIM4_OUT point it at another copy of the
-# design, such as the release 1.1 patched one
+# SIM4_DESIGN, SIM4_SOURCES, SIM4_XPART_NETLIST, SIM4_XENG_NETLIST and SIM4_OUT point it at
+# another copy of the design, such as the release 1.1 patched one or the 135 MHz grade
 set -u
 cd "$(dirname "$0")/.."
 
@@ -10,7 +10,7 @@ seed=${1:-1}
 view=${2:-rtl}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-xpart_netlist=build/xpart/orfs/results/ihp-sg13g2/xpart/base/6_final.v
+xpart_netlist=${SIM4_XPART_NETLIST:-build/xpart/orfs/results/ihp-sg13g2/xpart/base/6_final.v}
 design=${SIM4_DESIGN:-designs/xeng.json}
 sources=${SIM4_SOURCES:-.}
 xeng_netlist=${SIM4_XENG_NETLIST:-build/xeng/orfs/results/ihp-sg13g2/xeng/base/6_final.v}
