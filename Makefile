@@ -35,6 +35,7 @@ help:
 	@echo "make xpart-135-checks  grade partition placed, its floorplan check, early sign-off and equivalence"
 	@echo "make xpart-135, xeng-135  release 1.2, the 135 MHz grade, to GDS at both levels"
 	@echo "make xeng-135-checks  floorplan, equivalence, H-tree, scan flush and reset checks of the grade top"
+	@echo "make sim4-135-netlist  the patched bench with its probes on both grade netlists at 7.407 ns"
 	@echo "make views-135  hand-off views of the grade in build/views_135, read back"
 
 # Reference model
@@ -96,7 +97,7 @@ ci: $(CI_STEPS)
 # Whole sign-off of the five configurations: the partition, the top of release 1.0.1, the ECO'd
 # top of release 1.1, and the grade's partition and top of release 1.2; release 1.0.1's routed
 # DEFs against their digests, and the boundary antenna check of the three tops' GDS
-signoff: layout dft eco-checks base-check xeng-135-checks
+signoff: layout dft eco-checks base-check xeng-135-checks sim4-135-netlist
 	signoff run signoff/xpart.toml -j $(SIGNOFF_CORES) --out build/signoff/xpart
 	signoff run signoff/xeng.toml -j $(SIGNOFF_CORES) --out build/signoff/xeng
 	signoff run signoff/xeng_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/xeng_eco
@@ -268,13 +269,13 @@ XPART_135_VIEWS := XPART_LEF=$(CURDIR)/$(XPART_135)/abstract/xpart.lef XPART_SLO
 # The global route gate lets up to ten tracks of overflow pass where every such gcell edge has
 # free tracks, as at the grade's partition: one track over the adjusted capacity at the
 # router's corner of the channel (run r32)
-GRADE_FLOW = $(MAKE) -f tools/flow_xeng.mk XENG_GRADE=135 XENG_BUILD=$(CURDIR)/$(XENG_135) GRT_FREE_TRACK_ALLOWANCE=10 \
+GRADE_FLOW = $(MAKE) -f tools/flow_xeng.mk XENG_GRADE=135 XENG_BUILD=$(CURDIR)/$(XENG_135) GRT_FREE_TRACK_ALLOWANCE=10 SRAM_LEAD_MIN=0.15 \
     XENG_RTL="$(sort $(wildcard $(ECO)/src/rtl/xeng*.sv)) $(ECO)/src/rtl/xpart_clock_gate.sv" \
     XENG_SDC=$(CURDIR)/constraints/xeng_135.sdc XENG_SHIFT_SDC=$(CURDIR)/constraints/xeng_135_shift.sdc \
     XENG_BASE_OUTLINE=$(CURDIR)/build/xeng/outline/outline.tcl SLOW_RCX_RULES=$(CURDIR)/$(XPART_135)/rcx/rcx_slow.rules \
     $(XPART_135_VIEWS)
 
-.PHONY: trial-135 xpart-135 xpart-135-placed xpart-135-checks xeng-135 xeng-135-checks base-check
+.PHONY: trial-135 xpart-135 xpart-135-placed xpart-135-checks xeng-135 xeng-135-checks base-check sim4-135-netlist views-135
 
 # Release 1.1's routed layout timed flat at 7.407 ns, both corners and modes, by path class
 trial-135: eco
@@ -315,6 +316,12 @@ xeng-135-checks: xeng-135
 	$(MAKE) -f tools/eco.mk ECO_BUILD=$(CURDIR)/$(XENG_135) XPART_LEF=$(CURDIR)/$(XPART_135)/abstract/xpart.lef eco-htree
 	$(MAKE) -f tools/dft.mk XENG_DFT_ODB=$(CURDIR)/$(XENG_135_RESULTS)/6_final.odb XPART_DFT_ODB=$(CURDIR)/$(XPART_135_RESULTS)/6_final.odb \
 	    DFT_DIR=$(CURDIR)/$(XENG_135)/dft SCAN_BENCH=$(CURDIR)/$(ECO)/src/tb/scan_flush_tb.sv scan-flush reset-x
+
+# The patched bench with its probes on both grade netlists, at 7.407 ns
+sim4-135-netlist: eco-src
+	SIM4_DESIGN=designs/xeng_135.json SIM4_SOURCES=$(ECO)/src SIM4_OUT=$(XENG_135)/poppy_netlist \
+	    SIM4_XPART_NETLIST=$(XPART_135_RESULTS)/6_final.v SIM4_XENG_NETLIST=$(XENG_135_RESULTS)/6_final.v \
+	    tools/sim4_bench.sh 1 netlist
 
 # Routed DEFs of release 1.0.1, both levels, against the digests recorded from its release build,
 # then the same check on a copy of the partition's DEF with one line changed, which must fail

@@ -134,6 +134,37 @@ if {$level eq "top"} {
     judge "insertion over both levels ($count pins)" $late_high 5.100 ns
     judge "skew over both levels, derates included" [expr {$late_high - $early_low}] 0.600 ns
 
+    # SRAM leads over both levels, where a grade sets the least: each 512x64 clock pin's late
+    # arrival against the early arrival at its earliest read register. Both share the path to
+    # the root buffer of the partition's tree, whose early-to-late spread is taken back, as
+    # reconvergence does. The least holds at the slow corner; the fast corner's leads are listed only.
+    if {[info exists ::env(SRAM_LEAD_MIN)] && $::env(SRAM_LEAD_MIN) ne ""} {
+        set banks {u_acc_bank0 acc0_rdata_q u_acc_bank1 acc1_rdata_q u_ct_bank0 ct0_rdata_q u_ct_bank1 ct1_rdata_q}
+        foreach cell [get_cells -filter "ref_name == xpart" *] {
+            set part [get_full_name $cell]
+            set root [get_pins -quiet $part/clkbuf_0_clk/A]
+            if {![llength $root]} {
+                missing "SRAM leads of $part" "no root buffer of the partition's tree"
+                continue
+            }
+            lassign [clock_arrival $root] tap_early tap_late
+            foreach {bank register} $banks {
+                set registers [get_pins -quiet $part/${register}*/CLK]
+                set macro [clock_arrival [get_pins -quiet $part/$bank/u_macro/A_CLK]]
+                if {![llength $registers] || $macro eq ""} {
+                    missing "SRAM lead $part/$bank" "no read registers or no clock at the macro"
+                    continue
+                }
+                set early [tcl::mathfunc::min {*}[lmap pin $registers { lindex [clock_arrival $pin] 0 }]]
+                set lead [expr {$early - [lindex $macro 1] + $tap_late - $tap_early}]
+                set verdict [expr {$corner ne "slow" ? "NOTE" : ($lead >= $::env(SRAM_LEAD_MIN) ? "PASS" : "FAIL")}]
+                if {$verdict eq "FAIL"} { incr ::failures }
+                puts [format "%-4s  SRAM lead %-28s %.3f ns (%d read registers from %.3f ns, macro %.3f ns), at least %.3f ns" \
+                    $verdict $part/$bank $lead [llength $registers] $early [lindex $macro 1] $::env(SRAM_LEAD_MIN)]
+            }
+        }
+    }
+
     # Report flat slack in function mode, where scan_en and test_mode are held at 0
     read_sdc $::env(XENG_FUNC_SDC)
     puts [format "  flat slack in function mode: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" \
