@@ -79,13 +79,28 @@ foreach {clock chains} $chain_clocks {
     set ordered [lsort -real -index 2 $ordered]
     set ordered [lsort -integer -index 1 $ordered]
 
-    # Cut the order into chains of equal length and stitch each
+    # Cut the order into chains of equal length, or of the lengths that SCAN_CHAIN_LENGTHS
+    # gives as pairs of chain and length, and stitch each
     set total [llength $ordered]
     set count [llength $chains]
+    set bounds {}
+    if {[info exists ::env(SCAN_CHAIN_LENGTHS)] && $::env(SCAN_CHAIN_LENGTHS) ne ""} {
+        set first 0
+        foreach chain $chains {
+            if {![dict exists $::env(SCAN_CHAIN_LENGTHS) $chain]} { error "SCAN_CHAIN_LENGTHS has no length for chain $chain" }
+            set length [dict get $::env(SCAN_CHAIN_LENGTHS) $chain]
+            lappend bounds $first [expr {$first + $length - 1}]
+            incr first $length
+        }
+        if {$first != $total} { error "SCAN_CHAIN_LENGTHS gives $first flops on $clock, which has $total" }
+    } else {
+        for {set index 0} {$index < $count} {incr index} {
+            lappend bounds [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]
+        }
+    }
     for {set index 0} {$index < $count} {incr index} {
         set chain [lindex $chains $index]
-        set first [expr {$index * $total / $count}]
-        set last [expr {($index + 1) * $total / $count - 1}]
+        lassign [lrange $bounds [expr {2 * $index}] [expr {2 * $index + 1}]] first last
         set members {}
         foreach entry [lrange $ordered $first $last] {
             lappend members [lindex $entry 0]

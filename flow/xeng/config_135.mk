@@ -11,3 +11,7 @@ export SLOW_RCX_RULES
 
 # Top tree aimed on the platform's wire values, then setup repaired on the grade's
 export POST_CTS_TCL = $(XENG_FLOW_DIR)/cts_repair_135.tcl
+
+# Release 1.1's chain lengths, so that its test program's shift counts hold for the grade; an
+# even cut of the same 1,076 clk flops gives 358, 359 and 359 (run r33)
+export SCAN_CHAIN_LENGTHS = 16 359 17 359 18 358 19 169
