@@ -319,7 +319,7 @@ xeng-135-checks: xeng-135
 
 # The patched bench with its probes on both grade netlists, at 7.407 ns
 sim4-135-netlist: eco-src
-	SIM4_DESIGN=designs/xeng_135.json SIM4_SOURCES=$(ECO)/src SIM4_OUT=$(XENG_135)/poppy_netlist \
+	SIM4_DESIGN=designs/xeng_135.json SIM4_SOURCES=$(ECO)/src SIM4_OUT=$(XENG_135)/sim4_netlist \
 	    SIM4_XPART_NETLIST=$(XPART_135_RESULTS)/6_final.v SIM4_XENG_NETLIST=$(XENG_135_RESULTS)/6_final.v \
 	    tools/sim4_bench.sh 1 netlist
 
