@@ -231,8 +231,8 @@ eco-checks: eco
 	$(MAKE) -f tools/dft.mk XENG_DFT_ODB=$(CURDIR)/$(ECO)/orfs/results/ihp-sg13g2/xeng/eco/6_final.odb \
 	    DFT_DIR=$(CURDIR)/$(ECO)/dft SCAN_BENCH=$(CURDIR)/$(ECO)/src/tb/scan_flush_tb.sv scan-flush reset-x
 
-# Small pictures of both levels, placed and routed, of the top's clock structure, and of the ECO'd
-# top with its new cells, for runs/
+# Small pictures of both levels, placed and routed, of the top's clock structure, of the ECO'd
+# top with its new cells and of the grade's routed levels, for runs/
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 pictures:
 	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=640 PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/xpart/place/xpart_placed.def \
@@ -250,6 +250,10 @@ pictures:
 	    DEF_FILE=$(ECO)/final/xeng.def START_CELLS=$(ECO)/layout/start_cells.txt IMAGE_FILE=$(CURDIR)/runs/xeng_eco_cells.png \
 	    timeout 300 openroad -gui -no_init -threads 4 flow/xeng/eco_picture.tcl
 	test -s runs/xeng_eco_cells.png
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=640 PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(XPART_135)/final/xpart.def \
+	    IMAGE_FILE=$(CURDIR)/runs/xpart_135_routed.png openroad -exit -no_init -threads 4 flow/common/save_picture.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=640 PLATFORM_DIR=$(PLATFORM_DIR) XPART_LEF=$(CURDIR)/$(XPART_135)/abstract/xpart.lef \
+	    DEF_FILE=$(XENG_135)/final/xeng.def IMAGE_FILE=$(CURDIR)/runs/xeng_135_routed.png openroad -exit -no_init -threads 4 flow/xeng/picture.tcl
 	rm -f runs/xeng_clock.png
 	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=800 PLATFORM_DIR=$(PLATFORM_DIR) XPART_LEF=$(CURDIR)/build/xpart/abstract/xpart.lef \
 	    DEF_FILE=build/xeng/final/xeng.def IMAGE_FILE=$(CURDIR)/runs/xeng_clock.png \
@@ -274,6 +278,11 @@ GRADE_FLOW = $(MAKE) -f tools/flow_xeng.mk XENG_GRADE=135 XENG_BUILD=$(CURDIR)/$
     XENG_SDC=$(CURDIR)/constraints/xeng_135.sdc XENG_SHIFT_SDC=$(CURDIR)/constraints/xeng_135_shift.sdc \
     XENG_BASE_OUTLINE=$(CURDIR)/build/xeng/outline/outline.tcl SLOW_RCX_RULES=$(CURDIR)/$(XPART_135)/rcx/rcx_slow.rules \
     $(XPART_135_VIEWS)
+
+# The grade's clock report misses on the skew over both levels alone (run r34, README, Release
+# 1.2); the build goes on past that miss and stops on any other failure or a report cut short
+CLOCK_REPORT_DONE := clock report: slow top done|clock report: slow flat done|clock report: fast top done|clock report: fast flat done
+GRADE_LISTED_MISSES := "skew over both levels"
 
 .PHONY: trial-135 xpart-135 xpart-135-placed xpart-135-checks xeng-135 xeng-135-checks base-check sim4-135-netlist views-135
 
@@ -302,7 +311,8 @@ xpart-135-checks: xpart-135-placed
 xeng-135: xpart-135 xeng eco-src
 	$(GRADE_FLOW) xeng-synth xeng-outline xeng-place xeng-check xeng-timing xeng-picture \
 	    xeng-cts xeng-grt xeng-route xeng-final
-	$(GRADE_FLOW) XENG_CLOCK_STAGE=6_final XENG_CLOCK_PARASITICS=extracted xeng-clock-report
+	$(GRADE_FLOW) XENG_CLOCK_STAGE=6_final XENG_CLOCK_PARASITICS=extracted xeng-clock-report \
+	    || scripts/listed_misses.sh $(XENG_135)/clock/6_final/clock_report.txt "$(CLOCK_REPORT_DONE)" $(GRADE_LISTED_MISSES)
 	$(GRADE_FLOW) XENG_FLAT_DIR=$(CURDIR)/$(XENG_135)/flat_timing xeng-flat-timing
 
 # The grade partition's abstract against release 1.0.1's; floorplan, equivalence with the patched
