@@ -12,6 +12,13 @@ SRAMs.
 
 ![Top level of release 1.1 routed, run r15](runs/xeng_eco_routed.png)
 
+Release 1.2 is a 135 MHz grade of release 1.1, laid out afresh in the same
+outlines. Its partition and top reach `SIGNOFF PASS xpart_135` and
+`SIGNOFF PASS xeng_135`, and flat timing over both levels meets in every path
+class, but the skew over both levels misses the specification's 0.6 ns by
+1 ps (0.601 ns, run r34), so **the grade is not signed off on that target**.
+The section Release 1.2 gives its figures and listed items.
+
 Release 1.1 of the design is **signed off**. It adds input flags (the `FLAG`
 register) to the top as a functional ECO on the routed top of release 1.0.1,
 whose RTL, scripts and layout stay in the repository as the ECO's base. On a
@@ -87,6 +94,85 @@ held as goals in the locked limits):
 | `xpart` | 1201.92 | 1296.96 | 1.5588 |
 | `xeng` | 2608.32 | 2646.00 | 6.9016 |
 
+## Release 1.2 (135 MHz grade)
+
+Release 1.2 is a faster grade of release 1.1: the same function, `FLAG`
+included, synthesized and laid out afresh with `clk` at 7.407 ns (135 MHz)
+in the outlines of release 1.0.1. The partition comes from `rtl/`, the top
+from the copy that the release 1.1 patch makes. Releases 1.0.1 and 1.1 stay
+as they are and build from the same checkout; the grade's settings are files
+and variables of its own (`XPART_GRADE=135`, `XENG_GRADE=135`), and the
+routed DEFs of both levels of release 1.0.1 are held to recorded digests
+(`make base-check`).
+
+Sign-off of the grade's partition (`signoff/xpart_135.toml`) and top
+(`signoff/xeng_135.toml`) includes the grade's locked limits, and the top's
+configuration reads the grade partition's views. Flat timing meets setup and
+hold at both corners in both modes in every path class. One target of the
+specification misses: the skew over both levels is 0.601 ns at the slow
+corner against 0.6 ns (run r34). **The grade is not signed off on that
+target**; the items below say why.
+
+You build it with `make xpart-135` and `make xeng-135`, check it with
+`make xeng-135-checks` and `make sim4-135-netlist`, and write its hand-off
+views with `make views-135`. `make trial-135` times release 1.1's layout
+flat at 7.407 ns, the run that the grade's budgets come from.
+
+| Grade figure | Target | Measured | Run, commit |
+|---|---|---|---|
+| Clock | `clk` 7.407 ns, `hclk` 16 ns, `shift` 40 ns | as targeted, in the grade's constraints and limits | r31, r34 |
+| Partition setup and hold, sign-off extraction | not negative, slow and fast | setup +0.264 ns, hold +0.083 ns | r31, `1f68905` |
+| Top setup and hold with the partition's views | not negative, slow and fast | setup +0.159 ns, hold +0.061 ns (sign-off, `xeng_135`) | r34, `c54aee2` |
+| Flat timing over both levels | met in `func` and `shift`, both corners, every class | setup +0.159 ns (slow, `func`), hold +0.083 ns (fast); every class meets, see run r34's table | r34, `c54aee2` |
+| SRAM read registers | bare at the macro pins | 256 of 256 read nets bare | r31, `1f68905` |
+| SRAM clock lead | 0.15 ns at least, slow corner with derates | 0.155 to 0.178 ns for all 16 macros, over both levels and in the partition | r31, r34 |
+| SRAM clock slew | under 0.1 ns | 0.043 to 0.047 ns | r31, `1f68905` |
+| SRAM read paths | reported | worst setup slack +0.264 ns | r31, `1f68905` |
+| `rst_n` recovery | fits the derived budget of 2.5 ns | +2.091 ns flat, edge 1.193 ns after the launching clock | r34, `c54aee2` |
+| Tap arrivals | within 100 ps | 0 ps at both corners | r34, `c54aee2` |
+| Insertion, both levels | 5.1 ns at most | 2.101 ns slow, 0.877 ns fast | r34, `c54aee2` |
+| Skew, both levels, SRAM lead included | 0.6 ns at most | **0.601 ns slow (miss)**, 0.241 ns fast | r34, `c54aee2` |
+| Hold buffers | under 10% of cell area | partition 2.71%, top 0.45% | r31, r34 |
+| New phase parameters after the strobe | 5 cycles at most, one edge in all four | 2 cycles, one edge (`FIGURE apply_cycles 2`, probes on both grade netlists at 7.407 ns, 12 runs passed) | r34, `make sim4-135-netlist` |
+| Throughput | 60 cycles a time sample at most | 59.977 cycles, 2.25 million time samples a second at 135 MHz | r31, sign-off's bench |
+| Outlines | release 1.0.1's | 1201.92 x 1296.96 um and 2608.32 x 2646.00 um; partition pins and abstract equal to release 1.0.1's, antenna figures aside | r31, r34 |
+| Static IR drop | 1.5% at each level | partition 0.12%, top 1.02%, supplies ideal at the TopMetal2 pins | r31, r34 |
+| Power at the workload | reported beside release 1.1 | 168.4 mW in all at the typical corner, each partition 40.3 mW, at 135 MHz; release 1.1: 143.5 mW and 34.3 mW at 115 MHz | r31, r34 |
+| Mutants, coverage, DRC, LVS, antennas | as released | `SIGNOFF PASS xpart_135` (29 checks) and `SIGNOFF PASS xeng_135` (30 checks), mutants and coverage as release 1.1 | r31, r34 |
+
+Figures of runs r31 and r34 belong to the grade; release 1.1's stand in the
+table above and in the section below. Runs r16, r17 and r32 hold the records:
+the trial, the grade partition's layouts r17 to r31 and the grade top's r32 to
+r34, each with its failing paths, cause and fix, and the before-and-after
+table against the trial by class.
+
+**What the grade changes.** Read nets of the four 512x64 banks stay bare wires
+from the macro to its read register. Each macro's clock leaf hangs a level up
+the partition's tree, and delay buffers in front of the read registers' leaves
+bring each macro's clock at least 0.15 ns ahead of them. The partition's
+budgets come from the edge arrivals measured in run r16, in a table of the
+port budget document beside release 1.0.1's. The flow's estimates use
+sign-off's RC corners with the technology LEF's cut resistances, and the routed
+repair extracts with the platform's rules scaled to sign-off's slow corner.
+Releases 1.0.1 and 1.1 repair on the router's nominal RC and lean on their
+slack against sign-off's slow corner, a listed weakness of theirs; the grade
+closes it for the grade only.
+
+**Review.** Findings G1 to G4 of the design review stand in its table with
+their tests: the SRAM lead (G1), flat timing across the partition edge (G2),
+the digests of release 1.0.1 (G3) and the byte mask in front of `smp_data`
+(G4).
+
+**Listed.** These stand for release 1.2, beside the items of earlier
+releases:
+
+| Item | What | Reason |
+|---|---|---|
+| Skew over both levels | 0.601 ns at the slow corner against 0.6 ns (run r34) | the partition's own 0.528 ns is the lead of 0.15 ns and more, one delay stage of 0.09 ns between read registers and 5% of derate early and late on about 1 ns of tree; the derate of the shared path to the partition's clock pin adds 0.072 ns; fifteen partition layouts (runs r17 to r31) and three of the top did not bring it under |
+| Global route gate | up to 10 tracks over the adjusted capacity pass where every such gcell edge has free tracks | the grade's partition leaves 3 to 6 at the mouth of band B and the top 1 to 4 at the router's corner; detailed routing ends with no violation at both levels |
+| Partition abstract | equal to release 1.0.1's but for the pins' antenna figures | those come from the grade's own routing inside the partition; pins, sizes and blockages are equal (`scripts/compare_lef.sh`) |
+| Readout hops' edge arrival | not found in the flat timing of the grade | their setup and hold slack are listed, +3.063 ns and +0.569 ns |
+
 ## Release 1.1
 
 Release 1.1 adds the `FLAG` register of the interface specification: bit i
@@ -128,6 +214,7 @@ and 1.0:
 | A `FLAG` write racing a start | the bench tries two access timings at one phase of `hclk` against `clk` | it shows that a run keeps one value, not where the boundary lies |
 | Setup repair of the ECO | times the slow corner only | hold at the fast corner was read in flat timing (+0.166 ns on every path into and out of the new flops) and needed none |
 | Abstract comparison | left out of `make eco-checks` at `64514ec` | run on the release build by hand (equal), and part of `make eco-checks` from the next commit |
+| Repair at nominal RC | the flow's own repair of releases 1.0.1 and 1.1 times the router's nominal estimates and extraction | sign-off then times the slow corner at 1.12 times that capacitance; both releases pass on their slack, and the 135 MHz grade repairs at sign-off's corners instead |
 
 **Rebuild.** On this machine, from a fresh clone:
 
@@ -233,12 +320,19 @@ runs of the patched bench added, commit 9fac93f gave `ci: 16 passed,
 0 failed` in 26 minutes (1,568 s). `make help` lists
 the single steps. Every result goes under `build/`.
 
-`make signoff` rebuilds both levels, runs the ECO, runs the whole sign-off of
-the partition, the base top and the ECO'd top and the boundary antenna
-checks, outside CI, and `make drc-full` runs the kit's whole DRC deck on the
-three final GDS files. `make views` writes the hand-off views of the
-partition and the ECO'd top into `build/views`, as the integration document
-lists.
+From release 1.2 on, CI also checks release 1.0.1's routed DEFs of both
+levels against their recorded digests after the layout, and runs the grade
+partition's flow through placement with its floorplan check, early sign-off
+and equivalence with the RTL.
+
+`make signoff` rebuilds both levels, runs the ECO, builds and checks the
+135 MHz grade at both levels, runs the whole sign-off of all five
+configurations (the partition, the base top, the ECO'd top, and the grade's
+partition and top) and the boundary antenna checks of the three tops, outside
+CI, and `make drc-full` runs the kit's whole DRC deck on the five final GDS
+files. `make views` writes the hand-off views of the partition and the ECO'd
+top into `build/views`, and `make views-135` those of the grade into
+`build/views_135`, as the integration document lists.
 
 ## Layout of the repository
 
