@@ -614,6 +614,16 @@ missing. It needs the sign-off runs of the same layouts (``make signoff``),
 whose port slacks it compares for the partition and the ECO'd top, and it
 stops on a missing view or a failed check. Paths are under ``build/views``.
 
+The 135 MHz grade of release 1.2 has the same views under
+``build/views_135``, written by ``make views-135`` from the grade's layouts
+and read back against the grade's sign-off runs. Its constraint views carry
+the released names (``xpart.sdc``, ``xeng.sdc``, ``xeng_shift.sdc``) with the
+grade's period, crossing bounds and partition budgets. The partition's
+abstract has release 1.0.1's pins, size and blockages, so the top's
+floorplan and the chip's placement of the block carry over; only the pins'
+antenna figures differ. The grade's clock pin takes 135 MHz, and its pins'
+budgets in ns are those of release 1.1 at the top.
+
 .. list-table::
    :header-rows: 1
 
