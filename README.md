@@ -113,6 +113,14 @@ specification misses: the skew over both levels is 0.601 ns at the slow
 corner against 0.6 ns (run r34). **The grade is not signed off on that
 target**; the items below say why.
 
+On a fresh clone, `make signoff` gives `SIGNOFF PASS` for all five
+configurations (`xpart` 30 checks, `xeng` 31, `xeng_eco` 32, `xpart_135` 30,
+`xeng_135` 31) with the grade's own checks passing but for the listed skew;
+`signoff run --release` gives the same five verdicts; `make views-135` reads
+every grade view back with 0 failed; and `make drc-full` finds 0 markers on
+all five GDS files with the kit's extra rules. The run record
+`runs/r34_signoff.txt` gives the excerpts and says how the runs went.
+
 You build it with `make xpart-135` and `make xeng-135`, check it with
 `make xeng-135-checks` and `make sim4-135-netlist`, and write its hand-off
 views with `make views-135`. `make trial-135` times release 1.1's layout
@@ -138,7 +146,9 @@ flat at 7.407 ns, the run that the grade's budgets come from.
 | Outlines | release 1.0.1's | 1201.92 x 1296.96 um and 2608.32 x 2646.00 um; partition pins and abstract equal to release 1.0.1's, antenna figures aside | r31, r34 |
 | Static IR drop | 1.5% at each level | partition 0.12%, top 1.02%, supplies ideal at the TopMetal2 pins | r31, r34 |
 | Power at the workload | reported beside release 1.1 | 168.4 mW in all at the typical corner, each partition 40.3 mW, at 135 MHz; release 1.1: 143.5 mW and 34.3 mW at 115 MHz | r31, r34 |
-| Mutants, coverage, DRC, LVS, antennas | as released | `SIGNOFF PASS xpart_135` (29 checks) and `SIGNOFF PASS xeng_135` (30 checks), mutants and coverage as release 1.1 | r31, r34 |
+| Mutants, coverage, DRC, LVS, antennas | as released | `SIGNOFF PASS xpart_135` (30 checks) and `SIGNOFF PASS xeng_135` (31 checks), also with `--release`; the kit's full deck 0 markers at both levels; boundary antennas 0 on the grade top's GDS | r31, r34 |
+| Release 1.0.1's routed DEFs | unchanged | both digests match on a fresh clone, and a changed DEF fails (`make base-check`) | CI, `make signoff` |
+| CI | under 45 minutes | `ci: 18 passed, 0 failed` in 27 minutes (1,648 s) on a clean clone of `bb8ea34`, beside other runs | |
 
 Figures of runs r31 and r34 belong to the grade; release 1.1's stand in the
 table above and in the section below. Runs r16, r17 and r32 hold the records:
@@ -218,13 +228,17 @@ and 1.0:
 
 **Rebuild.** On this machine, from a fresh clone:
 
-| Command | What it does | Time (run r15) |
+| Command | What it does | Time (run r15; release 1.2 below) |
 |---|---|---|
 | `make signoff` | both levels of release 1.0.1 from the RTL to GDS, the ECO and its checks, scan and reset checks, whole sign-off of the partition, the base top and the ECO'd top, boundary antennas | 68 minutes (4,064 s), beside a CI run for its last quarter |
 | `signoff run signoff/NAME.toml --release` | release sign-off of one configuration, after `make signoff` | 24 minutes (1,438 s) for the three side by side at `-j 4` |
 | `make views` | hand-off views of the partition and the ECO'd top in `build/views`, read back against the sign-off runs of `make signoff` | 3 minutes (164 s) after `make signoff` |
 | `make drc-full` | the kit's whole DRC deck on the partition's and both tops' GDS | 34 minutes (2,012 s), 0 markers on all three |
 | `make ci` | what CI runs | 25 minutes (1,505 s), beside the release runs; 26 minutes (1,568 s) with the four-state runs of the patched bench, from commit `9fac93f` |
+| `make signoff`, release 1.2 | all five configurations, the grade's checks and four-state runs | 113 minutes over two calls (run record `r34_signoff.txt`), beside CI |
+| `signoff run --release`, release 1.2 | five configurations side by side at `-j 2` | 27 to 41 minutes, beside `make drc-full` |
+| `make drc-full`, release 1.2 | five GDS files | 49 minutes (2,965 s) |
+| `make views-135` | the grade's hand-off views, read back | 2 minutes (141 s) |
 
 ## Release 1.0.1
 
