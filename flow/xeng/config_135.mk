@@ -15,3 +15,8 @@ export POST_CTS_TCL = $(XENG_FLOW_DIR)/cts_repair_135.tcl
 # Release 1.1's chain lengths, so that its test program's shift counts hold for the grade; an
 # even cut of the same 1,076 clk flops gives 358, 359 and 359 (run r33)
 export SCAN_CHAIN_LENGTHS = 16 359 17 359 18 358 19 169
+
+# The top's tree aimed by the middle of its sinks' range rather than their mean. The skew over
+# both levels sees the range: at the mean, the top's latest flops stood 17 ps past the
+# partition's in run r36, where one delay buffer less would have left them inside
+export TOP_TREE_AIM = middle

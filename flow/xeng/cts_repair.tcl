@@ -16,7 +16,24 @@ set target [expr {[mean_arrival $taps slow] + ($inside_early + $inside_late) / 2
 puts [format "htree: partition tree %.3f to %.3f ns at a tap slew of %.3f ns, top aim %.3f ns" \
     $inside_early $inside_late $tap_slew $target]
 
-# Delay each root of the top's trees one buffer at a time, until its sinks' mean is within
+# Sinks' figure against the aim: their mean arrival, or with TOP_TREE_AIM = middle the middle
+# of their range, early to late, which is what the skew over both levels sees
+proc aim_figure {sinks} {
+    if {![info exists ::env(TOP_TREE_AIM)] || $::env(TOP_TREE_AIM) ne "middle"} {
+        return [mean_arrival $sinks slow]
+    }
+    set early {}
+    set late {}
+    foreach pin $sinks {
+        set arrival [clock_arrival $pin slow]
+        if {$arrival eq ""} continue
+        lappend early [lindex $arrival 0]
+        lappend late [lindex $arrival 1]
+    }
+    return [expr {([tcl::mathfunc::min {*}$early] + [tcl::mathfunc::max {*}$late]) / 2}]
+}
+
+# Delay each root of the top's trees one buffer at a time, until its sinks' figure is within
 # half a buffer of the aim
 proc delay_root {root target} {
     set block [ord::get_db_block]
@@ -26,11 +43,12 @@ proc delay_root {root target} {
     set previous ""
     set step 0.0
     for {set count 0} {$count < 30} {incr count} {
-        set mean [mean_arrival $sinks slow]
+        set mean [aim_figure $sinks]
         if {$previous ne ""} { set step [expr {$mean - $previous}] }
         set short [expr {$target - $mean}]
-        puts [format "htree: %s, %d sinks at a mean of %.3f ns, %.3f ns short of the aim, %d delay buffers" \
-            $root [llength $sinks] $mean $short $count]
+        puts [format "htree: %s, %d sinks at a %s of %.3f ns, %.3f ns short of the aim, %d delay buffers" \
+            $root [llength $sinks] [expr {[info exists ::env(TOP_TREE_AIM)] ? $::env(TOP_TREE_AIM) : "mean"}] \
+            $mean $short $count]
         if {$short <= $step / 2 || $short < 0.02} break
         set net [[[$block findInst $root] findITerm X] getNet]
         insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 \
