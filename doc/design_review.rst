@@ -263,7 +263,7 @@ G1 to G4 give its cases.
        derates included, with a clock slew under 0.1 ns at the macro.
      - the grade's sign-off timing; the tree report's lead, slew and bare
        read nets of every 512x64 and the read paths' worst slack; the flat
-       skew in the clock report (run r31, run r33).
+       skew in the clock report (runs r35 and r37).
    * - G2
      - The figures that justify the grade time the partition alone, with
        budgets at its ports; ``rst_n`` recovery and the ``smp_`` words miss

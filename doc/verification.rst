@@ -121,7 +121,7 @@ with ``+period_ns=7.407``, which the bench takes as the ``clk`` period, so
 that sign-off's bench, gate-level runs and power workload run at 135 MHz.
 ``make sim4-135-netlist`` runs the same entries with the probes on both grade
 netlists in the four-state simulator: 12 runs passed, with
-``FIGURE apply_cycles 2`` (run r34). The scan flush through all 20 chains and
+``FIGURE apply_cycles 2`` (run r37). The scan flush through all 20 chains and
 the reset check from an unknown state run on the grade's final netlists in
 ``make xeng-135-checks``; the scan flush bench holds release 1.1's chain
 lengths, which the grade's top keeps.

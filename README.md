@@ -13,11 +13,11 @@ SRAMs.
 ![Top level of release 1.1 routed, run r15](runs/xeng_eco_routed.png)
 
 Release 1.2 is a 135 MHz grade of release 1.1, laid out afresh in the same
-outlines. Its partition and top reach `SIGNOFF PASS xpart_135` and
-`SIGNOFF PASS xeng_135`, and flat timing over both levels meets in every path
-class, but the skew over both levels misses the specification's 0.6 ns by
-1 ps (0.601 ns, run r34), so **the grade is not signed off on that target**.
-The section Release 1.2 gives its figures and listed items.
+outlines, and is **signed off**. Its partition and top reach
+`SIGNOFF PASS xpart_135` and `SIGNOFF PASS xeng_135`, flat timing over both
+levels meets in every path class, and the skew over both levels is 0.594 ns
+against 0.6 ns (runs r35 and r37). The section Release 1.2 gives its figures
+and listed items.
 
 Release 1.1 of the design is **signed off**. It adds input flags (the `FLAG`
 register) to the top as a functional ECO on the routed top of release 1.0.1,
@@ -108,10 +108,11 @@ routed DEFs of both levels of release 1.0.1 are held to recorded digests
 Sign-off of the grade's partition (`signoff/xpart_135.toml`) and top
 (`signoff/xeng_135.toml`) includes the grade's locked limits, and the top's
 configuration reads the grade partition's views. Flat timing meets setup and
-hold at both corners in both modes in every path class. One target of the
-specification misses: the skew over both levels is 0.601 ns at the slow
-corner against 0.6 ns (run r34). **The grade is not signed off on that
-target**; the items below say why.
+hold at both corners in both modes in every path class, and every clock
+target holds: the skew over both levels is 0.594 ns at the slow corner
+against 0.6 ns (run r37). Run r34 had missed it by 1 ps; runs r35 to r37
+closed it with a clock trim on the routed partition and a new aim for the
+top's tree.
 
 On a fresh clone, `make signoff` gives `SIGNOFF PASS` for all five
 configurations (`xpart` 30 checks, `xeng` 31, `xeng_eco` 32, `xpart_135` 30,
@@ -128,38 +129,43 @@ flat at 7.407 ns, the run that the grade's budgets come from.
 
 | Grade figure | Target | Measured | Run, commit |
 |---|---|---|---|
-| Clock | `clk` 7.407 ns, `hclk` 16 ns, `shift` 40 ns | as targeted, in the grade's constraints and limits | r31, r34 |
-| Partition setup and hold, sign-off extraction | not negative, slow and fast | setup +0.264 ns, hold +0.083 ns | r31, `1f68905` |
-| Top setup and hold with the partition's views | not negative, slow and fast | setup +0.159 ns, hold +0.061 ns (sign-off, `xeng_135`) | r34, `c54aee2` |
-| Flat timing over both levels | met in `func` and `shift`, both corners, every class | setup +0.159 ns (slow, `func`), hold +0.083 ns (fast); every class meets, see run r34's table | r34, `c54aee2` |
-| SRAM read registers | bare at the macro pins | 256 of 256 read nets bare | r31, `1f68905` |
-| SRAM clock lead | 0.15 ns at least, slow corner with derates | 0.155 to 0.178 ns for all 16 macros, over both levels and in the partition | r31, r34 |
-| SRAM clock slew | under 0.1 ns | 0.043 to 0.047 ns | r31, `1f68905` |
-| SRAM read paths | reported | worst setup slack +0.264 ns | r31, `1f68905` |
-| `rst_n` recovery | fits the derived budget of 2.5 ns | +2.091 ns flat, edge 1.193 ns after the launching clock | r34, `c54aee2` |
-| Tap arrivals | within 100 ps | 0 ps at both corners | r34, `c54aee2` |
-| Insertion, both levels | 5.1 ns at most | 2.101 ns slow, 0.877 ns fast | r34, `c54aee2` |
-| Skew, both levels, SRAM lead included | 0.6 ns at most | **0.601 ns slow (miss)**, 0.241 ns fast | r34, `c54aee2` |
-| Hold buffers | under 10% of cell area | partition 2.71%, top 0.45% | r31, r34 |
-| New phase parameters after the strobe | 5 cycles at most, one edge in all four | 2 cycles, one edge (`FIGURE apply_cycles 2`, probes on both grade netlists at 7.407 ns, 12 runs passed) | r34, `make sim4-135-netlist` |
-| Throughput | 60 cycles a time sample at most | 59.977 cycles, 2.25 million time samples a second at 135 MHz | r31, sign-off's bench |
-| Outlines | release 1.0.1's | 1201.92 x 1296.96 um and 2608.32 x 2646.00 um; partition pins and abstract equal to release 1.0.1's, antenna figures aside | r31, r34 |
-| Static IR drop | 1.5% at each level | partition 0.12%, top 1.02%, supplies ideal at the TopMetal2 pins | r31, r34 |
-| Power at the workload | reported beside release 1.1 | 168.4 mW in all at the typical corner, each partition 40.3 mW, at 135 MHz; release 1.1: 143.5 mW and 34.3 mW at 115 MHz | r31, r34 |
+| Clock | `clk` 7.407 ns, `hclk` 16 ns, `shift` 40 ns | as targeted, in the grade's constraints and limits | r35, r37 |
+| Partition setup and hold, sign-off extraction | not negative, slow and fast | setup +0.255 ns, hold +0.073 ns | r35, `059dd65` |
+| Top setup and hold with the partition's views | not negative, slow and fast | setup +0.277 ns, hold +0.085 ns (sign-off, `xeng_135`) | r37, `059dd65` |
+| Flat timing over both levels | met in `func` and `shift`, both corners, every class | setup +0.255 ns (slow, `func`), hold +0.073 ns (fast); every class meets, see run r37's table | r37, `059dd65` |
+| SRAM read registers | bare at the macro pins | 256 of 256 read nets bare | r35, `059dd65` |
+| SRAM clock lead | 0.15 ns at least, slow corner with derates | 0.155 to 0.166 ns for all 16 macros, over both levels and in the partition | r35, r37 |
+| SRAM clock slew | under 0.1 ns | 0.045 to 0.051 ns | r35, `059dd65` |
+| SRAM read paths | reported | worst setup slack +0.255 ns | r35, `059dd65` |
+| `rst_n` recovery | fits the derived budget of 2.5 ns | +2.380 ns flat, edge 1.007 ns after the launching clock | r37, `059dd65` |
+| Tap arrivals | within 100 ps | 0 ps at both corners | r37, `059dd65` |
+| Insertion, both levels | 5.1 ns at most | 2.100 ns slow, 0.877 ns fast | r37, `059dd65` |
+| Skew, both levels, SRAM lead included | 0.6 ns at most | 0.594 ns slow, 0.241 ns fast | r37, `059dd65` |
+| Hold buffers | under 10% of cell area | partition 2.71%, top 0.72% | r35, r37 |
+| New phase parameters after the strobe | 5 cycles at most, one edge in all four | 2 cycles, one edge (`FIGURE apply_cycles 2`, probes on both grade netlists at 7.407 ns, 12 runs passed) | r37, `make sim4-135-netlist` |
+| Throughput | 60 cycles a time sample at most | 59.977 cycles, 2.25 million time samples a second at 135 MHz | r35, sign-off's bench |
+| Outlines | release 1.0.1's | 1201.92 x 1296.96 um and 2608.32 x 2646.00 um; partition pins and abstract equal to release 1.0.1's, antenna figures aside | r35, r37 |
+| Static IR drop | 1.5% at each level | partition 0.12%, top 1.25%, supplies ideal at the TopMetal2 pins | r35, r37 |
+| Power at the workload | reported beside release 1.1 | 169.2 mW in all at the typical corner, each partition 40.3 mW, at 135 MHz; release 1.1: 143.5 mW and 34.3 mW at 115 MHz | r35, r37 |
 | Mutants, coverage, DRC, LVS, antennas | as released | `SIGNOFF PASS xpart_135` (30 checks) and `SIGNOFF PASS xeng_135` (31 checks), also with `--release`; the kit's full deck 0 markers at both levels; boundary antennas 0 on the grade top's GDS | r31, r34 |
 | Release 1.0.1's routed DEFs | unchanged | both digests match on a fresh clone, and a changed DEF fails (`make base-check`) | CI, `make signoff` |
 | CI | under 45 minutes | `ci: 18 passed, 0 failed` in 27 minutes (1,648 s) on a clean clone of `bb8ea34`, beside other runs | |
 
-Figures of runs r31 and r34 belong to the grade; release 1.1's stand in the
-table above and in the section below. Runs r16, r17 and r32 hold the records:
-the trial, the grade partition's layouts r17 to r31 and the grade top's r32 to
-r34, each with its failing paths, cause and fix, and the before-and-after
-table against the trial by class.
+Figures of runs r35 and r37 belong to the grade; release 1.1's stand in the
+table above and in the section below. Runs r16, r17, r32 and r35 hold the
+records: the trial, the grade partition's layouts r17 to r31, the grade top's
+r32 to r34, and runs r35 to r37, which closed the skew, each with its failing
+paths, cause and fix, and the before-and-after table against the trial by
+class.
 
 **What the grade changes.** Read nets of the four 512x64 banks stay bare wires
 from the macro to its read register. Each macro's clock leaf hangs a level up
 the partition's tree, and delay buffers in front of the read registers' leaves
-bring each macro's clock at least 0.15 ns ahead of them. The partition's
+bring each macro's clock at least 0.15 ns ahead of them. On the routed layout,
+each macro's clock driver then takes the buffer size that brings its clock
+latest while the lead keeps 0.15 ns and 12 ps more, since the macros' clocks
+are the partition's earliest pins. The top's tree is aimed at the partition's
+insertion by the middle of its sinks' range rather than their mean. The partition's
 budgets come from the edge arrivals measured in run r16, in a table of the
 port budget document beside release 1.0.1's. The flow's estimates use
 sign-off's RC corners with the technology LEF's cut resistances, and the routed
@@ -178,7 +184,7 @@ releases:
 
 | Item | What | Reason |
 |---|---|---|
-| Skew over both levels | 0.601 ns at the slow corner against 0.6 ns (run r34) | the partition's own 0.528 ns is the lead of 0.15 ns and more, one delay stage of 0.09 ns between read registers and 5% of derate early and late on about 1 ns of tree; the derate of the shared path to the partition's clock pin adds 0.072 ns; fifteen partition layouts (runs r17 to r31) and three of the top did not bring it under |
+| Skew over both levels | 0.594 ns at the slow corner against 0.6 ns (run r37), 6 ps in hand | the top's earliest flop stands 2 ps after the partition's earliest pin; the trim's 12 ps margin rests on the offset between the router's extraction and sign-off RC extraction measured on one layout (run r31), and the tree report on sign-off RC extraction judges the leads after it |
 | Global route gate | up to 10 tracks over the adjusted capacity pass where every such gcell edge has free tracks | the grade's partition leaves 3 to 6 at the mouth of band B and the top 1 to 4 at the router's corner; detailed routing ends with no violation at both levels |
 | Partition abstract | equal to release 1.0.1's but for the pins' antenna figures | those come from the grade's own routing inside the partition; pins, sizes and blockages are equal (`scripts/compare_lef.sh`) |
 | Readout hops' edge arrival | not found in the flat timing of the grade | their setup and hold slack are listed, +3.063 ns and +0.569 ns |
