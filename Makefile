@@ -279,11 +279,6 @@ GRADE_FLOW = $(MAKE) -f tools/flow_xeng.mk XENG_GRADE=135 XENG_BUILD=$(CURDIR)/$
     XENG_BASE_OUTLINE=$(CURDIR)/build/xeng/outline/outline.tcl SLOW_RCX_RULES=$(CURDIR)/$(XPART_135)/rcx/rcx_slow.rules \
     $(XPART_135_VIEWS)
 
-# The grade's clock report misses on the skew over both levels alone (run r34, README, Release
-# 1.2); the build goes on past that miss and stops on any other failure or a report cut short
-CLOCK_REPORT_DONE := clock report: slow top done|clock report: slow flat done|clock report: fast top done|clock report: fast flat done
-GRADE_LISTED_MISSES := "skew over both levels"
-
 .PHONY: trial-135 xpart-135 xpart-135-placed xpart-135-checks xeng-135 xeng-135-checks base-check sim4-135-netlist views-135
 
 # Release 1.1's routed layout timed flat at 7.407 ns, both corners and modes, by path class
@@ -311,8 +306,7 @@ xpart-135-checks: xpart-135-placed
 xeng-135: xpart-135 xeng eco-src
 	$(GRADE_FLOW) xeng-synth xeng-outline xeng-place xeng-check xeng-timing xeng-picture \
 	    xeng-cts xeng-grt xeng-route xeng-final
-	$(GRADE_FLOW) XENG_CLOCK_STAGE=6_final XENG_CLOCK_PARASITICS=extracted xeng-clock-report \
-	    || scripts/listed_misses.sh $(XENG_135)/clock/6_final/clock_report.txt "$(CLOCK_REPORT_DONE)" $(GRADE_LISTED_MISSES)
+	$(GRADE_FLOW) XENG_CLOCK_STAGE=6_final XENG_CLOCK_PARASITICS=extracted xeng-clock-report
 	$(GRADE_FLOW) XENG_FLAT_DIR=$(CURDIR)/$(XENG_135)/flat_timing xeng-flat-timing
 
 # The grade partition's abstract against release 1.0.1's; floorplan, equivalence with the patched
