@@ -17,20 +17,20 @@ xeng,timed_endpoints,6763
 xeng,wire_length_um,799422
 xeng_135,bench_array_cells,8
 xeng_135,bench_sample_cycles,59.977
-xeng_135,cell_area_um2,140380
+xeng_135,cell_area_um2,142320
 xeng_135,core_area_um2,6.87936e+06
 xeng_135,die_area_um2,6.90161e+06
 xeng_135,excepted_endpoints,590
 xeng_135,exceptions,16
-xeng_135,hold_slack_ns,0.06054
+xeng_135,hold_slack_ns,0.084695
 xeng_135,max_delays_ns,7.4
 xeng_135,period_ns,7.407
-xeng_135,power_mw,168.395
+xeng_135,power_mw,169.153
 xeng_135,sample_period_ratio,0.999617
-xeng_135,setup_slack_ns,0.158901
+xeng_135,setup_slack_ns,0.27661
 xeng_135,synth_cells,5929
 xeng_135,timed_endpoints,6923
-xeng_135,wire_length_um,817195
+xeng_135,wire_length_um,807442
 xeng_eco,bench_array_cells,8
 xeng_eco,bench_sample_cycles,59.977
 xeng_eco,cell_area_um2,144058
@@ -63,15 +63,15 @@ xpart,timed_endpoints,20955
 xpart,wire_length_um,1.4996e+06
 xpart_135,bench_array_cells,8
 xpart_135,bench_sample_cycles,59.977
-xpart_135,cell_area_um2,507617
+xpart_135,cell_area_um2,507622
 xpart_135,core_area_um2,1.5344e+06
 xpart_135,die_area_um2,1.55884e+06
 xpart_135,excepted_endpoints,0
 xpart_135,exceptions,5
-xpart_135,hold_slack_ns,0.082686
+xpart_135,hold_slack_ns,0.073307
 xpart_135,period_ns,7.407
-xpart_135,power_mw,40.3381
-xpart_135,setup_slack_ns,0.263732
+xpart_135,power_mw,40.3407
+xpart_135,setup_slack_ns,0.255322
 xpart_135,synth_cells,22556
 xpart_135,timed_endpoints,20955
-xpart_135,wire_length_um,1.48071e+06
+xpart_135,wire_length_um,1.48073e+06
