@@ -236,4 +236,5 @@ partition and top (``xpart_135``, ``xeng_135``) on the layouts of runs r31 and
 r34 and again on those of runs r35 and r37, and
 holds the figures that later whole runs are compared with. ``r06_signoff_xpart.txt``, ``r09_clock_and_flat.txt``,
 ``r10_signoff_xeng.txt`` and ``r13_signoff.txt`` are excerpts of the reports
-of those runs.
+of those runs; ``r15_signoff.txt``, ``r34_signoff.txt`` and ``r37_signoff.txt``
+are those of the release runs of releases 1.1 and 1.2 on fresh clones.

@@ -116,11 +116,12 @@ top's tree.
 
 On a fresh clone, `make signoff` gives `SIGNOFF PASS` for all five
 configurations (`xpart` 30 checks, `xeng` 31, `xeng_eco` 32, `xpart_135` 30,
-`xeng_135` 31) with the grade's own checks passing but for the listed skew;
+`xeng_135` 31) with every one of the grade's own checks passing;
 `signoff run --release` gives the same five verdicts; `make views-135` reads
 every grade view back with 0 failed; and `make drc-full` finds 0 markers on
-all five GDS files with the kit's extra rules. The run record
-`runs/r34_signoff.txt` gives the excerpts and says how the runs went.
+all five GDS files with the kit's extra rules (fresh clone of `059dd65`, runs
+r35 and r37). The run record `runs/r37_signoff.txt` gives the excerpts and
+says how the runs went; `runs/r34_signoff.txt` holds those of run r34.
 
 You build it with `make xpart-135` and `make xeng-135`, check it with
 `make xeng-135-checks` and `make sim4-135-netlist`, and write its hand-off
@@ -147,9 +148,9 @@ flat at 7.407 ns, the run that the grade's budgets come from.
 | Outlines | release 1.0.1's | 1201.92 x 1296.96 um and 2608.32 x 2646.00 um; partition pins and abstract equal to release 1.0.1's, antenna figures aside | r35, r37 |
 | Static IR drop | 1.5% at each level | partition 0.12%, top 1.25%, supplies ideal at the TopMetal2 pins | r35, r37 |
 | Power at the workload | reported beside release 1.1 | 169.2 mW in all at the typical corner, each partition 40.3 mW, at 135 MHz; release 1.1: 143.5 mW and 34.3 mW at 115 MHz | r35, r37 |
-| Mutants, coverage, DRC, LVS, antennas | as released | `SIGNOFF PASS xpart_135` (30 checks) and `SIGNOFF PASS xeng_135` (31 checks), also with `--release`; the kit's full deck 0 markers at both levels; boundary antennas 0 on the grade top's GDS | r31, r34 |
+| Mutants, coverage, DRC, LVS, antennas | as released | `SIGNOFF PASS xpart_135` (30 checks) and `SIGNOFF PASS xeng_135` (31 checks), also with `--release`; the kit's full deck 0 markers at both levels; boundary antennas 0 on the grade top's GDS | r35, r37, `059dd65` |
 | Release 1.0.1's routed DEFs | unchanged | both digests match on a fresh clone, and a changed DEF fails (`make base-check`) | CI, `make signoff` |
-| CI | under 45 minutes | `ci: 18 passed, 0 failed` in 27 minutes (1,648 s) on a clean clone of `bb8ea34`, beside other runs | |
+| CI | under 45 minutes | `ci: 18 passed, 0 failed` in 27 minutes (1,607 s) on a clean clone of `9a8d627`, beside the release runs | |
 
 Figures of runs r35 and r37 belong to the grade; release 1.1's stand in the
 table above and in the section below. Runs r16, r17, r32 and r35 hold the
@@ -241,10 +242,10 @@ and 1.0:
 | `make views` | hand-off views of the partition and the ECO'd top in `build/views`, read back against the sign-off runs of `make signoff` | 3 minutes (164 s) after `make signoff` |
 | `make drc-full` | the kit's whole DRC deck on the partition's and both tops' GDS | 34 minutes (2,012 s), 0 markers on all three |
 | `make ci` | what CI runs | 25 minutes (1,505 s), beside the release runs; 26 minutes (1,568 s) with the four-state runs of the patched bench, from commit `9fac93f` |
-| `make signoff`, release 1.2 | all five configurations, the grade's checks and four-state runs | 113 minutes over two calls (run record `r34_signoff.txt`), beside CI |
-| `signoff run --release`, release 1.2 | five configurations side by side at `-j 2` | 27 to 41 minutes, beside `make drc-full` |
-| `make drc-full`, release 1.2 | five GDS files | 49 minutes (2,965 s) |
-| `make views-135` | the grade's hand-off views, read back | 2 minutes (141 s) |
+| `make signoff`, release 1.2 | all five configurations, the grade's checks and four-state runs | 125 minutes at `SIGNOFF_CORES=6` (run record `r37_signoff.txt`), beside CI and later the first release runs |
+| `signoff run --release`, release 1.2 | five configurations, two or three side by side at `-j 2` and `-j 3` | 20 to 42 minutes each, beside `make drc-full` |
+| `make drc-full`, release 1.2 | five GDS files | 53 minutes (3,193 s) |
+| `make views-135` | the grade's hand-off views, read back | 3 minutes (150 s) |
 
 ## Release 1.0.1
 
