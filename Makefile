@@ -8,7 +8,7 @@ OUT := build/checks
 ECO := build/eco
 SIGNOFF_CORES ?= 8
 
-.PHONY: eco-src eco-bench eco-mutants eco-sim4 eco-sim4-netlist eco eco-checks
+.PHONY: eco-src lp-src side-by-side eco-bench eco-mutants eco-sim4 eco-sim4-netlist eco eco-checks
 .PHONY: help ci model bench mutants sim4 dft xpart xeng layout equiv early check signoff drc-full views pictures clean sim4-netlist
 
 help:
@@ -25,6 +25,7 @@ help:
 	@echo "make dft       scan flush through all 20 chains and reset from an unknown state, with their bad-input runs"
 	@echo "make eco-bench, eco-mutants  lock, design, bench, coverage and mutants of the release 1.1 patched top"
 	@echo "make eco-sim4, eco-sim4-netlist  the patched bench with its probes in the four-state simulator, RTL and ECO'd netlist"
+	@echo "make side-by-side  release 1.2's RTL and the power-patched RTL under the bench, every output compared, and a bad-input run"
 	@echo "make eco       release 1.1: the input-flag ECO on release 1.0.1's routed top, with its clock report and flat timing"
 	@echo "make eco-checks  floorplan, equivalence, H-tree, frozen, scan flush and reset checks of the ECO'd top"
 	@echo "make views     hand-off views of the partition and the ECO'd top in build/views"
@@ -201,6 +202,22 @@ eco-src:
 	cp -r rtl tb model tests $(ECO)/src/
 	patch -d $(ECO)/src -p1 --no-backup-if-mismatch --quiet < eco/flags.patch
 	@echo "eco-src: patched copy in $(ECO)/src"
+
+# Release 1.3 sources: release 1.1's patched copy with the power patch applied on top
+LP := build/lp
+lp-src: eco-src
+	rm -rf $(LP)/src
+	mkdir -p $(LP)
+	cp -r $(ECO)/src $(LP)/src
+	patch -d $(LP)/src -p1 --no-backup-if-mismatch --quiet < eco/low_power.patch
+	@echo "lp-src: power-patched copy in $(LP)/src"
+
+# Release 1.2's RTL and the power-patched RTL side by side under the top's bench, every output
+# port compared each cycle, then a copy whose readout gate leaves out the upstream beats, which
+# must fail
+side-by-side: lp-src
+	tools/side_by_side.sh
+	OUT=build/side_by_side_bad tools/side_by_side.sh --expect-fail compare/bad_readout_gate.patch
 
 eco-bench: eco-src
 	mkdir -p $(OUT)

@@ -1,0 +1,94 @@
+{
+  "top": "xpart",
+  "files": [
+    "build/lp/src/rtl/xpart_skid.sv",
+    "build/lp/src/rtl/xpart_clock_gate.sv",
+    "build/lp/src/rtl/xpart_sram.sv",
+    "build/lp/src/rtl/xpart_in_fifo.sv",
+    "build/lp/src/rtl/xpart_phase_sets.sv",
+    "build/lp/src/rtl/xpart_ramp.sv",
+    "build/lp/src/rtl/xpart_sine.sv",
+    "build/lp/src/rtl/xpart_rotator.sv",
+    "build/lp/src/rtl/xpart_writer.sv",
+    "build/lp/src/rtl/xpart_reader.sv",
+    "build/lp/src/rtl/xpart_mac_cell.sv",
+    "build/lp/src/rtl/xpart_array.sv",
+    "build/lp/src/rtl/xpart_accumulator.sv",
+    "build/lp/src/rtl/xpart_readout.sv",
+    "build/lp/src/rtl/xpart.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.407,
+      "target_ns": 7.407
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "xeng_tb",
+    "files": [
+      "build/lp/src/rtl/xeng_sync.sv",
+      "build/lp/src/rtl/xeng_reset_sync.sv",
+      "build/lp/src/rtl/xeng_coef_sram.sv",
+      "build/lp/src/rtl/xeng_ahb.sv",
+      "build/lp/src/rtl/xeng_coef_bridge.sv",
+      "build/lp/src/rtl/xeng_coef_port.sv",
+      "build/lp/src/rtl/xeng_multiplier.sv",
+      "build/lp/src/rtl/xeng_evaluator.sv",
+      "build/lp/src/rtl/xeng_control.sv",
+      "build/lp/src/rtl/xeng_router.sv",
+      "build/lp/src/rtl/xeng_collector.sv",
+      "build/lp/src/rtl/xeng.sv",
+      "build/lp/src/tb/xeng_tb_pkg.sv",
+      "build/lp/src/tb/xeng_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/lp/src/tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +period_ns=7.407",
+      "+test=phase_step +period_ns=7.407",
+      "+test=first_frame +period_ns=7.407",
+      "+test=pause_sweep +period_ns=7.407",
+      "+test=stall +period_ns=7.407",
+      "+test=backpressure +period_ns=7.407",
+      "+test=ahb +period_ns=7.407",
+      "+test=reset_first +period_ns=7.407",
+      "+test=reset_traffic +period_ns=7.407",
+      "+test=coef_reset +period_ns=7.407",
+      "+test=model_case +cases=build/lp/src/tests/cases +period_ns=7.407",
+      "+test=flag_register,flag_patterns,flag_restart,flag_race +period_ns=7.407"
+    ],
+    "instance": "dut.u_part3"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/xeng_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/xpart/config.mk",
+    "sdc": [
+      "constraints/xpart_135.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Design and implementation of a systolic array to solve the Algebraic Path Problem (thesis, Rochester Institute of Technology, 1990)"
+    ]
+  }
+}

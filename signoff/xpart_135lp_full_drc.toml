@@ -1,0 +1,6 @@
+# Low-power grade partition sign-off with the kit's full DRC deck
+include = ["signoff/xpart_135lp.toml"]
+
+# The kit's extra rules, set on explicitly
+[decks]
+extra_rules = true
