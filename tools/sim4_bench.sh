@@ -15,8 +15,8 @@ design=${SIM4_DESIGN:-designs/xeng.json}
 sources=${SIM4_SOURCES:-.}
 xeng_netlist=${SIM4_XENG_NETLIST:-build/xeng/orfs/results/ihp-sg13g2/xeng/base/6_final.v}
 case $view in
-  rtl) out=${SIM4_OUT:-build/poppy} ;;
-  netlist) out=${SIM4_OUT:-build/poppy_netlist} ;;
+  rtl) out=${SIM4_OUT:-build/sim4} ;;
+  netlist) out=${SIM4_OUT:-build/sim4_netlist} ;;
   *) echo "four-state: unknown view $view"; exit 1 ;;
 esac
 mkdir -p "$out"
