@@ -224,10 +224,10 @@ eco-bench: eco-src
 	signoff run signoff/xeng_eco.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(OUT)/xeng_eco_bench
 
 eco-sim4: eco-src
-	SIM4_DESIGN=designs/xeng_eco.json SIM4_SOURCES=$(ECO)/src SIM4_OUT=$(ECO)/poppy tools/sim4_bench.sh 1 rtl
+	SIM4_DESIGN=designs/xeng_eco.json SIM4_SOURCES=$(ECO)/src SIM4_OUT=$(ECO)/sim4 tools/sim4_bench.sh 1 rtl
 
 eco-sim4-netlist: eco
-	SIM4_DESIGN=designs/xeng_eco.json SIM4_SOURCES=$(ECO)/src SIM4_OUT=$(ECO)/poppy_netlist \
+	SIM4_DESIGN=designs/xeng_eco.json SIM4_SOURCES=$(ECO)/src SIM4_OUT=$(ECO)/sim4_netlist \
 	    SIM4_XENG_NETLIST=$(ECO)/orfs/results/ihp-sg13g2/xeng/eco/6_final.v tools/sim4_bench.sh 1 netlist
 
 eco-mutants: eco-src
