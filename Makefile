@@ -32,6 +32,7 @@ help:
 	@echo "make signoff   whole sign-off of all five configurations, the base digests and boundary antennas (outside CI)"
 	@echo "make drc-full  the kit's DRC with its extra rules on the existing GDS files (outside CI)"
 	@echo "make base-check  release 1.0.1's routed DEFs of both levels against their recorded digests"
+	@echo "make base-check-135  release 1.2's routed DEFs of both levels against their recorded digests"
 	@echo "make trial-135  release 1.1's layout timed flat at 7.407 ns, by path class"
 	@echo "make xpart-135-checks  grade partition placed, its floorplan check, early sign-off and equivalence"
 	@echo "make xpart-135, xeng-135  release 1.2, the 135 MHz grade, to GDS at both levels"
@@ -296,7 +297,7 @@ GRADE_FLOW = $(MAKE) -f tools/flow_xeng.mk XENG_GRADE=135 XENG_BUILD=$(CURDIR)/$
     XENG_BASE_OUTLINE=$(CURDIR)/build/xeng/outline/outline.tcl SLOW_RCX_RULES=$(CURDIR)/$(XPART_135)/rcx/rcx_slow.rules \
     $(XPART_135_VIEWS)
 
-.PHONY: trial-135 xpart-135 xpart-135-placed xpart-135-checks xeng-135 xeng-135-checks base-check sim4-135-netlist views-135
+.PHONY: trial-135 xpart-135 xpart-135-placed xpart-135-checks xeng-135 xeng-135-checks base-check base-check-135 sim4-135-netlist views-135
 
 # Release 1.1's routed layout timed flat at 7.407 ns, both corners and modes, by path class
 trial-135: eco
@@ -352,6 +353,18 @@ base-check: layout
 	sed '0,/^COMPONENTS /s//COMPONENTS  /' build/xpart/final/xpart.def > build/checks/base_check/xpart.def
 	! scripts/check_base_defs.sh signoff/release_1_0_1_defs.sha256 xpart=build/checks/base_check/xpart.def
 	@echo "base-check: a changed partition DEF fails the check, as it must"
+
+# Routed DEFs of release 1.2, both grade levels, against the digests recorded from its release
+# build, so that a change to the grade's shared scripts can't move it unseen; then a copy of the
+# grade top's DEF with one line changed, which must fail
+base-check-135: xeng-135
+	BASE_RELEASE="release 1.2" scripts/check_base_defs.sh signoff/release_1_2_defs.sha256 \
+	    xpart_135=$(XPART_135)/final/xpart.def xeng_135=$(XENG_135)/final/xeng.def
+	mkdir -p build/checks/base_check_135
+	sed '0,/^COMPONENTS /s//COMPONENTS  /' $(XENG_135)/final/xeng.def > build/checks/base_check_135/xeng.def
+	! BASE_RELEASE="release 1.2" scripts/check_base_defs.sh signoff/release_1_2_defs.sha256 \
+	    xeng_135=build/checks/base_check_135/xeng.def
+	@echo "base-check-135: a changed grade top DEF fails the check, as it must"
 
 clean:
 	rm -rf build/xpart build/xeng $(OUT)

@@ -1,10 +1,12 @@
 #!/bin/bash
-# Release 1.0.1 routed DEFs against their recorded digests
+# Routed DEFs of a release against their recorded digests
 # Usage: check_base_defs.sh DIGESTS LEVEL=DEF...
+# BASE_RELEASE names the release in the messages (release 1.0.1 unless set).
 set -uo pipefail
 digests=$1
 shift
 failed=0
+release=${BASE_RELEASE:-release 1.0.1}
 for pair in "$@"; do
     level=${pair%%=*}
     def=${pair#*=}
@@ -20,9 +22,9 @@ for pair in "$@"; do
         continue
     fi
     if [ "$digest" = "$recorded" ]; then
-        echo "PASS  $level: $def is release 1.0.1's ($digest)"
+        echo "PASS  $level: $def is $release's ($digest)"
     else
-        echo "FAIL  $level: $def has digest $digest, release 1.0.1's is $recorded"
+        echo "FAIL  $level: $def has digest $digest, $release's is $recorded"
         failed=1
     fi
 done
