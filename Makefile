@@ -8,7 +8,7 @@ OUT := build/checks
 ECO := build/eco
 SIGNOFF_CORES ?= 8
 
-.PHONY: eco-src lp-src side-by-side eco-bench eco-mutants eco-sim4 eco-sim4-netlist eco eco-checks
+.PHONY: eco-src lp-src side-by-side reset-reach eco-bench eco-mutants eco-sim4 eco-sim4-netlist eco eco-checks
 .PHONY: help ci model bench mutants sim4 dft xpart xeng layout equiv early check signoff drc-full views pictures clean sim4-netlist
 
 help:
@@ -26,6 +26,7 @@ help:
 	@echo "make eco-bench, eco-mutants  lock, design, bench, coverage and mutants of the release 1.1 patched top"
 	@echo "make eco-sim4, eco-sim4-netlist  the patched bench with its probes in the four-state simulator, RTL and ECO'd netlist"
 	@echo "make side-by-side  release 1.2's RTL and the power-patched RTL under the bench, every output compared, and a bad-input run"
+	@echo "make reset-reach  gated registers without reset that reach a control output, each listed, with a bad-input run"
 	@echo "make eco       release 1.1: the input-flag ECO on release 1.0.1's routed top, with its clock report and flat timing"
 	@echo "make eco-checks  floorplan, equivalence, H-tree, frozen, scan flush and reset checks of the ECO'd top"
 	@echo "make views     hand-off views of the partition and the ECO'd top in build/views"
@@ -219,6 +220,23 @@ lp-src: eco-src
 side-by-side: lp-src
 	tools/side_by_side.sh
 	OUT=build/side_by_side_bad tools/side_by_side.sh --expect-fail compare/bad_readout_gate.patch
+
+# Gated registers without reset that reach a control output, at both levels of the power-patched
+# RTL, each listed with its reason; then a copy whose output skid has lost its reset, which must fail
+PART_CONTROL := smp_ready sts_set sts_idle rdi_ready rdo_valid rdo_last
+TOP_CONTROL := in_ready vis_valid vis_last hreadyout hresp
+reset-reach: lp-src
+	scripts/reset_reach.py --top xpart --outputs $(PART_CONTROL) --allow compare/reset_allow.txt \
+	    --work $(LP)/reset_reach/xpart $(sort $(wildcard $(LP)/src/rtl/xpart*.sv))
+	scripts/reset_reach.py --top xeng --outputs $(TOP_CONTROL) --allow compare/reset_allow.txt \
+	    --work $(LP)/reset_reach/xeng $(sort $(wildcard $(LP)/src/rtl/*.sv))
+	rm -rf $(LP)/reset_reach/bad_src
+	cp -r $(LP)/src $(LP)/reset_reach/bad_src
+	patch -d $(LP)/reset_reach/bad_src -p1 --no-backup-if-mismatch --quiet < compare/bad_output_reset.patch
+	! scripts/reset_reach.py --top xpart --outputs $(PART_CONTROL) --allow compare/reset_allow.txt \
+	    --work $(LP)/reset_reach/bad $(LP)/reset_reach/bad_src/rtl/xpart*.sv > $(LP)/reset_reach/bad.log
+	grep '^rdo_last .*NOT LISTED' $(LP)/reset_reach/bad.log
+	@echo "reset-reach: an output skid without reset fails the check, as it must"
 
 eco-bench: eco-src
 	mkdir -p $(OUT)

@@ -149,17 +149,12 @@ diff -ruN a/rtl/xeng_router.sv b/rtl/xeng_router.sv
  
      // Sample input
      input  logic        in_valid,
-@@ -113,13 +114,30 @@
+@@ -113,13 +114,35 @@
          end
      end
  
 -    always_ff @(posedge clk) begin
 -        if (port_move) begin
--            port_word <= port_spare_valid ? port_spare : incoming;
--        end
--        if (accept && !port_move) begin
--            port_spare <= incoming;
--        end
 +    // Word registers load only when a word moves in
 +    logic port_word_clk;
 +    logic port_spare_clk;
@@ -178,8 +173,16 @@ diff -ruN a/rtl/xeng_router.sv b/rtl/xeng_router.sv
 +        .gated_clk (port_spare_clk)
 +    );
 +
-+    always_ff @(posedge port_word_clk) begin
-+        port_word <= port_spare_valid ? port_spare : incoming;
++    // The port word reaches smp_valid, and loads only with a word, so it has a reset
++    always_ff @(posedge port_word_clk or negedge rst_n) begin
++        if (!rst_n) begin
++            port_word <= '0;
++        end else begin
+             port_word <= port_spare_valid ? port_spare : incoming;
+         end
+-        if (accept && !port_move) begin
+-            port_spare <= incoming;
+-        end
 +    end
 +
 +    always_ff @(posedge port_spare_clk) begin
@@ -187,7 +190,7 @@ diff -ruN a/rtl/xeng_router.sv b/rtl/xeng_router.sv
      end
  
      // Router stage and skid
-@@ -159,16 +177,33 @@
+@@ -159,16 +182,33 @@
          end
      end
  
