@@ -290,3 +290,69 @@ G1 to G4 give its cases.
      - The grade synthesizes and lays out the patched top afresh, so the mask
        is placed and repaired with the rest.
      - run r16's top and edge classes; the grade's flat timing (run r33).
+
+The low-power 135 MHz grade
+---------------------------
+
+The plan for release 1.3, a third implementation of release 1.1's function at
+7.407 ns that draws at most release 1.1's power, was reviewed with the power
+figures worked again at 135 MHz. Rows L1 to L4 give its cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - With the whole readout gated from the partition's own drain state,
+       ``rdi_ready`` holds its last value with the gate off, so ``u_part2``
+       and ``u_part3`` take upstream beats that are never queued, about four
+       a frame, and the first frame's beats come out later than in release
+       1.2.
+     - high
+     - The receiving side's ready, count and pointer registers stay on the
+       free-running clock. Queue entries load only on their own write, and
+       the output stage is gated from its own valid state and the valid
+       word in front of it.
+     - ``make side-by-side``: release 1.2's RTL and the power-patched RTL
+       under the top's bench, every output compared each cycle, in CI, and
+       its run on a readout gated from its drain state, which fails; the
+       locked bench on the patched RTL and the grade's netlists.
+   * - L2
+     - ``rdo_last`` comes from the output skid, which has no reset and is
+       known after reset only because it loads every idle cycle. Gated, it
+       stays unknown until the first drain, and the collector copies it into
+       ``vis_last`` while ``vis_valid`` is low.
+     - medium
+     - The output skid's word register has a reset, and so has the router's
+       port word, which loaded every idle cycle too. Every other gated
+       register without reset that reaches a control output loads only with
+       its word, as in release 1.2, and is listed with its reason.
+     - ``make reset-reach`` and its run on a skid without reset, which
+       fails; the four-state reset check and the four-state runs with probes
+       on the patched RTL and on the grade's netlists.
+   * - L3
+     - At the plan's figure of 1.2 to 2 uW for a gated flop, the listed
+       measures save 3.0 to 4.1 mW a partition against 6.3 mW needed, and the
+       top has no measure for its 0.5 mW.
+     - medium
+     - A flop draws about 5.6 uW on the free-running clock at 135 MHz and in
+       proportion to its gate's duty behind one. The measures are listed
+       with their savings at measured duty before any RTL change: 9.5 mW a
+       partition and 2.8 mW in the top (run r38).
+     - run r38's record; the power goals of both locked limits at sign-off.
+   * - L4
+     - Sign-off measures one partition instance, ``dut.u_part0``, and counts
+       it four times. Once the readout is gated, ``u_part3`` works about four
+       times as long as ``u_part0``, so a partition passed at 34.0 mW would
+       draw more in the chip.
+     - medium
+     - The low-power grade's partition is measured on ``u_part3``, which
+       forwards three upstream frames, and the record gives the other three
+       instances' figures beside it.
+     - the partition's power at sign-off on ``u_part3``;
+       ``scripts/power_instances.sh`` for all four instances.
