@@ -126,6 +126,63 @@ the reset check from an unknown state run on the grade's final netlists in
 ``make xeng-135-checks``; the scan flush bench holds release 1.1's chain
 lengths, which the grade's top keeps.
 
+Release 1.3, the low-power 135 MHz grade
+----------------------------------------
+
+Release 1.3 changes the RTL for power only, in ``eco/low_power.patch``, which
+``make lp-src`` applies to a copy of release 1.1's patched sources in
+``build/lp/src``. The bench, cases and models stay as locked for release 1.2,
+and the grade's design descriptions run every entry at 7.407 ns. The
+partition's description names ``dut.u_part3`` as its instance, so sign-off's
+power workload reads the partition that forwards three upstream frames.
+
+Three checks of the project's own stand beside the bench:
+
+* ``make side-by-side`` compiles release 1.2's RTL and the patched RTL into one
+  top, with every module renamed in each copy, and runs all twelve bench
+  entries on it. The top's outputs come from the patched copy, and every output
+  port of both copies is compared at each edge of its clock with four-state
+  equality. ``vis_data`` and ``vis_last`` are compared only on beats, where
+  ``vis_valid`` is high, because the gated output stage holds its last word
+  while idle where release 1.2 keeps loading the idle queue head. A copy whose
+  upstream FIFO is clocked from the partition's own drain state
+  (``compare/bad_readout_gate.patch``) must fail, and does in 10 of the 12
+  runs.
+* ``make reset-reach`` lists every register without reset that reaches a
+  control output of either level, and fails on a gated one that
+  ``compare/reset_allow.txt`` does not list with its reason. A copy whose
+  output skid has lost its reset (``compare/bad_output_reset.patch``) must
+  fail on ``rdo_last``, and does.
+* ``make lp-sim4`` runs the bench with its probes on the patched RTL in the
+  four-state simulator, with one run from a random start state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (release 1.3)
+     - Result
+     - Run
+   * - side-by-side with release 1.2's RTL
+     - 12 runs, 0 mismatches; the bad readout gate caught in 10 runs
+     - ``make side-by-side``
+   * - gated registers without reset at control outputs
+     - partition 16 and top 58 registers without reset reach a control
+       output; every gated one listed, the skid without reset caught
+     - ``make reset-reach``
+   * - bench and coverage, top
+     - 16 of 16 items; 99.6% of lines and 98.7% of branches
+     - sign-off 1.6d, ``xeng_135lp``
+   * - bench and coverage, partition through the top
+     - 15 of 15 items; 100% of lines and 98.9% of branches
+     - sign-off 1.6d, ``xpart_135lp``
+   * - mutants
+     - partition and top each 29 of 30 and 20 of 20 in control logic
+       caught; both survivors are in the new clock gates (see Weaknesses)
+     - sign-off 1.6d
+   * - four-state runs with probes, patched RTL
+     - 13 passed, 0 failed, ``FIGURE apply_cycles 2``
+     - ``make lp-sim4``
+
 Release 1.1 bench
 -----------------
 
@@ -369,3 +426,18 @@ Weaknesses
 * The reset check from an unknown state sees only registers whose unknown
   value lasts: a lost reset on a register that idle clocking makes known,
   such as the ``vis_valid`` flop, goes unseen.
+* Release 1.3. Two mutants in the new clock gates survive, because a gate that
+  opens more often or earlier than it must changes power, not function.
+  In the top's run, ``test_mode`` stuck at 1 at the phase load gate of
+  ``u_part2`` keeps that gate open, and the load registers take each
+  ``ph_data`` word whether valid or not. In the partition's run, the array
+  clock inverted at one cell's result gate loads that result half a cycle
+  early, and the result holds until the accumulator reads it. The locked bench reads ports only. A test of the
+  gates' activity would catch both and waits for the bench's lock to be
+  lifted.
+* Release 1.3. The side-by-side run compares the visibility payload only on
+  beats, so a change to ``vis_data`` or ``vis_last`` while ``vis_valid`` is
+  low goes unseen, as the interface specification leaves them undefined
+  there. It samples at clock edges only, and the bench holds ``test_mode``
+  and ``scan_en`` low, so the gates' test inputs are exercised by the scan
+  flush alone.

@@ -40,7 +40,7 @@ def read_groups(path):
             fail(f"unexpected header in {path}")
         for line in table:
             name, cell, kind, group, sinks = line.rstrip("\n").split("\t")
-            rows[name.replace("\\", "")] = (cell, kind, group, int(sinks))
+            rows[name.replace("\\", "")] = (cell, kind, group.replace("\\", ""), int(sinks))
     return rows
 
 
