@@ -132,9 +132,10 @@ $(BUILD)/place/timing_%.rpt: $(ORFS_RESULTS)/3_place.odb $(ROOT)/flow/xpart/timi
 	mkdir -p $(dir $@)
 	ODB_FILE=$< SDC_FILES="$(SDC_FILES)" $(LAYOUT) $(ROOT)/flow/xpart/timing.tcl 2>&1 | tee $@
 
-# Floorplan and scan check
+# Floorplan and scan check, against a grade's own targets where it names them
+XPART_CHECK_TARGETS ?= $(ROOT)/flow/xpart/check_targets.tcl
 check: $(PLACED_DEF) $(FLOORPLAN_DEF)
-	CHECK_TARGETS=$(ROOT)/flow/xpart/check_targets.tcl XPART_CONFIG=$(ROOT)/flow/xpart/config.mk \
+	CHECK_TARGETS=$(XPART_CHECK_TARGETS) XPART_CONFIG=$(ROOT)/flow/xpart/config.mk \
 	    PLACED_DEF=$(PLACED_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
 	    $(CHECKER) $(ROOT)/scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/place/check_floorplan.rpt
 

@@ -121,3 +121,8 @@ if {[info exists ::env(SRAM_LEAD_MIN)]} {
         exit 1
     }
 }
+
+# Further reports of a grade, where it names them
+if {[info exists ::env(TREE_REPORT_EXTRA_TCL)]} {
+    source $::env(TREE_REPORT_EXTRA_TCL)
+}

@@ -1,0 +1,25 @@
+# Partition layout settings of the low-power 135 MHz grade
+
+include $(XPART_FLOW)/config_135.mk
+
+# Release 1.0.1's outline, with the grade's write registers in their bands
+export XPART_BASE_OUTLINE := $(dir $(XPART_OUTLINE_MK))outline.tcl
+export XPART_OUTLINE := $(XPART_FLOW)/outline_135lp.tcl
+
+# Read data select gates in the SRAM port bands
+export MACRO_PLACEMENT_TCL = $(XPART_FLOW)/macro_place_135lp.tcl
+
+# Clock tree from buffers and inverters. Without the list the tree builder kept to buffers
+# alone, with buf_4 and buf_8 leaves in the gated groups, where inverters draw a third of
+# the power.
+export CTS_TREE_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
+    sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) -repair_clock_nets \
+    -buf_list {$(CTS_TREE_CELLS)} $(CTS_SKEW_ARGS)
+
+# SRAM read registers on leaves of their own under a root on each macro's clock net. The root
+# alone gave leads of 0.19 ns on the estimates and 0.20 to 0.21 ns on sign-off's extraction,
+# so delay cells go in front of it only where a macro falls short.
+export POST_CTS_TCL = $(XPART_FLOW)/cts_repair_135lp.tcl
+export SRAM_READ_LEAF_CELL = sg13g2_buf_4
+export SRAM_READ_DELAY_CELL = sg13g2_buf_2
