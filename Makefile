@@ -8,7 +8,7 @@ OUT := build/checks
 ECO := build/eco
 SIGNOFF_CORES ?= 8
 
-.PHONY: eco-src lp-src side-by-side reset-reach eco-bench eco-mutants eco-sim4 eco-sim4-netlist eco eco-checks
+.PHONY: eco-src lp-src side-by-side reset-reach lp-sim4 eco-bench eco-mutants eco-sim4 eco-sim4-netlist eco eco-checks
 .PHONY: help ci model bench mutants sim4 dft xpart xeng layout equiv early check signoff drc-full views pictures clean sim4-netlist
 
 help:
@@ -27,6 +27,9 @@ help:
 	@echo "make eco-sim4, eco-sim4-netlist  the patched bench with its probes in the four-state simulator, RTL and ECO'd netlist"
 	@echo "make side-by-side  release 1.2's RTL and the power-patched RTL under the bench, every output compared, and a bad-input run"
 	@echo "make reset-reach  gated registers without reset that reach a control output, each listed, with a bad-input run"
+	@echo "make lp-sim4   the bench with its probes on the power-patched RTL in the four-state simulator"
+	@echo "make xpart-135lp-checks  low-power partition placed, its floorplan check, early sign-off and equivalence"
+	@echo "make xpart-135lp  release 1.3's partition to GDS with its views and tree reports"
 	@echo "make eco       release 1.1: the input-flag ECO on release 1.0.1's routed top, with its clock report and flat timing"
 	@echo "make eco-checks  floorplan, equivalence, H-tree, frozen, scan flush and reset checks of the ECO'd top"
 	@echo "make views     hand-off views of the partition and the ECO'd top in build/views"
@@ -93,7 +96,7 @@ dft: layout
 	$(MAKE) -f tools/dft.mk scan-flush reset-x dft-mutants
 
 CI_STEPS := model bench mutants sim4 layout base-check sim4-netlist equiv early check dft eco-bench eco-mutants eco-sim4 eco \
-    eco-sim4-netlist eco-checks xpart-135-checks
+    eco-sim4-netlist eco-checks xpart-135-checks side-by-side reset-reach lp-sim4 xpart-135lp-checks
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
@@ -238,6 +241,10 @@ reset-reach: lp-src
 	grep '^rdo_last .*NOT LISTED' $(LP)/reset_reach/bad.log
 	@echo "reset-reach: an output skid without reset fails the check, as it must"
 
+# The patched bench with its probes on the power-patched RTL in the four-state simulator
+lp-sim4: lp-src
+	SIM4_DESIGN=designs/xeng_135lp.json SIM4_SOURCES=$(LP)/src SIM4_OUT=$(LP)/sim4 tools/sim4_bench.sh 1 rtl
+
 eco-bench: eco-src
 	mkdir -p $(OUT)
 	signoff run signoff/xeng_eco.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(OUT)/xeng_eco_bench
@@ -362,6 +369,30 @@ sim4-135-netlist: eco-src
 	SIM4_DESIGN=designs/xeng_135.json SIM4_SOURCES=$(ECO)/src SIM4_OUT=$(XENG_135)/sim4_netlist \
 	    SIM4_XPART_NETLIST=$(XPART_135_RESULTS)/6_final.v SIM4_XENG_NETLIST=$(XENG_135_RESULTS)/6_final.v \
 	    tools/sim4_bench.sh 1 netlist
+
+# Release 1.3, the low-power 135 MHz grade: release 1.1's function with the power patch, laid out
+# at 7.407 ns in release 1.0.1's outlines, pins and H-tree
+XPART_135LP := build/xpart_135lp
+XENG_135LP := build/xeng_135lp
+XPART_135LP_RESULTS := $(XPART_135LP)/orfs/results/ihp-sg13g2/xpart/base
+XENG_135LP_RESULTS := $(XENG_135LP)/orfs/results/ihp-sg13g2/xeng/base
+
+.PHONY: xpart-135lp xpart-135lp-placed xpart-135lp-checks
+
+# Low-power partition through placement, then to GDS with its views and tree reports
+xpart-135lp-placed: xpart lp-src
+	$(MAKE) -f flow/xpart/Makefile XPART_GRADE=135lp synth outline place def layout_check timing
+
+xpart-135lp: xpart lp-src
+	$(MAKE) -f flow/xpart/Makefile XPART_GRADE=135lp all tree_reports
+
+# Low-power partition's floorplan check, early sign-off and equivalence on the placed database
+xpart-135lp-checks: xpart-135lp-placed
+	$(MAKE) -f flow/xpart/Makefile XPART_GRADE=135lp check
+	mkdir -p $(OUT)
+	signoff run signoff/xpart_135lp.toml --early $(XPART_135LP)/place/xpart_placed.def --out $(OUT)/xpart_135lp_early
+	$(MAKE) -f tools/equiv.mk xpart-equiv XPART_EQUIV_ODB=$(CURDIR)/$(XPART_135LP_RESULTS)/3_place.odb \
+	    XPART_EQUIV_DIR=$(CURDIR)/$(XPART_135LP)/equiv XPART_RTL="$(abspath $(sort $(wildcard $(LP)/src/rtl/xpart*.sv)))"
 
 # Routed DEFs of release 1.0.1, both levels, against the digests recorded from its release build,
 # then the same check on a copy of the partition's DEF with one line changed, which must fail
