@@ -34,6 +34,8 @@ XENG_GRADE ?=
 XENG_BASE_OUTLINE ?=
 SLOW_RCX_RULES ?=
 SRAM_LEAD_MIN ?=
+SKEW_MAX ?=
+CLOCK_GATE_CELLS ?=
 
 .PHONY: xeng-synth xeng-outline xeng-place xeng-def xeng-check xeng-check-floorplan xeng-timing xeng-picture xeng-clean \
     xeng-cts xeng-grt xeng-route xeng-final xeng-rc xeng-clock-report xeng-flat-timing xeng-views views-check
@@ -148,7 +150,7 @@ xeng-clock-report:
 	    for level in top flat; do \
 	        PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(XENG_RESULTS) STAGE=$(XENG_CLOCK_STAGE) CORNER=$$corner \
 	        LEVEL=$$level OUT_DIR=$(XENG_CLOCK_DIR) PARASITICS=$(XENG_CLOCK_PARASITICS) XENG_SDC=$(XENG_SDC) \
-	        SRAM_LEAD_MIN=$(SRAM_LEAD_MIN) \
+	        SRAM_LEAD_MIN=$(SRAM_LEAD_MIN) SKEW_MAX=$(SKEW_MAX) \
 	        XENG_FUNC_SDC=$(XENG_FUNC_SDC) \
 	        XPART_LIB=$$lib XPART_NETLIST=$(XPART_RC_DIR)/xpart.v XPART_RC_DIR=$(XPART_RC_DIR) RC_DIR=$(XENG_RC_DIR) \
 	        XENG_CLOCK_TCL=$(abspath flow/xeng/clock_common.tcl) $(LAYOUT) scripts/clock_report.tcl || status=1; \
@@ -166,7 +168,7 @@ xeng-flat-timing:
 	    [ $$mode = shift ] && sdc=$(XENG_SHIFT_SDC); \
 	    log=$(XENG_FLAT_DIR)/flat_$${corner}_$${mode}.log; \
 	    PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner MODE=$$mode IN_DIR=$(XENG_FLAT_IN) SDC_FILES="$$sdc" \
-	        NEW_FLOPS="$(NEW_FLOPS)" NEW_LEAVES="$(NEW_LEAVES)" \
+	        NEW_FLOPS="$(NEW_FLOPS)" NEW_LEAVES="$(NEW_LEAVES)" CLOCK_GATE_CELLS="$(CLOCK_GATE_CELLS)" \
 	        XPART_NETLIST=$(XPART_RC_DIR)/xpart.v XPART_RC_DIR=$(XPART_RC_DIR) \
 	        $(LAYOUT) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 	    grep -E '^(flat timing|FAIL|  |Found)' $$log; \
