@@ -29,11 +29,14 @@ help:
 	@echo "make reset-reach  gated registers without reset that reach a control output, each listed, with a bad-input run"
 	@echo "make lp-sim4   the bench with its probes on the power-patched RTL in the four-state simulator"
 	@echo "make xpart-135lp-checks  low-power partition placed, its floorplan check, early sign-off and equivalence"
-	@echo "make xpart-135lp  release 1.3's partition to GDS with its views and tree reports"
+	@echo "make xpart-135lp, xeng-135lp  release 1.3, the low-power grade, to GDS at both levels"
+	@echo "make xeng-135lp-checks  floorplan, equivalence, H-tree, scan flush and reset checks of the low-power top"
+	@echo "make sim4-135lp-netlist  the patched bench with its probes on both low-power netlists at 7.407 ns"
+	@echo "make views-135lp  hand-off views of the low-power grade in build/views_135lp, read back"
 	@echo "make eco       release 1.1: the input-flag ECO on release 1.0.1's routed top, with its clock report and flat timing"
 	@echo "make eco-checks  floorplan, equivalence, H-tree, frozen, scan flush and reset checks of the ECO'd top"
 	@echo "make views     hand-off views of the partition and the ECO'd top in build/views"
-	@echo "make signoff   whole sign-off of all five configurations, the base digests and boundary antennas (outside CI)"
+	@echo "make signoff   whole sign-off of all seven configurations, the base digests and boundary antennas (outside CI)"
 	@echo "make drc-full  the kit's DRC with its extra rules on the existing GDS files (outside CI)"
 	@echo "make base-check  release 1.0.1's routed DEFs of both levels against their recorded digests"
 	@echo "make base-check-135  release 1.2's routed DEFs of both levels against their recorded digests"
@@ -100,24 +103,28 @@ CI_STEPS := model bench mutants sim4 layout base-check sim4-netlist equiv early 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# Whole sign-off of the five configurations: the partition, the top of release 1.0.1, the ECO'd
-# top of release 1.1, and the grade's partition and top of release 1.2; release 1.0.1's routed
-# DEFs against their digests, and the boundary antenna check of the three tops' GDS
-signoff: layout dft eco-checks base-check xeng-135-checks sim4-135-netlist
+# Whole sign-off of the seven configurations: the partition, the top of release 1.0.1, the ECO'd
+# top of release 1.1, the grade's partition and top of release 1.2 and the low-power grade's of
+# release 1.3; the routed DEFs of releases 1.0.1 and 1.2 against their digests, and the boundary
+# antenna check of the four tops' GDS
+signoff: layout dft eco-checks base-check xeng-135-checks sim4-135-netlist base-check-135 xeng-135lp-checks sim4-135lp-netlist
 	signoff run signoff/xpart.toml -j $(SIGNOFF_CORES) --out build/signoff/xpart
 	signoff run signoff/xeng.toml -j $(SIGNOFF_CORES) --out build/signoff/xeng
 	signoff run signoff/xeng_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/xeng_eco
 	signoff run signoff/xpart_135.toml -j $(SIGNOFF_CORES) --out build/signoff/xpart_135
 	signoff run signoff/xeng_135.toml -j $(SIGNOFF_CORES) --out build/signoff/xeng_135
+	signoff run signoff/xpart_135lp.toml -j $(SIGNOFF_CORES) --out build/signoff/xpart_135lp
+	signoff run signoff/xeng_135lp.toml -j $(SIGNOFF_CORES) --out build/signoff/xeng_135lp
 	scripts/boundary_antenna.sh build/xeng/final/xeng.gds xeng build/antenna
 	scripts/boundary_antenna.sh build/eco/final/xeng.gds xeng build/eco/antenna
 	scripts/boundary_antenna.sh $(XENG_135)/final/xeng.gds xeng $(XENG_135)/antenna
+	scripts/boundary_antenna.sh $(XENG_135LP)/final/xeng.gds xeng $(XENG_135LP)/antenna
 
-# Kit's full DRC deck on the existing GDS files of both partitions and the three tops
+# Kit's full DRC deck on the existing GDS files of the three partitions and the four tops
 # It depends on nothing, so that it checks the layout already built rather than
 # starting the whole flow again. Every configuration runs even when one fails.
 drc-full:
-	status=0; for name in xpart xeng xeng_eco xpart_135 xeng_135; do \
+	status=0; for name in xpart xeng xeng_eco xpart_135 xeng_135 xpart_135lp xeng_135lp; do \
 	    signoff run signoff/$${name}_full_drc.toml --only drc -j 4 --out build/signoff/$${name}_full_drc || status=1; \
 	done; exit $$status
 
@@ -393,6 +400,59 @@ xpart-135lp-checks: xpart-135lp-placed
 	signoff run signoff/xpart_135lp.toml --early $(XPART_135LP)/place/xpart_placed.def --out $(OUT)/xpart_135lp_early
 	$(MAKE) -f tools/equiv.mk xpart-equiv XPART_EQUIV_ODB=$(CURDIR)/$(XPART_135LP_RESULTS)/3_place.odb \
 	    XPART_EQUIV_DIR=$(CURDIR)/$(XPART_135LP)/equiv XPART_RTL="$(abspath $(sort $(wildcard $(LP)/src/rtl/xpart*.sv)))"
+
+# Low-power top over the low-power partition's views. The clock report holds the skew over both
+# levels to 0.575 ns, and flat timing adds a class for the clock gates' enables.
+XPART_135LP_VIEWS := XPART_LEF=$(CURDIR)/$(XPART_135LP)/abstract/xpart.lef \
+    XPART_SLOW_LIB=$(CURDIR)/$(XPART_135LP)/abstract/xpart_slow.lib XPART_FAST_LIB=$(CURDIR)/$(XPART_135LP)/abstract/xpart_fast.lib \
+    XPART_TYP_LIB=$(CURDIR)/$(XPART_135LP)/abstract/xpart_typ.lib XPART_GDS=$(CURDIR)/$(XPART_135LP)/final/xpart.gds \
+    XPART_RC_DIR=$(CURDIR)/$(XPART_135LP)/rc
+GRADE_LP_FLOW = $(MAKE) -f tools/flow_xeng.mk XENG_GRADE=135lp XENG_BUILD=$(CURDIR)/$(XENG_135LP) SRAM_LEAD_MIN=0.15 \
+    SKEW_MAX=0.575 CLOCK_GATE_CELLS=sg13g2_slgcp_1 \
+    XENG_RTL="$(sort $(wildcard $(LP)/src/rtl/xeng*.sv)) $(LP)/src/rtl/xpart_clock_gate.sv" \
+    XENG_SDC=$(CURDIR)/constraints/xeng_135.sdc XENG_SHIFT_SDC=$(CURDIR)/constraints/xeng_135_shift.sdc \
+    XENG_BASE_OUTLINE=$(CURDIR)/build/xeng/outline/outline.tcl SLOW_RCX_RULES=$(CURDIR)/$(XPART_135LP)/rcx/rcx_slow.rules \
+    $(XPART_135LP_VIEWS)
+
+.PHONY: xeng-135lp xeng-135lp-checks sim4-135lp-netlist views-135lp
+
+xeng-135lp: xpart-135lp xeng lp-src
+	$(GRADE_LP_FLOW) xeng-synth xeng-outline xeng-place xeng-check xeng-timing xeng-picture \
+	    xeng-cts xeng-grt xeng-route xeng-final
+	$(GRADE_LP_FLOW) XENG_CLOCK_STAGE=6_final XENG_CLOCK_PARASITICS=extracted xeng-clock-report
+	$(GRADE_LP_FLOW) XENG_FLAT_DIR=$(CURDIR)/$(XENG_135LP)/flat_timing xeng-flat-timing
+
+# The low-power partition's abstract against release 1.0.1's; floorplan, equivalence with the
+# power-patched RTL, H-tree against release 1.0.1's, scan flush and reset on the low-power top.
+# The locked scan flush bench holds release 1.1's chain lengths, so the flush runs a copy with
+# the lengths that both floorplan checks report.
+xeng-135lp-checks: xeng-135lp
+	scripts/compare_lef.sh build/xpart/abstract/xpart.lef $(XPART_135LP)/abstract/xpart.lef $(XPART_135LP)/lef_check
+	$(GRADE_LP_FLOW) XENG_CHECK_DEF=$(CURDIR)/$(XENG_135LP)/final/xeng.def xeng-check-floorplan
+	$(MAKE) -f tools/equiv.mk xeng-equiv XENG_EQUIV_RTL="$(sort $(wildcard $(LP)/src/rtl/xeng*.sv)) $(LP)/src/rtl/xpart_clock_gate.sv" \
+	    XENG_EQUIV_ODB=$(CURDIR)/$(XENG_135LP_RESULTS)/6_final.odb XENG_EQUIV_DIR=$(CURDIR)/$(XENG_135LP)/equiv \
+	    XPART_EQUIV_LIB=$(CURDIR)/$(XPART_135LP)/abstract/xpart_slow.lib
+	$(MAKE) -f tools/eco.mk ECO_BUILD=$(CURDIR)/$(XENG_135LP) XPART_LEF=$(CURDIR)/$(XPART_135LP)/abstract/xpart.lef eco-htree
+	$(MAKE) -f flow/xpart/Makefile XPART_GRADE=135lp check
+	mkdir -p $(XENG_135LP)/dft
+	scripts/scan_flush_bench.py $(LP)/src/tb/scan_flush_tb.sv $(XPART_135LP)/place/check_floorplan.rpt \
+	    $(XENG_135LP)/final/xeng_check.rpt $(XENG_135LP)/dft/scan_flush_tb.sv
+	$(MAKE) -f tools/dft.mk XENG_DFT_ODB=$(CURDIR)/$(XENG_135LP_RESULTS)/6_final.odb XPART_DFT_ODB=$(CURDIR)/$(XPART_135LP_RESULTS)/6_final.odb \
+	    DFT_DIR=$(CURDIR)/$(XENG_135LP)/dft SCAN_BENCH=$(CURDIR)/$(XENG_135LP)/dft/scan_flush_tb.sv scan-flush reset-x
+
+# The patched bench with its probes on both low-power netlists, at 7.407 ns
+sim4-135lp-netlist: lp-src
+	SIM4_DESIGN=designs/xeng_135lp.json SIM4_SOURCES=$(LP)/src SIM4_OUT=$(XENG_135LP)/sim4_netlist \
+	    SIM4_XPART_NETLIST=$(XPART_135LP_RESULTS)/6_final.v SIM4_XENG_NETLIST=$(XENG_135LP_RESULTS)/6_final.v \
+	    tools/sim4_bench.sh 1 netlist
+
+# Hand-off views of release 1.3 in build/views_135lp, read back
+views-135lp:
+	$(MAKE) views VIEWS=build/views_135lp VIEWS_PART=$(XPART_135LP) VIEWS_PART_SDC=constraints/xpart_135.sdc \
+	    VIEWS_PART_PORTS=signoff/xpart_135_ports.toml VIEWS_TOP=$(CURDIR)/$(XENG_135LP) \
+	    VIEWS_TOP_RESULTS=$(XENG_135LP_RESULTS) VIEWS_TOP_SDC=constraints/xeng_135.sdc \
+	    VIEWS_TOP_SHIFT_SDC=constraints/xeng_135_shift.sdc VIEWS_TOP_SIGNOFF=xeng_135lp VIEWS_PART_SIGNOFF=xpart_135lp \
+	    VIEWS_LAYOUT=xeng-135lp VIEWS_NEW=
 
 # Routed DEFs of release 1.0.1, both levels, against the digests recorded from its release build,
 # then the same check on a copy of the partition's DEF with one line changed, which must fail

@@ -132,7 +132,10 @@ if {$level eq "top"} {
     }
     lassign [spread $pins] count early_low - - late_high
     judge "insertion over both levels ($count pins)" $late_high 5.100 ns
-    judge "skew over both levels, derates included" [expr {$late_high - $early_low}] 0.600 ns
+    # A grade may hold the skew to a tighter limit than the specification's 0.6 ns (SKEW_MAX)
+    set skew_max 0.600
+    if {[info exists ::env(SKEW_MAX)] && $::env(SKEW_MAX) ne ""} { set skew_max $::env(SKEW_MAX) }
+    judge "skew over both levels, derates included" [expr {$late_high - $early_low}] $skew_max ns
 
     # SRAM leads over both levels, where a grade sets the least: each 512x64 clock pin's late
     # arrival against the early arrival at its earliest read register. Both share the path to

@@ -318,6 +318,22 @@ foreach {label pattern} $edge_classes {
     }
     print_class $label -through $pins
 }
+
+# Enables of the top's own clock gates, each timed to its gate's clock pin, where a grade
+# names the gate cells (CLOCK_GATE_CELLS)
+if {[info exists ::env(CLOCK_GATE_CELLS)] && $::env(CLOCK_GATE_CELLS) ne ""} {
+    set enables {}
+    foreach cell_name $::env(CLOCK_GATE_CELLS) {
+        foreach gate [get_cells -quiet -filter "ref_name == $cell_name" *] {
+            foreach pin [get_pins -quiet [get_full_name $gate]/GATE] { lappend enables $pin }
+        }
+    }
+    if {[llength $enables] == 0} {
+        fail "class clock_gate_enables: no gate of $::env(CLOCK_GATE_CELLS)"
+    } else {
+        print_class clock_gate_enables -to $enables
+    }
+}
 puts "  classes done"
 
 # The worst path of each class that misses

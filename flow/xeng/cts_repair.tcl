@@ -16,10 +16,22 @@ set target [expr {[mean_arrival $taps slow] + ($inside_early + $inside_late) / 2
 puts [format "htree: partition tree %.3f to %.3f ns at a tap slew of %.3f ns, top aim %.3f ns" \
     $inside_early $inside_late $tap_slew $target]
 
-# Sinks' figure against the aim: their mean arrival, or with TOP_TREE_AIM = middle the middle
-# of their range, early to late, which is what the skew over both levels sees
+# With TOP_TREE_AIM = range, aim at the middle of the partition's pins as flat timing sees them.
+# The partition's view gives its tree without derates, so its early and late insertion take the
+# derates that the taps' own arrivals show.
+if {[info exists ::env(TOP_TREE_AIM)] && $::env(TOP_TREE_AIM) eq "range"} {
+    lassign [clock_arrival [lindex $taps 0] slow] tap_early tap_late
+    set tap_middle [expr {($tap_early + $tap_late) / 2}]
+    set range_early [expr {$tap_early + $inside_early * $tap_early / $tap_middle}]
+    set range_late [expr {$tap_late + $inside_late * $tap_late / $tap_middle}]
+    set target [expr {($range_early + $range_late) / 2}]
+    puts [format "htree: partition pins %.3f to %.3f ns with derates, top aim %.3f ns" $range_early $range_late $target]
+}
+
+# Sinks' figure against the aim: their mean arrival, or with TOP_TREE_AIM = middle or range the
+# middle of their range, early to late, which is what the skew over both levels sees
 proc aim_figure {sinks} {
-    if {![info exists ::env(TOP_TREE_AIM)] || $::env(TOP_TREE_AIM) ne "middle"} {
+    if {![info exists ::env(TOP_TREE_AIM)] || $::env(TOP_TREE_AIM) ni {middle range}} {
         return [mean_arrival $sinks slow]
     }
     set early {}
@@ -58,9 +70,82 @@ proc delay_root {root target} {
         annotate_htree
         set previous $mean
     }
+
+    # With TOP_TREE_AIM = range, size the delay buffer next to the root for the figure nearest
+    # the aim, since a whole buffer's step takes up to 0.05 ns of the margin on either side
+    if {![info exists ::env(TOP_TREE_AIM)] || $::env(TOP_TREE_AIM) ne "range" || $count == 0} return
+    set delay ""
+    foreach iterm [[[[$block findInst $root] findITerm X] getNet] getITerms] {
+        if {[string match ${root}_delay* [[$iterm getInst] getName]]} { set delay [$iterm getInst] }
+    }
+    if {$delay eq ""} return
+    set best ""
+    foreach size {1 2 4 8 16} {
+        $delay swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
+        estimate_parasitics -placement
+        annotate_htree
+        set miss [expr {abs($target - [aim_figure $sinks])}]
+        if {$best eq "" || $miss < [lindex $best 1]} { set best [list $size $miss] }
+    }
+    $delay swapMaster [[ord::get_db] findMaster sg13g2_buf_[lindex $best 0]]
+    estimate_parasitics -placement
+    annotate_htree
+    puts [format "htree: %s, %s sized sg13g2_buf_%d, %.3f ns off the aim" $root [$delay getName] {*}$best]
+}
+
+# With TOP_TREE_AIM = range, delay each clock gate's group by buffers at the gate's clock pin
+# rather than all gates by their root, since the groups' own trees differ by up to 0.4 ns
+proc delay_gates {target} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach gate [$block getInsts] {
+        if {![string match *lgcp* [[$gate getMaster] getName]]} continue
+        set name [$gate getName]
+        set box [$gate getBBox]
+        set sinks [get_pins [tree_sinks $name GCLK]]
+        set previous ""
+        set step 0.0
+        for {set count 0} {$count < 12} {incr count} {
+            set figure [aim_figure $sinks]
+            if {$previous ne ""} { set step [expr {$figure - $previous}] }
+            set short [expr {$target - $figure}]
+            puts [format "htree: %s, %d sinks at a range of %.3f ns, %.3f ns short of the aim, %d delay buffers" \
+                $name [llength $sinks] $figure $short $count]
+            if {$short <= $step / 2 || $short < 0.02} break
+            insert_buffer -load_pins [get_pins $name/CLK] -buffer_cell sg13g2_buf_2 \
+                -location [list [expr {double([$box xMin]) / $dbu - 4.0 * ($count + 1)}] [expr {double([$box yMin]) / $dbu}]] \
+                -buffer_name gate_delay -net_name gate_delayed
+            estimate_parasitics -placement
+            annotate_htree
+            set previous $figure
+        }
+        if {$count == 0} continue
+
+        # Size the buffer at the gate for the figure nearest the aim
+        set delay ""
+        foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set delay [$iterm getInst] }
+        }
+        set best ""
+        foreach size {1 2 4 8} {
+            $delay swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
+            estimate_parasitics -placement
+            annotate_htree
+            set miss [expr {abs($target - [aim_figure $sinks])}]
+            if {$best eq "" || $miss < [lindex $best 1]} { set best [list $size $miss] }
+        }
+        $delay swapMaster [[ord::get_db] findMaster sg13g2_buf_[lindex $best 0]]
+        estimate_parasitics -placement
+        annotate_htree
+        puts [format "htree: %s, %s sized sg13g2_buf_%d, %.3f ns off the aim" $name [$delay getName] {*}$best]
+    }
 }
 delay_root clk_htree_top $target
-delay_root clk_htree_gates $target
+if {[info exists ::env(TOP_TREE_AIM)] && $::env(TOP_TREE_AIM) eq "range"} {
+    delay_gates $target
+} else {
+    delay_root clk_htree_gates $target
+}
 
 # Pull buffers, inverters and tie cells whose loads all stand in a port-register fence into
 # that fence. The tree builder and repair leave them outside, and their nets then crowd the
