@@ -75,3 +75,17 @@ xpart_135,setup_slack_ns,0.255322
 xpart_135,synth_cells,22556
 xpart_135,timed_endpoints,20955
 xpart_135,wire_length_um,1.48073e+06
+xpart_135lp,bench_array_cells,8
+xpart_135lp,bench_sample_cycles,59.977
+xpart_135lp,cell_area_um2,468792
+xpart_135lp,core_area_um2,1.5344e+06
+xpart_135lp,die_area_um2,1.55884e+06
+xpart_135lp,excepted_endpoints,0
+xpart_135lp,exceptions,5
+xpart_135lp,hold_slack_ns,0.109501
+xpart_135lp,period_ns,7.407
+xpart_135lp,power_mw,30.4863
+xpart_135lp,setup_slack_ns,0.36421
+xpart_135lp,synth_cells,19233
+xpart_135lp,timed_endpoints,20282
+xpart_135lp,wire_length_um,1.43699e+06
