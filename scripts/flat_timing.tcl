@@ -241,17 +241,22 @@ proc edge_arrival {direction args} {
     set ends [find_timing_paths -path_delay max {*}$args -group_path_count 1 -sort_by_slack]
     if {[llength $ends] == 0} { return "" }
     set points [get_property [lindex $ends 0] points]
-    set inside [lmap point $points { regexp {^u_part[0-9]+/} [get_full_name [get_property $point pin]] }]
+    # Each point's partition, so that a path from one partition into the next crosses an edge too
+    set inside [lmap point $points {
+        expr {[regexp {^(u_part[0-9]+)/} [get_full_name [get_property $point pin]] -> name] ? $name : ""}
+    }]
     set start [get_property [lindex $ends 0] startpoint]
     set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $start]]/*CLK]
     if {[llength $clock_pin] != 1} { return "" }
     set launch [any_clock_arrival $clock_pin]
     if {$launch eq ""} { return "" }
     set launch [lindex $launch 1]
-    set wanted [string map {into 01 out 10} $direction]
     set found ""
     for {set index 1} {$index < [llength $points]} {incr index} {
-        if {"[lindex $inside $index-1][lindex $inside $index]" eq $wanted} {
+        set before [lindex $inside $index-1]
+        set here [lindex $inside $index]
+        if {$before eq $here} continue
+        if {($direction eq "into" && $here ne "") || ($direction eq "out" && $before ne "")} {
             set found [format %.3f [expr {[get_property [lindex $points $index] arrival] - $launch}]]
         }
     }
