@@ -31,6 +31,22 @@ xeng_135,setup_slack_ns,0.27661
 xeng_135,synth_cells,5929
 xeng_135,timed_endpoints,6923
 xeng_135,wire_length_um,807442
+xeng_135lp,bench_array_cells,8
+xeng_135lp,bench_sample_cycles,59.977
+xeng_135lp,cell_area_um2,138805
+xeng_135lp,core_area_um2,6.87936e+06
+xeng_135lp,die_area_um2,6.90161e+06
+xeng_135lp,excepted_endpoints,590
+xeng_135lp,exceptions,16
+xeng_135lp,hold_slack_ns,0.118395
+xeng_135lp,max_delays_ns,7.4
+xeng_135lp,period_ns,7.407
+xeng_135lp,power_mw,127.456
+xeng_135lp,sample_period_ratio,0.999617
+xeng_135lp,setup_slack_ns,0.615406
+xeng_135lp,synth_cells,5163
+xeng_135lp,timed_endpoints,7009
+xeng_135lp,wire_length_um,815619
 xeng_eco,bench_array_cells,8
 xeng_eco,bench_sample_cycles,59.977
 xeng_eco,cell_area_um2,144058
