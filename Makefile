@@ -304,6 +304,10 @@ pictures:
 	    IMAGE_FILE=$(CURDIR)/runs/xpart_135_routed.png openroad -exit -no_init -threads 4 flow/common/save_picture.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=640 PLATFORM_DIR=$(PLATFORM_DIR) XPART_LEF=$(CURDIR)/$(XPART_135)/abstract/xpart.lef \
 	    DEF_FILE=$(XENG_135)/final/xeng.def IMAGE_FILE=$(CURDIR)/runs/xeng_135_routed.png openroad -exit -no_init -threads 4 flow/xeng/picture.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=640 PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(XPART_135LP)/final/xpart.def \
+	    IMAGE_FILE=$(CURDIR)/runs/xpart_135lp_routed.png openroad -exit -no_init -threads 4 flow/common/save_picture.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=640 PLATFORM_DIR=$(PLATFORM_DIR) XPART_LEF=$(CURDIR)/$(XPART_135LP)/abstract/xpart.lef \
+	    DEF_FILE=$(XENG_135LP)/final/xeng.def IMAGE_FILE=$(CURDIR)/runs/xeng_135lp_routed.png openroad -exit -no_init -threads 4 flow/xeng/picture.tcl
 	rm -f runs/xeng_clock.png
 	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=800 PLATFORM_DIR=$(PLATFORM_DIR) XPART_LEF=$(CURDIR)/build/xpart/abstract/xpart.lef \
 	    DEF_FILE=build/xeng/final/xeng.def IMAGE_FILE=$(CURDIR)/runs/xeng_clock.png \
