@@ -624,6 +624,14 @@ floorplan and the chip's placement of the block carry over; only the pins'
 antenna figures differ. The grade's clock pin takes 135 MHz, and its pins'
 budgets in ns are those of release 1.1 at the top.
 
+The low-power grade of release 1.3 has the same views under
+``build/views_135lp``, written by ``make views-135lp`` from its layouts and
+read back against its sign-off runs, with the same constraint views and
+budgets as release 1.2. Its ports, pins, abstract and clock entry are release
+1.2's, so you can swap it in without a change to the chip's floorplan or
+constraints. The chip's power figure at the workload is 127.5 mW in all,
+each partition counted at its longest-working instance.
+
 .. list-table::
    :header-rows: 1
 

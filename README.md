@@ -12,6 +12,14 @@ SRAMs.
 
 ![Top level of release 1.1 routed, run r15](runs/xeng_eco_routed.png)
 
+Release 1.3 is a low-power 135 MHz grade: release 1.1's function with clock
+gates on every register group that holds its value most of the time, laid out
+at 7.407 ns in the same outlines. Its partition and top reach
+`SIGNOFF PASS xpart_135lp` and `SIGNOFF PASS xeng_135lp`, power goals
+included: 30.5 mW a partition on `u_part3` against 34.0 mW, and 127.5 mW in
+all against 143.5 mW (runs r39 and r40). The section Release 1.3 gives its
+figures, the release run and its listed items.
+
 Release 1.2 is a 135 MHz grade of release 1.1, laid out afresh in the same
 outlines, and is **signed off**. Its partition and top reach
 `SIGNOFF PASS xpart_135` and `SIGNOFF PASS xeng_135`, flat timing over both
@@ -93,6 +101,102 @@ held as goals in the locked limits):
 |---|---|---|---|
 | `xpart` | 1201.92 | 1296.96 | 1.5588 |
 | `xeng` | 2608.32 | 2646.00 | 6.9016 |
+
+## Release 1.3 (low-power 135 MHz grade)
+
+Release 1.3 is a third implementation of release 1.1's function, `FLAG`
+included, at release 1.2's clock (`clk` 7.407 ns) in release 1.0.1's outlines,
+pins and H-tree, and it draws less than release 1.1 did at 115 MHz. The RTL
+changes for power alone, in `eco/low_power.patch`, which `make lp-src`
+applies to a copy of release 1.1's patched sources after `eco/flags.patch`, so
+that `rtl/` still builds releases 1.0.1 and 1.2. Each partition gains 27 clock
+gates and the top 8, all through the clock gate wrapper with `test_mode`
+forcing them on:
+
+| Group | Gate | Enable |
+|---|---|---|
+| Input FIFO entries, readout queue entries, upstream FIFO entries | one an entry | the entry's own write |
+| Readout output stage | word and spare | a word moving in, from its own valid state and the valid in front of it |
+| Phase sets | one a set | a load into the idle set |
+| Phase load registers | one | `ph_valid` |
+| Cell result registers | one a cell | the last product of a pass |
+| Corner-turn write word and half, one copy a bank (33 flops where 128 stood) | one a bank | a write to the bank |
+| Accumulator write data | one a bank | a write to the integrating bank |
+| Router port word and skid, sample registers and stage skid | four | a word moving in |
+| Collector output word and skid | two | a beat moving in |
+| Coefficient request copy and read return | two | the request taken, the second read |
+
+The receiving side's ready, count and pointer registers stay on the
+free-running clock, and no gate stands on a 512x64 clock or on the SRAM read
+registers' leaves. The output skid's word and the router's port word have
+resets, since both loaded every idle cycle before (review finding L2).
+
+| Power at the workload, typical corner | Release 1.1 (115 MHz) | Release 1.2 (135 MHz) | Release 1.3 (135 MHz) |
+|---|---|---|---|
+| Partition | 34.26 mW | 40.34 mW (`u_part0`), 40.53 mW (`u_part3`) | 30.49 mW (`u_part3`) |
+| Top's own logic | 6.44 mW | 7.79 mW | 5.51 mW |
+| Top with four partitions | 143.48 mW | 169.15 mW | 127.46 mW |
+
+Sign-off measures the partition on `u_part3`, which forwards three upstream
+frames and works longest (finding L4); `u_part0` to `u_part3` draw 30.17,
+30.35, 30.41 and 30.49 mW (run r39). Run r38 lists release 1.2's power by
+group, domain, unit and instance and the measures with their savings at
+measured duty, 9.5 mW a partition and 2.8 mW in the top, before any change.
+
+You build the grade with `make xpart-135lp` and `make xeng-135lp`, check it
+with `make xeng-135lp-checks` and `make sim4-135lp-netlist`, and write its
+hand-off views with `make views-135lp`. `make side-by-side` runs release 1.2's
+RTL and the patched RTL under the top's bench with every output compared each
+cycle, `make reset-reach` lists the gated registers without reset that reach
+a control output, and `make lp-sim4` runs the bench with its probes on the
+patched RTL in the four-state simulator.
+
+| Low-power grade figure | Target | Measured | Run, commit |
+|---|---|---|---|
+| Power at the workload, partition on `u_part3` | 34.0 mW at most | 30.486 mW (`SIGNOFF PASS xpart_135lp`, goals) | r39, `2af51c1` |
+| Power at the workload, top with four partitions | 143.5 mW at most | 127.456 mW (`SIGNOFF PASS xeng_135lp`, goals) | r40, `15787f9` |
+| Function against release 1.2 | every output equal each cycle | 12 bench runs side by side, 0 mismatches; the payload compared on beats | `make side-by-side`, `b61db5e` |
+| Partition setup and hold, sign-off extraction | not negative, slow and fast | setup +0.364 ns, hold +0.110 ns | r39 |
+| Top setup and hold with the partition's views | not negative, slow and fast | setup +0.615 ns, hold +0.118 ns | r40 |
+| Flat timing over both levels | met in `func` and `shift`, both corners, every class | setup +0.364 ns (slow, `func`), hold +0.100 ns (fast); every class meets, the clock gate enables included (+0.608 ns, +0.449 ns) | r40 |
+| Clock gates | each group its own subtree, its enable timed to the gate's clock pin | 30 partition gates (worst setup +1.27 ns, hold +0.577 ns) and 9 top gates | r39, r40 |
+| Readout hops' edge arrival | found in flat timing | 1.815 ns after the launch clock (slow), 0.637 ns (fast) | r40 |
+| SRAM read registers | bare at the macro pins | 256 of 256 read nets bare | r39 |
+| SRAM clock lead | 0.15 ns at least, slow corner with derates | 0.201 to 0.209 ns in the partition, 0.216 to 0.224 ns over both levels | r39, r40 |
+| SRAM clock slew | under 0.1 ns | 0.046 to 0.051 ns | r39 |
+| Tap arrivals | within 100 ps | 0 ps at both corners | r40 |
+| Insertion, both levels | 5.1 ns at most | 2.078 ns slow, 0.897 ns fast | r40 |
+| Skew, both levels, SRAM lead included | 0.575 ns at most (the specification's 0.6 ns less 25 ps) | 0.523 ns slow, 0.252 ns fast | r40 |
+| Hold buffers | under 10% of cell area | partition 2.45%, top 1.72% | r39, r40 |
+| Global route overflow | none before detailed routing, no allowance | 0 tracks at both levels | r39, r40 |
+| New phase parameters after the strobe | 5 cycles at most, one edge in all four | 2 cycles on the patched RTL (`make lp-sim4`, 13 runs passed) | `9719010` |
+| Throughput | 60 cycles a time sample at most | 59.977 cycles | r39, r40 |
+| Outlines | release 1.0.1's | as release 1.2's; the partition's abstract equals release 1.0.1's but for antenna figures | r39, r40 |
+| Static IR drop | 1.5% at each level | partition 0.07%, top 0.23% | r39, r40 |
+| Mutants, coverage, DRC, LVS, antennas | as released | both configurations pass sign-off's checks; two survivors in the new gates, listed below | r39, r40 |
+| Release 1.2's routed DEFs | unchanged | both digests match, and a changed DEF fails (`make base-check-135`) | `6663a29` |
+
+**Release run.** The fresh-clone release run of `make signoff`, `signoff
+run --release` for both new configurations, `make views-135lp` and
+`make drc-full` is recorded in `runs/r40_signoff.txt`.
+
+**Review.** Findings L1 to L4 of the design review stand in its table with
+their tests: the readout's receiving side on the free-running clock (L1,
+`make side-by-side` and its bad-input run), registers without reset behind
+gates (L2, `make reset-reach`), the power analysis before the RTL (L3, run
+r38) and the partition measured on `u_part3` (L4).
+
+**Listed.** These stand for release 1.3, beside the items of earlier
+releases:
+
+| Item | What | Reason |
+|---|---|---|
+| Surviving mutants in the new gates | one a level: `test_mode` stuck at 1 at a phase load gate (top), and the array clock inverted at one cell's result gate (partition) | a gate that opens more often or earlier changes power, not function, and the locked bench reads ports only; a test of the gates' activity waits for the bench's lock to be lifted |
+| Side-by-side payload | `vis_data` and `vis_last` compared on beats only | the gated output stage holds its last word while idle where release 1.2 loads the idle queue head; the interface specification defines the payload on beats |
+| Scan flush bench | the grade's flush runs a copy of the locked bench with its chain table rewritten | the locked bench holds release 1.1's partition chain length of 1,170 flops, and this partition's chains hold 1,122 and 1,123 (`scripts/scan_flush_bench.py`) |
+| SRAM leads | 0.05 ns above the least of 0.15 ns | the read root alone gives no less; the skew stands within its target all the same |
+| Global route at the top | zero overflow, not robust | other layouts over earlier partition views ended 1 to 4 tracks over, each at one hot spot; a change to the partition needs it checked again |
+| Leaf sizes | the tree builder's on the free-running clock | smaller leaves cost skew, and both power goals hold with margin |
 
 ## Release 1.2 (135 MHz grade)
 
@@ -346,14 +450,22 @@ levels against their recorded digests after the layout, and runs the grade
 partition's flow through placement with its floorplan check, early sign-off
 and equivalence with the RTL.
 
-`make signoff` rebuilds both levels, runs the ECO, builds and checks the
-135 MHz grade at both levels, runs the whole sign-off of all five
-configurations (the partition, the base top, the ECO'd top, and the grade's
-partition and top) and the boundary antenna checks of the three tops, outside
-CI, and `make drc-full` runs the kit's whole DRC deck on the five final GDS
-files. `make views` writes the hand-off views of the partition and the ECO'd
+From release 1.3 on, CI also runs the side-by-side comparison of release
+1.2's RTL with the power-patched RTL and its bad-input run, the reset check of
+the gated registers, the bench with its probes on the patched RTL, and the
+low-power partition's flow through placement with its floorplan check, early
+sign-off and equivalence.
+
+`make signoff` rebuilds both levels, runs the ECO, builds and checks both
+grades at both levels, checks the routed DEFs of releases 1.0.1 and 1.2
+against their digests, runs the whole sign-off of all seven configurations
+(the partition, the base top, the ECO'd top, the grade's partition and top,
+and the low-power grade's partition and top) and the boundary antenna checks
+of the four tops, outside CI, and `make drc-full` runs the kit's whole DRC
+deck on the seven final GDS files. `make views` writes the hand-off views of the partition and the ECO'd
 top into `build/views`, and `make views-135` those of the grade into
-`build/views_135`, as the integration document lists.
+`build/views_135`, and `make views-135lp` those of the low-power grade into
+`build/views_135lp`, as the integration document lists.
 
 ## Layout of the repository
 
