@@ -481,3 +481,33 @@ holds them as goals.
    * - Scan chains
      - one clock a chain, ``clk`` chains within one flop of each other
      - The chain rules of the floorplan check.
+
+Low-power grade (release 1.3)
+-----------------------------
+
+Release 1.3 runs release 1.1's function at 7.407 ns and draws at most release
+1.1's power at 115 MHz: 34.0 mW a partition and 143.5 mW for the top with its
+four partitions, at the workload at the typical corner. A flop clocked every
+cycle draws about 5.6 uW at 135 MHz, most of it at its clock pin, and a flop
+behind a gate draws in proportion to the gate's duty, so the grade gates every
+register group that holds its value for most of the workload. Each gate is
+enabled from registers a cycle ahead, so its enable settles well before the
+gate's clock pin, which sits 0.3 to 0.6 ns ahead of its registers. Run r38
+lists the groups with their duty and saving.
+
+The clock rules of the grade follow from the SRAM lead and the skew:
+
+* No gate stands on a 512x64 clock or on its read registers' leaves. Each
+  macro's read registers hang on leaves of their own under a root on the
+  macro's clock net, which gives the lead of at least 0.15 ns without delay
+  cells.
+* Each gated group forms its own subtree below its gate, with inverter leaves
+  where the tree builder can use them.
+* The top aims each gated group at the middle of the partition's pin range,
+  and the skew over both levels is held to 0.575 ns, 25 ps inside the
+  specification's 0.6 ns, since the SRAM clock trim rests on one measured
+  offset between two extractions.
+* The readout's receiving side (ready, count and pointers) stays on the
+  free-running clock, because upstream beats arrive before the partition's
+  own drain, and every gated register without reset that reaches a control
+  output loads only with its word or has a reset.
