@@ -292,7 +292,7 @@ releases:
 | Skew over both levels | 0.594 ns at the slow corner against 0.6 ns (run r37), 6 ps in hand | the top's earliest flop stands 2 ps after the partition's earliest pin; the trim's 12 ps margin rests on the offset between the router's extraction and sign-off RC extraction measured on one layout (run r31), and the tree report on sign-off RC extraction judges the leads after it |
 | Global route gate | up to 10 tracks over the adjusted capacity pass where every such gcell edge has free tracks | the grade's partition leaves 3 to 6 at the mouth of band B and the top 1 to 4 at the router's corner; detailed routing ends with no violation at both levels |
 | Partition abstract | equal to release 1.0.1's but for the pins' antenna figures | those come from the grade's own routing inside the partition; pins, sizes and blockages are equal (`scripts/compare_lef.sh`) |
-| Readout hops' edge arrival | not found in the flat timing of the grade | their setup and hold slack are listed, +3.063 ns and +0.569 ns |
+| Readout hops' edge arrival | not found in the flat timing of the grade at its release | flat timing now counts a path from one partition into the next as crossing the edge, and finds it on release 1.2's layout at 1.530 ns (slow) and 0.556 ns (fast) after the launch clock, in the release run of release 1.3 |
 
 ## Release 1.1
 
