@@ -175,6 +175,7 @@ patched RTL in the four-state simulator.
 | Static IR drop | 1.5% at each level | partition 0.07%, top 0.23% | r39, r40 |
 | Mutants, coverage, DRC, LVS, antennas | as released | both configurations pass sign-off's checks; two survivors in the new gates, listed below | r39, r40 |
 | Release 1.2's routed DEFs | unchanged | both digests match, and a changed DEF fails (`make base-check-135`) | `6663a29` |
+| CI | under 40 minutes | `ci: 22 passed, 0 failed` in 30 minutes (1,813 s) on a clean clone of `dd8bb36`, beside the release run | |
 
 **Release run.** The fresh-clone release run of `make signoff`, `signoff
 run --release` for both new configurations, `make views-135lp` and
