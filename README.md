@@ -14,7 +14,7 @@ SRAMs.
 
 Release 1.3 is a low-power 135 MHz grade: release 1.1's function with clock
 gates on every register group that holds its value most of the time, laid out
-at 7.407 ns in the same outlines. Its partition and top reach
+at 7.407 ns in the same outlines, and is **signed off**. Its partition and top reach
 `SIGNOFF PASS xpart_135lp` and `SIGNOFF PASS xeng_135lp`, power goals
 included: 30.5 mW a partition on `u_part3` against 34.0 mW, and 127.5 mW in
 all against 143.5 mW (runs r39 and r40). The section Release 1.3 gives its
@@ -169,7 +169,7 @@ patched RTL in the four-state simulator.
 | Skew, both levels, SRAM lead included | 0.575 ns at most (the specification's 0.6 ns less 25 ps) | 0.523 ns slow, 0.252 ns fast | r40 |
 | Hold buffers | under 10% of cell area | partition 2.45%, top 1.72% | r39, r40 |
 | Global route overflow | none before detailed routing, no allowance | 0 tracks at both levels | r39, r40 |
-| New phase parameters after the strobe | 5 cycles at most, one edge in all four | 2 cycles on the patched RTL (`make lp-sim4`, 13 runs passed) | `9719010` |
+| New phase parameters after the strobe | 5 cycles at most, one edge in all four | 2 cycles on the patched RTL (`make lp-sim4`, 13 runs passed) and on both low-power netlists at 7.407 ns (`make sim4-135lp-netlist`, 12 runs passed) | r40, release run |
 | Throughput | 60 cycles a time sample at most | 59.977 cycles | r39, r40 |
 | Outlines | release 1.0.1's | as release 1.2's; the partition's abstract equals release 1.0.1's but for antenna figures | r39, r40 |
 | Static IR drop | 1.5% at each level | partition 0.07%, top 0.23% | r39, r40 |
@@ -177,9 +177,17 @@ patched RTL in the four-state simulator.
 | Release 1.2's routed DEFs | unchanged | both digests match, and a changed DEF fails (`make base-check-135`) | `6663a29` |
 | CI | under 40 minutes | `ci: 22 passed, 0 failed` in 30 minutes (1,813 s) on a clean clone of `dd8bb36`, beside the release run | |
 
-**Release run.** The fresh-clone release run of `make signoff`, `signoff
-run --release` for both new configurations, `make views-135lp` and
-`make drc-full` is recorded in `runs/r40_signoff.txt`.
+**Release run.** On a fresh clone of `dd8bb36`, `make signoff` gives
+`SIGNOFF PASS` for all seven configurations (`xpart` 30 checks, `xeng` 31,
+`xeng_eco` 32, `xpart_135` 30, `xeng_135` 31, `xpart_135lp` 30, `xeng_135lp`
+31) with every one of the grades' own checks passing, both release digests
+matching and the boundary antennas of the four tops clean, in 160 minutes;
+`signoff run --release` passes for `xpart_135lp` and `xeng_135lp`;
+`make views-135lp` reads every view back with 0 failed; and the kit's full
+deck finds 0 markers on all seven GDS files. The clone rebuilt both
+low-power layouts with the same routed DEF digests as runs r39 and r40.
+`runs/r40_signoff.txt` gives the excerpts and says how the runs went. The
+later commits change documents only.
 
 **Review.** Findings L1 to L4 of the design review stand in its table with
 their tests: the readout's receiving side on the free-running clock (L1,
