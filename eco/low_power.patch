@@ -1,27 +1,27 @@
 diff -ruN a/rtl/xeng.sv b/rtl/xeng.sv
 --- a/rtl/xeng.sv
 +++ b/rtl/xeng.sv
-@@ -132,6 +132,7 @@
+@@ -139,6 +139,7 @@
      xeng_coef_port u_coef_port (
          .clk        (clk),
          .rst_n      (rst_sync_n),
-+        .test_mode  (test_mode),
++        .test_en    (test_en),
          .req        (coef_req),
          .held_word  (held_word),
          .held_upper (held_upper),
-@@ -223,6 +224,7 @@
+@@ -230,6 +231,7 @@
      xeng_router u_router (
          .clk           (clk),
          .rst_n         (rst_sync_n),
-+        .test_mode     (test_mode),
++        .test_en       (test_en),
          .in_valid      (in_valid),
          .in_ready      (in_ready),
          .in_data       (in_data),
-@@ -382,6 +384,7 @@
+@@ -389,6 +391,7 @@
      xeng_collector u_collector (
          .clk       (clk),
          .rst_n     (rst_sync_n),
-+        .test_mode (test_mode),
++        .test_en   (test_en),
          .rdo_valid (chain_valid[4]),
          .rdo_ready (chain_ready[4]),
          .rdo_data  (chain_data[4]),
@@ -32,7 +32,7 @@ diff -ruN a/rtl/xeng_coef_port.sv b/rtl/xeng_coef_port.sv
  module xeng_coef_port (
      input  logic        clk,
      input  logic        rst_n,
-+    input  logic        test_mode,
++    input  logic        test_en,
  
      // Handshake from the hclk side
      input  logic        req,
@@ -52,7 +52,7 @@ diff -ruN a/rtl/xeng_coef_port.sv b/rtl/xeng_coef_port.sv
 +    xpart_clock_gate u_cg_request (
 +        .clk       (clk),
 +        .enable    (state == Idle && req_seen),
-+        .test_mode (test_mode),
++        .test_en   (test_en),
 +        .gated_clk (request_clk)
 +    );
 +
@@ -77,7 +77,7 @@ diff -ruN a/rtl/xeng_coef_port.sv b/rtl/xeng_coef_port.sv
 +    xpart_clock_gate u_cg_return (
 +        .clk       (clk),
 +        .enable    (state == ReadSecond),
-+        .test_mode (test_mode),
++        .test_en   (test_en),
 +        .gated_clk (return_clk)
 +    );
 +
@@ -93,7 +93,7 @@ diff -ruN a/rtl/xeng_collector.sv b/rtl/xeng_collector.sv
  module xeng_collector (
      input  logic        clk,
      input  logic        rst_n,
-+    input  logic        test_mode,
++    input  logic        test_en,
  
      // End of the readout chain
      input  logic        rdo_valid,
@@ -117,14 +117,14 @@ diff -ruN a/rtl/xeng_collector.sv b/rtl/xeng_collector.sv
 +    xpart_clock_gate u_cg_data (
 +        .clk       (clk),
 +        .enable    (move && (spare_valid || accept)),
-+        .test_mode (test_mode),
++        .test_en   (test_en),
 +        .gated_clk (data_clk)
 +    );
 +
 +    xpart_clock_gate u_cg_spare (
 +        .clk       (clk),
 +        .enable    (accept && !move),
-+        .test_mode (test_mode),
++        .test_en   (test_en),
 +        .gated_clk (spare_clk)
 +    );
 +
@@ -145,7 +145,7 @@ diff -ruN a/rtl/xeng_router.sv b/rtl/xeng_router.sv
  module xeng_router (
      input  logic        clk,
      input  logic        rst_n,
-+    input  logic        test_mode,
++    input  logic        test_en,
  
      // Sample input
      input  logic        in_valid,
@@ -162,14 +162,14 @@ diff -ruN a/rtl/xeng_router.sv b/rtl/xeng_router.sv
 +    xpart_clock_gate u_cg_port_word (
 +        .clk       (clk),
 +        .enable    (port_move && (port_spare_valid || accept)),
-+        .test_mode (test_mode),
++        .test_en   (test_en),
 +        .gated_clk (port_word_clk)
 +    );
 +
 +    xpart_clock_gate u_cg_port_spare (
 +        .clk       (clk),
 +        .enable    (accept && !port_move),
-+        .test_mode (test_mode),
++        .test_en   (test_en),
 +        .gated_clk (port_spare_clk)
 +    );
 +
@@ -211,14 +211,14 @@ diff -ruN a/rtl/xeng_router.sv b/rtl/xeng_router.sv
 +    xpart_clock_gate u_cg_stage_word (
 +        .clk       (clk),
 +        .enable    (stage_move && (stage_spare_valid || advance)),
-+        .test_mode (test_mode),
++        .test_en   (test_en),
 +        .gated_clk (stage_word_clk)
 +    );
 +
 +    xpart_clock_gate u_cg_stage_spare (
 +        .clk       (clk),
 +        .enable    (advance && !stage_move),
-+        .test_mode (test_mode),
++        .test_en   (test_en),
 +        .gated_clk (stage_spare_clk)
 +    );
 +
@@ -237,41 +237,41 @@ diff -ruN a/rtl/xeng_router.sv b/rtl/xeng_router.sv
 diff -ruN a/rtl/xpart.sv b/rtl/xpart.sv
 --- a/rtl/xpart.sv
 +++ b/rtl/xpart.sv
-@@ -112,6 +112,7 @@
+@@ -117,6 +117,7 @@
      ) u_fifo (
          .clk       (clk),
          .rst_n     (rst_n),
-+        .test_mode (test_mode),
++        .test_en   (test_en),
          .accept    (1'b1),
          .in_valid  (smp_valid),
          .in_ready  (smp_ready),
-@@ -170,8 +171,8 @@
+@@ -175,8 +176,8 @@
  
      xpart_phase_sets u_sets (
          .clk          (clk),
 -        .store_clk    (write_clk),
          .rst_n        (rst_n),
-+        .test_mode    (test_mode),
++        .test_en      (test_en),
          .load_valid   (ph_valid),
          .load_addr    (ph_addr),
          .load_data    (ph_data),
-@@ -261,6 +262,7 @@
+@@ -266,6 +267,7 @@
      ) u_array (
          .clk        (array_clk),
          .rst_n      (rst_n),
-+        .test_mode  (test_mode),
++        .test_en    (test_en),
          .feed_valid (feed_valid),
          .feed_last  (feed_last),
          .feed_row   (feed_row),
-@@ -330,6 +332,7 @@
+@@ -335,6 +337,7 @@
      xpart_readout u_readout (
          .clk         (clk),
          .rst_n       (rst_n),
-+        .test_mode   (test_mode),
++        .test_en     (test_en),
          .upstream    (part_id_q != 2'd0),
          .drain_busy  (drain_busy),
          .drain_bank  (!integrate_bank),
-@@ -366,8 +369,8 @@
+@@ -371,8 +374,8 @@
      logic        ct_enable_q [2];
      logic        ct_write_q  [2];
      logic [8:0]  ct_addr_q   [2];
@@ -282,7 +282,7 @@ diff -ruN a/rtl/xpart.sv b/rtl/xpart.sv
  
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
-@@ -387,15 +390,37 @@
+@@ -392,15 +395,37 @@
      always_ff @(posedge clk) begin
          for (int k = 0; k < 2; k++) begin
              if (write_valid && (write_bank == 1'(k))) begin
@@ -307,7 +307,7 @@ diff -ruN a/rtl/xpart.sv b/rtl/xpart.sv
 +        xpart_clock_gate u_cg_write_word (
 +            .clk       (clk),
 +            .enable    (write_valid && (write_bank == 1'(k))),
-+            .test_mode (test_mode),
++            .test_en   (test_en),
 +            .gated_clk (write_word_clk)
 +        );
 +
@@ -323,7 +323,7 @@ diff -ruN a/rtl/xpart.sv b/rtl/xpart.sv
      logic [63:0] ct0_rdata;
      logic [63:0] ct1_rdata;
  
-@@ -404,8 +429,8 @@
+@@ -409,8 +434,8 @@
          .enable (ct_enable_q[0]),
          .write  (ct_write_q[0]),
          .addr   (ct_addr_q[0]),
@@ -334,7 +334,7 @@ diff -ruN a/rtl/xpart.sv b/rtl/xpart.sv
          .rdata  (ct0_rdata)
      );
  
-@@ -414,8 +439,8 @@
+@@ -419,8 +444,8 @@
          .enable (ct_enable_q[1]),
          .write  (ct_write_q[1]),
          .addr   (ct_addr_q[1]),
@@ -345,7 +345,7 @@ diff -ruN a/rtl/xpart.sv b/rtl/xpart.sv
          .rdata  (ct1_rdata)
      );
  
-@@ -457,15 +482,31 @@
+@@ -462,15 +487,31 @@
                  if (accum_valid) begin
                      acc_addr_q[k] <= accum_addr;
                  end
@@ -366,7 +366,7 @@ diff -ruN a/rtl/xpart.sv b/rtl/xpart.sv
 +        xpart_clock_gate u_cg_write_data (
 +            .clk       (clk),
 +            .enable    (accum_write && (integrate_bank == 1'(k))),
-+            .test_mode (test_mode),
++            .test_en   (test_en),
 +            .gated_clk (write_data_clk)
 +        );
 +
@@ -387,7 +387,7 @@ diff -ruN a/rtl/xpart_array.sv b/rtl/xpart_array.sv
  ) (
      input  logic                               clk,
      input  logic                               rst_n,
-+    input  logic                               test_mode,
++    input  logic                               test_en,
      input  logic                               feed_valid,
      input  logic                               feed_last,
      input  logic [3:0][7:0]                    feed_row,
@@ -395,7 +395,7 @@ diff -ruN a/rtl/xpart_array.sv b/rtl/xpart_array.sv
              xpart_mac_cell u_cell (
                  .clk           (clk),
                  .rst_n         (rst_n),
-+                .test_mode     (test_mode),
++                .test_en       (test_en),
                  .row_in        (row_in),
                  .row_valid_in  (row_valid_in),
                  .row_last_in   (row_last_in),
@@ -406,7 +406,7 @@ diff -ruN a/rtl/xpart_in_fifo.sv b/rtl/xpart_in_fifo.sv
  ) (
      input  logic             clk,
      input  logic             rst_n,
-+    input  logic             test_mode,
++    input  logic             test_en,
      input  logic             accept,
      input  logic             in_valid,
      output logic             in_ready,
@@ -425,7 +425,7 @@ diff -ruN a/rtl/xpart_in_fifo.sv b/rtl/xpart_in_fifo.sv
 +        xpart_clock_gate u_cg_entry (
 +            .clk       (clk),
 +            .enable    (push && (write_ptr == PTR'(k))),
-+            .test_mode (test_mode),
++            .test_en   (test_en),
 +            .gated_clk (entry_clk)
 +        );
 +
@@ -444,7 +444,7 @@ diff -ruN a/rtl/xpart_mac_cell.sv b/rtl/xpart_mac_cell.sv
  module xpart_mac_cell (
      input  logic        clk,
      input  logic        rst_n,
-+    input  logic        test_mode,
++    input  logic        test_en,
      input  logic [7:0]  row_in,
      input  logic        row_valid_in,
      input  logic        row_last_in,
@@ -463,7 +463,7 @@ diff -ruN a/rtl/xpart_mac_cell.sv b/rtl/xpart_mac_cell.sv
 +    xpart_clock_gate u_cg_result (
 +        .clk       (clk),
 +        .enable    (product_valid_q && product_last_q),
-+        .test_mode (test_mode),
++        .test_en   (test_en),
 +        .gated_clk (result_clk)
 +    );
 +
@@ -481,11 +481,11 @@ diff -ruN a/rtl/xpart_phase_sets.sv b/rtl/xpart_phase_sets.sv
      input  logic             clk,
 -    input  logic             store_clk,
      input  logic             rst_n,
-+    input  logic             test_mode,
++    input  logic             test_en,
      input  logic             load_valid,
      input  logic [3:0]       load_addr,
      input  logic [31:0]      load_data,
-@@ -38,7 +38,17 @@
+@@ -40,7 +40,17 @@
          end
      end
  
@@ -496,7 +496,7 @@ diff -ruN a/rtl/xpart_phase_sets.sv b/rtl/xpart_phase_sets.sv
 +    xpart_clock_gate u_cg_load (
 +        .clk       (clk),
 +        .enable    (load_valid),
-+        .test_mode (test_mode),
++        .test_en   (test_en),
 +        .gated_clk (load_clk)
 +    );
 +
@@ -504,7 +504,7 @@ diff -ruN a/rtl/xpart_phase_sets.sv b/rtl/xpart_phase_sets.sv
          load_addr_q <= load_addr;
          load_data_q <= load_data;
      end
-@@ -56,16 +66,30 @@
+@@ -58,16 +68,30 @@
  
      // Load the idle set
      // Both sets clear to zero phase on reset, so blocks run unrotated until
@@ -520,7 +520,7 @@ diff -ruN a/rtl/xpart_phase_sets.sv b/rtl/xpart_phase_sets.sv
 +        xpart_clock_gate u_cg_set (
 +            .clk       (clk),
 +            .enable    (load_valid_q && (in_use != 1'(set))),
-+            .test_mode (test_mode),
++            .test_en   (test_en),
 +            .gated_clk (set_clk)
 +        );
 +
@@ -549,7 +549,7 @@ diff -ruN a/rtl/xpart_readout.sv b/rtl/xpart_readout.sv
  module xpart_readout (
      input  logic        clk,
      input  logic        rst_n,
-+    input  logic        test_mode,
++    input  logic        test_en,
      input  logic        upstream,
      input  logic        drain_busy,
      input  logic        drain_bank,
@@ -568,7 +568,7 @@ diff -ruN a/rtl/xpart_readout.sv b/rtl/xpart_readout.sv
 +        xpart_clock_gate u_cg_entry (
 +            .clk       (clk),
 +            .enable    (queue_push && (queue_write == 2'(k))),
-+            .test_mode (test_mode),
++            .test_en   (test_en),
 +            .gated_clk (entry_clk)
 +        );
 +
@@ -593,7 +593,7 @@ diff -ruN a/rtl/xpart_readout.sv b/rtl/xpart_readout.sv
      ) u_upstream (
          .clk       (clk),
          .rst_n     (rst_n),
-+        .test_mode (test_mode),
++        .test_en   (test_en),
          .accept    (upstream),
          .in_valid  (rdi_valid),
          .in_ready  (rdi_ready),
@@ -601,7 +601,7 @@ diff -ruN a/rtl/xpart_readout.sv b/rtl/xpart_readout.sv
      ) u_output (
          .clk       (clk),
          .rst_n     (rst_n),
-+        .test_mode (test_mode),
++        .test_en   (test_en),
          .in_valid  (send_valid),
          .in_ready  (send_ready),
          .in_data   (send_entry),
@@ -612,7 +612,7 @@ diff -ruN a/rtl/xpart_skid.sv b/rtl/xpart_skid.sv
  ) (
      input  logic             clk,
      input  logic             rst_n,
-+    input  logic             test_mode,
++    input  logic             test_en,
      input  logic             in_valid,
      output logic             in_ready,
      input  logic [WIDTH-1:0] in_data,
@@ -632,14 +632,14 @@ diff -ruN a/rtl/xpart_skid.sv b/rtl/xpart_skid.sv
 +    xpart_clock_gate u_cg_out (
 +        .clk       (clk),
 +        .enable    ((out_ready || !out_valid) && (spare_valid || in_valid)),
-+        .test_mode (test_mode),
++        .test_en   (test_en),
 +        .gated_clk (out_clk)
 +    );
 +
 +    xpart_clock_gate u_cg_spare (
 +        .clk       (clk),
 +        .enable    (in_valid && in_ready && !(out_ready || !out_valid)),
-+        .test_mode (test_mode),
++        .test_en   (test_en),
 +        .gated_clk (spare_clk)
 +    );
 +

@@ -36,6 +36,13 @@ module xeng (
     output logic [19:0] scan_out
 );
 
+    // Clock gate test enable
+    // The gates open in shift and follow their enables in capture, so that a
+    // scan pattern sees each gate's enable.
+    logic test_en;
+
+    assign test_en = test_mode && scan_en;
+
     // Synchronize the main reset
     logic rst_sync_n;
 
@@ -193,7 +200,7 @@ module xeng (
     xeng_evaluator u_evaluator (
         .clk       (clk),
         .rst_n     (rst_sync_n),
-        .test_mode (test_mode),
+        .test_en   (test_en),
         .start     (eval_start),
         .block     (eval_block),
         .skychan   (eval_skychan),

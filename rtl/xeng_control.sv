@@ -192,6 +192,8 @@ module xeng_control (
     logic        ignored;
     logic        apply;
     logic        launch;
+    logic        idle_switch;
+    logic        idle_switch_sent;
 
     assign pending = block_release && !first_taken;
     assign take    = strobe_q && !pending;
@@ -200,6 +202,12 @@ module xeng_control (
     assign launch  = eval_request && eval_on && !pause_seen && !arm_pending && !eval_busy
                      && !eval_start;
 
+    // Change sets at once while stopped
+    // A stopped design holds no word ahead of the ramp stages, so an armed set
+    // can come into use before its block's first word. The idle set is then
+    // free for the next evaluation, which would otherwise wait for that word.
+    assign idle_switch = arm_pending && run_state == Stopped && !idle_switch_sent;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             block_release <= 1'b0;
@@ -207,8 +215,9 @@ module xeng_control (
             strobe_error  <= 1'b0;
             armed_set     <= 1'b0;
             arm_pending   <= 1'b0;
+            idle_switch_sent <= 1'b0;
         end else begin
-            ph_apply <= apply;
+            ph_apply <= apply || idle_switch;
 
             if (take) begin
                 block_release <= 1'b1;
@@ -227,6 +236,12 @@ module xeng_control (
                 arm_pending <= 1'b1;
             end else if (sts_set_q == {4{armed_set}}) begin
                 arm_pending <= 1'b0;
+            end
+
+            if (!arm_pending) begin
+                idle_switch_sent <= 1'b0;
+            end else if (idle_switch) begin
+                idle_switch_sent <= 1'b1;
             end
         end
     end

@@ -3,7 +3,7 @@
 module xeng_evaluator (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        test_mode,
+    input  logic        test_en,
 
     input  logic        start,
     input  logic [15:0] block,
@@ -35,7 +35,7 @@ module xeng_evaluator (
     xpart_clock_gate u_clock_gate (
         .clk       (clk),
         .enable    (start || busy),
-        .test_mode (test_mode),
+        .test_en   (test_en),
         .gated_clk (datapath_clk)
     );
 

@@ -73,6 +73,9 @@ module xpart #(
     end
 
     // Clock gates
+    // The gates open in shift and follow their enables in capture, so that a
+    // scan pattern sees each gate's enable.
+    logic test_en;
     logic write_clk;
     logic array_clk;
     logic accum_clk;
@@ -80,24 +83,26 @@ module xpart #(
     logic array_enable;
     logic accum_enable;
 
+    assign test_en = test_mode && scan_en;
+
     xpart_clock_gate u_cg_write (
         .clk       (clk),
         .enable    (write_enable),
-        .test_mode (test_mode),
+        .test_en   (test_en),
         .gated_clk (write_clk)
     );
 
     xpart_clock_gate u_cg_array (
         .clk       (clk),
         .enable    (array_enable),
-        .test_mode (test_mode),
+        .test_en   (test_en),
         .gated_clk (array_clk)
     );
 
     xpart_clock_gate u_cg_accum (
         .clk       (clk),
         .enable    (accum_enable),
-        .test_mode (test_mode),
+        .test_en   (test_en),
         .gated_clk (accum_clk)
     );
 

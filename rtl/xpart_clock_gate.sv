@@ -3,14 +3,14 @@
 module xpart_clock_gate (
     input  logic clk,
     input  logic enable,
-    input  logic test_mode,
+    input  logic test_en,
     output logic gated_clk
 );
 
     sg13g2_slgcp_1 u_cell (
         .CLK  (clk),
         .GATE (enable),
-        .SCE  (test_mode),
+        .SCE  (test_en),
         .GCLK (gated_clk)
     );
 

@@ -25,7 +25,9 @@ module xpart_phase_sets (
     logic        switch_now;
     logic        use_set;
 
-    assign switch_now   = group_valid && group_marked && pending;
+    // An apply while a set is armed switches at once; the top sends it only
+    // while no word is ahead of the ramp stage.
+    assign switch_now   = pending && ((group_valid && group_marked) || apply);
     assign use_set      = in_use ^ switch_now;
     assign load_pending = load_valid_q;
 
@@ -85,8 +87,8 @@ module xpart_phase_sets (
 
     // Check switching and arming
     assert property (@(posedge clk)
-        !rst_n || (in_use == $past(in_use)) || $past(group_valid && group_marked));
-    assert property (@(posedge clk) !rst_n || !apply || !pending);
+        !rst_n || (in_use == $past(in_use)) || $past(group_valid && group_marked) || $past(apply));
+    assert property (@(posedge clk) !rst_n || !(apply && group_valid && group_marked && pending));
     assert property (@(posedge clk) !rst_n || !load_valid || !pending);
 
 endmodule
