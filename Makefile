@@ -9,7 +9,7 @@ ECO := build/eco
 SIGNOFF_CORES ?= 8
 
 .PHONY: eco-src lp-src side-by-side reset-reach lp-sim4 eco-bench eco-mutants eco-sim4 eco-sim4-netlist eco eco-checks
-.PHONY: help ci model bench mutants sim4 dft xpart xeng layout equiv early check signoff drc-full views pictures clean sim4-netlist
+.PHONY: help ci model bench mutants sim4 dft xpart xpart-tree xeng layout equiv early check signoff drc-full views pictures clean sim4-netlist
 
 help:
 	@echo "make ci        everything that CI runs, in order"
@@ -22,6 +22,7 @@ help:
 	@echo "make equiv     equivalence of both final netlists with the RTL"
 	@echo "make early     early sign-off of constraints on the placed databases"
 	@echo "make check     floorplan and scan targets of both placed levels"
+	@echo "make xpart-tree  tree reports of the routed partition, hold buffers judged against 10% of cell area"
 	@echo "make dft       scan flush through all 20 chains and reset from an unknown state, with their bad-input runs"
 	@echo "make eco-bench, eco-mutants  lock, design, bench, coverage and mutants of the release 1.1 patched top"
 	@echo "make eco-sim4, eco-sim4-netlist  the patched bench with its probes in the four-state simulator, RTL and ECO'd netlist"
@@ -94,6 +95,12 @@ check: layout
 	$(MAKE) -f flow/xpart/Makefile check
 	$(MAKE) -f tools/flow_xeng.mk xeng-check-floorplan
 
+# Tree reports of release 1.0.1's partition after the tree and after routing, each judging the
+# hold buffers against 10% of cell area, and the routed report with a lower limit, which must
+# fail. The grades' partition builds run their own tree reports.
+xpart-tree: layout
+	$(MAKE) -f flow/xpart/Makefile tree_reports tree_limit_check
+
 # Scan flush through all 20 chains and reset from an unknown state, on the final netlists
 dft: layout
 	$(MAKE) -f tools/dft.mk scan-flush reset-x dft-mutants
@@ -107,7 +114,8 @@ ci: $(CI_STEPS)
 # top of release 1.1, the grade's partition and top of release 1.2 and the low-power grade's of
 # release 1.3; the routed DEFs of releases 1.0.1 and 1.2 against their digests, and the boundary
 # antenna check of the four tops' GDS
-signoff: layout dft eco-checks base-check xeng-135-checks sim4-135-netlist base-check-135 xeng-135lp-checks sim4-135lp-netlist
+signoff: layout xpart-tree dft eco-checks base-check xeng-135-checks sim4-135-netlist base-check-135 xeng-135lp-checks \
+    sim4-135lp-netlist
 	signoff run signoff/xpart.toml -j $(SIGNOFF_CORES) --out build/signoff/xpart
 	signoff run signoff/xeng.toml -j $(SIGNOFF_CORES) --out build/signoff/xeng
 	signoff run signoff/xeng_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/xeng_eco

@@ -26,7 +26,7 @@ ORFS_HOME := $(BUILD)/orfs
 ORFS_RESULTS := $(ORFS_HOME)/results/ihp-sg13g2/xpart/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/xpart/config.mk \
     WORK_HOME=$(ORFS_HOME) -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
-FLOW_SCRIPTS := $(addprefix $(ROOT)/flow/xpart/,config.mk floorplan.tcl pins.tcl macro_place.tcl pdn.tcl place_repair.tcl fence_cells.tcl fence_feeders.tcl pin_registers.tcl) \
+FLOW_SCRIPTS := $(addprefix $(ROOT)/flow/xpart/,config.mk floorplan.tcl pins.tcl macro_place.tcl band_b_mouth.tcl pdn.tcl place_repair.tcl fence_cells.tcl fence_feeders.tcl pin_registers.tcl) \
     $(addprefix $(ROOT)/flow/common/,scan_swap.tcl scan_stitch.tcl tracks.tcl fastroute.tcl) $(GRADE_FLOW_SCRIPTS)
 
 ROUTE_SCRIPTS := $(addprefix $(ROOT)/flow/xpart/,release_fences.tcl cts_repair.tcl global_route.tcl post_global_route.tcl) $(ROUTED_REPAIR_TCL) \
@@ -191,4 +191,16 @@ $(CTS_TREE_REPORTS) $(FINAL_TREE_REPORTS): $(ROOT)/flow/xpart/tree_report.tcl
 	mkdir -p $(dir $@)
 	CORNER=$(basename $(subst tree_,,$(notdir $@))) CORNER_LIBS="$(CORNER_LIBS)" ODB_FILE=$(ODB_FILE) $(if $(SPEF),SPEF_FILE=$(SPEF)) \
 	    SDC_FILES="$(XPART_SDC) $(XPART_FUNC_SDC)" \
-	    $(LAYOUT) $(ROOT)/flow/xpart/tree_report.tcl 2>&1 | tee $@
+	    $(LAYOUT) $(ROOT)/flow/xpart/tree_report.tcl 2>&1 | tee $@.part
+	mv $@.part $@
+
+# The routed slow report again with a hold buffer limit below the share, which must fail
+.PHONY: tree_limit_check
+tree_limit_check: $(ORFS_RESULTS)/6_final.odb $(RC_SPEFS)
+	mkdir -p $(BUILD)/final
+	if CORNER=slow CORNER_LIBS="$(SLOW_LIBS)" ODB_FILE=$(ORFS_RESULTS)/6_final.odb SPEF_FILE=$(RC_DIR)/xpart_slow.spef \
+	    SDC_FILES="$(XPART_SDC) $(XPART_FUNC_SDC)" HOLD_SHARE_MAX=0.5 \
+	    $(LAYOUT) $(ROOT)/flow/xpart/tree_report.tcl > $(BUILD)/final/tree_limit_check.log 2>&1; then \
+	    echo "tree_limit_check: a hold buffer limit of 0.5% passed, so the check is broken"; exit 1; fi
+	grep '^FAIL  Hold buffer share' $(BUILD)/final/tree_limit_check.log
+	@echo "tree_limit_check: a share over the limit fails the report, as it must"

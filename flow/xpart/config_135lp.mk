@@ -6,9 +6,6 @@ include $(XPART_FLOW)/config_135.mk
 export XPART_BASE_OUTLINE := $(dir $(XPART_OUTLINE_MK))outline.tcl
 export XPART_OUTLINE := $(XPART_FLOW)/outline_135lp.tcl
 
-# Read data select gates in the SRAM port bands
-export MACRO_PLACEMENT_TCL = $(XPART_FLOW)/macro_place_135lp.tcl
-
 # Clock tree from buffers and inverters. Without the list the tree builder kept to buffers
 # alone, with buf_4 and buf_8 leaves in the gated groups, where inverters draw a third of
 # the power.

@@ -4,7 +4,7 @@
 include $(ROOT)/flow/xpart/grade_135.mk
 
 GRADE_BUILD := $(ROOT)/build/xpart_135lp
-GRADE_FLOW_SCRIPTS += $(addprefix $(ROOT)/flow/xpart/,config_135lp.mk outline_135lp.tcl macro_place_135lp.tcl)
+GRADE_FLOW_SCRIPTS += $(addprefix $(ROOT)/flow/xpart/,config_135lp.mk outline_135lp.tcl)
 GRADE_ROUTE_SCRIPTS += $(addprefix $(ROOT)/flow/xpart/,cts_repair_135lp.tcl sram_clock_135lp.tcl)
 
 # Partition sources with the power patch applied, from make lp-src (XPART_RTL on the command

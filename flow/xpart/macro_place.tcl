@@ -87,3 +87,6 @@ source [file join [file dirname [info script]] fence_feeders.tcl]
 
 # Hold the port registers beside their SRAM pins
 source [file join [file dirname [info script]] pin_registers.tcl]
+
+# Clear band B's mouth
+source [file join [file dirname [info script]] band_b_mouth.tcl]

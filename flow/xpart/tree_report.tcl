@@ -67,8 +67,13 @@ foreach inst [[ord::get_db_block] getInsts] {
         incr hold_count
     }
 }
-puts [format "Hold buffers: %d, %.0f um2, %.2f%% of %.0f um2 cell area" $hold_count $hold_area \
-    [expr {100 * $hold_area / $cell_area}] $cell_area]
+set hold_share [expr {100 * $hold_area / $cell_area}]
+puts [format "Hold buffers: %d, %.0f um2, %.2f%% of %.0f um2 cell area" $hold_count $hold_area $hold_share $cell_area]
+
+# Judge the share against the specification's 10%
+set hold_limit [expr {[info exists ::env(HOLD_SHARE_MAX)] ? $::env(HOLD_SHARE_MAX) : 10.0}]
+set hold_verdict [expr {$hold_share < $hold_limit ? "PASS" : "FAIL"}]
+puts [format "%-4s  Hold buffer share %.2f%% of cell area, limit %.2f%%" $hold_verdict $hold_share $hold_limit]
 
 # SRAM leads, where a grade sets the least: each 512x64 clock pin's late arrival against the
 # early arrival at its earliest read register, its clock slew, the read nets without a cell
@@ -125,4 +130,9 @@ if {[info exists ::env(SRAM_LEAD_MIN)]} {
 # Further reports of a grade, where it names them
 if {[info exists ::env(TREE_REPORT_EXTRA_TCL)]} {
     source $::env(TREE_REPORT_EXTRA_TCL)
+}
+
+if {$hold_verdict eq "FAIL"} {
+    puts "Hold buffers: share over the limit"
+    exit 1
 }
