@@ -52,7 +52,7 @@ module xpart_phase_sets (
             pending <= 1'b0;
         end else begin
             in_use  <= use_set;
-            pending <= (pending && !switch_now) || apply;
+            pending <= pending ? !switch_now : apply;
         end
     end
 
