@@ -1,4 +1,4 @@
-# Scan flush and reset checks of the final netlists
+# Scan flush, scan capture and reset checks of the final netlists
 
 DFT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(DFT_ROOT)/tools/flow.mk
@@ -29,6 +29,7 @@ CELL_MODELS := \
 
 SCAN_BENCH := $(DFT_ROOT)/tb/scan_flush_tb.sv
 RESET_BENCH := $(DFT_ROOT)/tb/reset_x_tb.sv
+CAPTURE_BENCH := $(DFT_ROOT)/tb/scan_capture_tb.sv
 
 # One run: $(call simulate,NAME,TOP,BENCH,XPART_NETLIST,XENG_NETLIST), shown as it runs.
 # The cell models run with their specify blocks off, so that the netlist starts from X
@@ -62,7 +63,7 @@ mutate = \
     if cmp -s $(1) $(2); then echo "$(notdir $(2)): the edit matched nothing"; exit 1; fi; \
     diff $(1) $(2) | sed 's/^/$(notdir $(2)): /' || true
 
-.PHONY: scan-flush scan-flush-two-state reset-x dft-mutants dft-netlists
+.PHONY: scan-flush scan-flush-two-state scan-capture scan-capture-mutant reset-x dft-mutants dft-netlists
 
 # Netlists of the final databases
 dft-netlists: $(XPART_NETLIST) $(XENG_NETLIST)
@@ -109,6 +110,43 @@ scan-flush-two-state: $(XPART_NETLIST) $(XENG_NETLIST) $(VERILATOR_DIR)/cells.v
 	result=$$(grep -E '^SCAN (PASS|FAIL)$$' $(VERILATOR_DIR)/scan_flush.log | tail -1); \
 	if [ $$status -eq 0 ] && [ "$$result" = "SCAN PASS" ]; then echo "scan-flush-two-state: PASS"; \
 	else echo "scan-flush-two-state: FAIL (exit $$status, $${result:-no result line})"; exit 1; fi
+
+# One clock gate's enable stuck at 0, seen by a capture cycle. The gate is named as in the
+# netlist of CAPTURE_TOP (xpart, or xeng over the partition's netlist). CAPTURE_CHECK may name
+# floorplan check reports whose chain lengths must agree with the netlist's, and CAPTURE_NAME
+# keeps the files of one run apart from another's in DFT_DIR.
+CAPTURE_TOP ?= xpart
+CAPTURE_GATE ?= u_cg_array/u_cell
+CAPTURE_PATTERNS ?= 16
+CAPTURE_CHECK ?=
+CAPTURE_NAME ?= scan_capture
+CAPTURE_NETLISTS := $(if $(filter xeng,$(CAPTURE_TOP)),$(XENG_NETLIST)) $(XPART_NETLIST)
+
+# Chains, gate and faulty copy for one run: $(call capture_setup,NAME,NETLISTS)
+capture_setup = \
+    python3 $(DFT_ROOT)/scripts/scan_capture_setup.py --top $(CAPTURE_TOP) --gate '$(CAPTURE_GATE)' \
+        --patterns $(CAPTURE_PATTERNS) --seed $(DFT_SEED) $(if $(CAPTURE_CHECK),--check $(CAPTURE_CHECK)) \
+        --output $(DFT_DIR)/$(1)_setup.sv $(2) 2>&1 | $(or $(3),tee) $(DFT_DIR)/$(1)_setup.log
+
+scan-capture: $(CAPTURE_NETLISTS)
+	@echo "scan-capture: $(CAPTURE_GATE) in $(CAPTURE_TOP), $(CAPTURE_PATTERNS) patterns, log in $(DFT_DIR)/$(CAPTURE_NAME).log"
+	@$(call capture_setup,$(CAPTURE_NAME),$(CAPTURE_NETLISTS))
+	@$(call simulate,$(CAPTURE_NAME),scan_capture_tb,$(CAPTURE_BENCH),$(CAPTURE_NETLISTS),$(DFT_DIR)/$(CAPTURE_NAME)_setup.sv); \
+	$(call judge,$(CAPTURE_NAME),SCANCAP)
+
+# The same run on a copy whose gate takes its test enable tied high, as the gates did when
+# test_mode alone drove it, which must fail
+CAPTURE_OPEN_NETLIST = $(MUTANT_DIR)/$(CAPTURE_TOP)_gate_open.v
+CAPTURE_OPEN_NETLISTS = $(CAPTURE_OPEN_NETLIST) $(if $(filter xeng,$(CAPTURE_TOP)),$(XPART_NETLIST))
+CAPTURE_GATE_OPEN := s{(sg13g2_slgcp_\w+\s+\\\Q$(CAPTURE_GATE)\E\s+\([^;]*?\.SCE\()[^)]*\)}{$${1}1\x27b1)}
+
+scan-capture-mutant: $(CAPTURE_NETLISTS)
+	@mkdir -p $(MUTANT_DIR)
+	@echo "scan-capture-mutant: $(CAPTURE_GATE) held open in capture"
+	@$(call mutate,$(firstword $(CAPTURE_NETLISTS)),$(CAPTURE_OPEN_NETLIST),$(CAPTURE_GATE_OPEN))
+	@$(call capture_setup,mutants/$(CAPTURE_NAME)_gate_open,$(CAPTURE_OPEN_NETLISTS),cat >)
+	@$(call simulate_quiet,mutants/$(CAPTURE_NAME)_gate_open,scan_capture_tb,$(CAPTURE_BENCH),$(CAPTURE_OPEN_NETLISTS),$(DFT_DIR)/mutants/$(CAPTURE_NAME)_gate_open_setup.sv); \
+	$(call expect_fail,mutants/$(CAPTURE_NAME)_gate_open,SCANCAP)
 
 # Control outputs after both resets at their minimum length, from X
 reset-x: $(XPART_NETLIST) $(XENG_NETLIST)
