@@ -23,7 +23,7 @@ help:
 	@echo "make early     early sign-off of constraints on the placed databases"
 	@echo "make check     floorplan and scan targets of both placed levels"
 	@echo "make xpart-tree  tree reports of the routed partition, hold buffers judged against 10% of cell area"
-	@echo "make dft       scan flush through all 20 chains and reset from an unknown state, with their bad-input runs"
+	@echo "make dft       scan flush through all 20 chains, scan capture of a stuck clock gate enable and reset from an unknown state, with their bad-input runs"
 	@echo "make eco-bench, eco-mutants  lock, design, bench, coverage and mutants of the release 1.1 patched top"
 	@echo "make eco-sim4, eco-sim4-netlist  the patched bench with its probes in the four-state simulator, RTL and ECO'd netlist"
 	@echo "make side-by-side  release 1.2's RTL and the power-patched RTL under the bench, every output compared, and a bad-input run"
@@ -104,11 +104,21 @@ xpart-tree: layout
 # Scan flush through all 20 chains and reset from an unknown state, on the final netlists
 dft: layout
 	$(MAKE) -f tools/dft.mk scan-flush reset-x dft-mutants
+	$(MAKE) -f tools/dft.mk CAPTURE_CHECK=$(CURDIR)/build/xpart/place/check_floorplan.rpt scan-capture scan-capture-mutant
+	$(MAKE) -f tools/dft.mk CAPTURE_TOP=xeng CAPTURE_GATE=u_evaluator.u_clock_gate.u_cell CAPTURE_NAME=scan_capture_xeng scan-capture
 
 CI_STEPS := model bench mutants sim4 layout base-check sim4-netlist equiv early check dft eco-bench eco-mutants eco-sim4 eco \
     eco-sim4-netlist eco-checks xpart-135-checks side-by-side reset-reach lp-sim4 xpart-135lp-checks
-ci: $(CI_STEPS)
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+# CI runs the steps four at a time, each sign-off run on four cores, so that the RTL checks
+# run beside the layout. Steps that share a build folder depend on each other.
+CI_JOBS ?= 4
+ci:
+	start=$$(date +%s) && \
+	$(MAKE) -j $(CI_JOBS) -Oline SIGNOFF_CORES=4 ci-steps && \
+	echo "ci: $(words $(CI_STEPS)) passed, 0 failed in $$(( $$(date +%s) - start )) s"
+
+.PHONY: ci-steps
+ci-steps: $(CI_STEPS)
 
 # Whole sign-off of the seven configurations: the partition, the top of release 1.0.1, the ECO'd
 # top of release 1.1, the grade's partition and top of release 1.2 and the low-power grade's of
@@ -288,6 +298,8 @@ eco-checks: eco
 	signoff run signoff/xeng_eco.toml --only frozen,equiv -j $(SIGNOFF_CORES) --out $(OUT)/xeng_eco_frozen
 	$(MAKE) -f tools/dft.mk XENG_DFT_ODB=$(CURDIR)/$(ECO)/orfs/results/ihp-sg13g2/xeng/eco/6_final.odb \
 	    DFT_DIR=$(CURDIR)/$(ECO)/dft SCAN_BENCH=$(CURDIR)/$(ECO)/src/tb/scan_flush_tb.sv scan-flush reset-x
+	$(MAKE) -f tools/dft.mk XENG_DFT_ODB=$(CURDIR)/$(ECO)/orfs/results/ihp-sg13g2/xeng/eco/6_final.odb DFT_DIR=$(CURDIR)/$(ECO)/dft \
+	    CAPTURE_TOP=xeng CAPTURE_GATE=u_evaluator.u_clock_gate.u_cell CAPTURE_NAME=scan_capture_xeng scan-capture
 
 # Small pictures of both levels, placed and routed, of the top's clock structure, of the ECO'd
 # top with its new cells and of the grade's routed levels, for runs/
@@ -382,6 +394,10 @@ xeng-135-checks: xeng-135
 	$(MAKE) -f tools/eco.mk ECO_BUILD=$(CURDIR)/$(XENG_135) XPART_LEF=$(CURDIR)/$(XPART_135)/abstract/xpart.lef eco-htree
 	$(MAKE) -f tools/dft.mk XENG_DFT_ODB=$(CURDIR)/$(XENG_135_RESULTS)/6_final.odb XPART_DFT_ODB=$(CURDIR)/$(XPART_135_RESULTS)/6_final.odb \
 	    DFT_DIR=$(CURDIR)/$(XENG_135)/dft SCAN_BENCH=$(CURDIR)/$(ECO)/src/tb/scan_flush_tb.sv scan-flush reset-x
+	$(MAKE) -f tools/dft.mk XPART_DFT_ODB=$(CURDIR)/$(XPART_135_RESULTS)/6_final.odb DFT_DIR=$(CURDIR)/$(XENG_135)/dft \
+	    CAPTURE_CHECK=$(CURDIR)/$(XPART_135)/place/check_floorplan.rpt scan-capture scan-capture-mutant
+	$(MAKE) -f tools/dft.mk XENG_DFT_ODB=$(CURDIR)/$(XENG_135_RESULTS)/6_final.odb XPART_DFT_ODB=$(CURDIR)/$(XPART_135_RESULTS)/6_final.odb \
+	    DFT_DIR=$(CURDIR)/$(XENG_135)/dft CAPTURE_TOP=xeng CAPTURE_GATE=u_evaluator.u_clock_gate.u_cell CAPTURE_NAME=scan_capture_xeng scan-capture
 
 # The patched bench with its probes on both grade netlists, at 7.407 ns
 sim4-135-netlist: eco-src
@@ -451,6 +467,10 @@ xeng-135lp-checks: xeng-135lp
 	    $(XENG_135LP)/final/xeng_check.rpt $(XENG_135LP)/dft/scan_flush_tb.sv
 	$(MAKE) -f tools/dft.mk XENG_DFT_ODB=$(CURDIR)/$(XENG_135LP_RESULTS)/6_final.odb XPART_DFT_ODB=$(CURDIR)/$(XPART_135LP_RESULTS)/6_final.odb \
 	    DFT_DIR=$(CURDIR)/$(XENG_135LP)/dft SCAN_BENCH=$(CURDIR)/$(XENG_135LP)/dft/scan_flush_tb.sv scan-flush reset-x
+	$(MAKE) -f tools/dft.mk XPART_DFT_ODB=$(CURDIR)/$(XPART_135LP_RESULTS)/6_final.odb DFT_DIR=$(CURDIR)/$(XENG_135LP)/dft \
+	    CAPTURE_CHECK=$(CURDIR)/$(XPART_135LP)/place/check_floorplan.rpt scan-capture scan-capture-mutant
+	$(MAKE) -f tools/dft.mk XENG_DFT_ODB=$(CURDIR)/$(XENG_135LP_RESULTS)/6_final.odb XPART_DFT_ODB=$(CURDIR)/$(XPART_135LP_RESULTS)/6_final.odb \
+	    DFT_DIR=$(CURDIR)/$(XENG_135LP)/dft CAPTURE_TOP=xeng CAPTURE_GATE=u_evaluator.u_clock_gate.u_cell CAPTURE_NAME=scan_capture_xeng scan-capture
 
 # The patched bench with its probes on both low-power netlists, at 7.407 ns
 sim4-135lp-netlist: lp-src
