@@ -12,9 +12,8 @@ export SLOW_RCX_RULES
 # Top tree aimed on the platform's wire values, then setup repaired on the grade's
 export POST_CTS_TCL = $(XENG_FLOW_DIR)/cts_repair_135.tcl
 
-# Release 1.1's chain lengths, so that its test program's shift counts hold for the grade; an
-# even cut of the same 1,076 clk flops gives 358, 359 and 359 (run r33)
-export SCAN_CHAIN_LENGTHS = 16 359 17 359 18 358 19 169
+# Release 1.1's chain lengths, so that its test program's shift counts hold for the grade
+export SCAN_CHAIN_LENGTHS = 16 359 17 359 18 359 19 169
 
 # The top's tree aimed by the middle of its sinks' range rather than their mean. The skew over
 # both levels sees the range: at the mean, the top's latest flops stood 17 ps past the

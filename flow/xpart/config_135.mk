@@ -10,13 +10,13 @@ export BASE_PIN_PLACEMENT
 # Read nets of the SRAMs kept free of repair cells
 export POST_FLOORPLAN_TCL = $(XPART_FLOW)/floorplan_135.tcl
 
-# SRAM clock pins ahead of their read registers, then timing repair. The macros' leaf buffers
-# hang a level up, with delay buffers beside them toward an aim set by the latest flop, then
-# buffers of about 0.09 ns go in front of the read registers' leaf buffers until the lead on
-# the tree's estimates reaches 0.17 ns. Sign-off's extraction gave leads up to 0.013 ns
-# below those estimates (run r28).
-export POST_CTS_TCL = $(XPART_FLOW)/cts_repair_135.tcl
+# SRAM read registers on leaves of their own under a root on each macro's clock net, then
+# timing repair. Delay stages in front of shared leaves had spread one macro's read registers
+# over 0.14 ns and made their leaf mates the partition's latest flops. The root alone gives
+# leads of about 0.19 ns, so delay cells go in front of it only where a macro falls short, and
+# a cell beside the macro trims a lead well over the aim.
+export POST_CTS_TCL = $(XPART_FLOW)/cts_repair_read_root.tcl
 export SRAM_CLOCK_LEAD = 0.17
-export SRAM_CLOCK_LEVELS = 1
-export SRAM_READ_DELAY_CELLS = sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2
+export SRAM_READ_LEAF_CELL = sg13g2_buf_4
+export SRAM_READ_DELAY_CELL = sg13g2_buf_2
 export SRAM_CLOCK_SLEW = 0.08

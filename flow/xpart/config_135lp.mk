@@ -13,10 +13,3 @@ export CTS_TREE_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13
     sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) -repair_clock_nets \
     -buf_list {$(CTS_TREE_CELLS)} $(CTS_SKEW_ARGS)
-
-# SRAM read registers on leaves of their own under a root on each macro's clock net. The root
-# alone gave leads of 0.19 ns on the estimates and 0.20 to 0.21 ns on sign-off's extraction,
-# so delay cells go in front of it only where a macro falls short.
-export POST_CTS_TCL = $(XPART_FLOW)/cts_repair_135lp.tcl
-export SRAM_READ_LEAF_CELL = sg13g2_buf_4
-export SRAM_READ_DELAY_CELL = sg13g2_buf_2

@@ -2,10 +2,11 @@
 
 # Crowding Metal2 slows detailed routing most, so reserve more of it than of the layers above.
 # Metal3 keeps 0.3, not 0.5: the band mouths pass their signals on Metal3 and Metal5 alone,
-# and at 0.5 global routing left 70 gcells overflowing there after repair, against 4.
+# and at 0.5 global routing left 70 gcells overflowing there after repair, against 4. A grade
+# may keep less (GRT_METAL3_ADJUSTMENT, GRT_METAL45_ADJUSTMENT).
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal3 [expr {[info exists ::env(GRT_METAL3_ADJUSTMENT)] ? $::env(GRT_METAL3_ADJUSTMENT) : 0.3}]
+set_global_routing_layer_adjustment Metal4-Metal5 [expr {[info exists ::env(GRT_METAL45_ADJUSTMENT)] ? $::env(GRT_METAL45_ADJUSTMENT) : 0.15}]
 
 # The partition's abstract states no antenna areas, so the top's wires into an input
 # can break the rule at the first gate here while its own check passes. Put a diode

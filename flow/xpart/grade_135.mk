@@ -6,7 +6,7 @@ GRADE_FLOW_SCRIPTS := $(addprefix $(ROOT)/flow/xpart/,config_135.mk floorplan_13
 
 # Release 1.0.1's pin placement, from its placed partition
 export BASE_PIN_PLACEMENT := $(ROOT)/build/xpart/orfs/results/ihp-sg13g2/xpart/base/3_2_place_iop.tcl
-GRADE_ROUTE_SCRIPTS := $(addprefix $(ROOT)/flow/xpart/,sram_clock.tcl cts_repair_135.tcl sram_trim_135.tcl) \
+GRADE_ROUTE_SCRIPTS := $(addprefix $(ROOT)/flow/xpart/,sram_read_root.tcl cts_repair_read_root.tcl sram_trim_135.tcl) \
     $(ROOT)/tools/routed_repair_135.tcl
 
 # Setup and hold repair on extracted wires after detailed routing, by mode, with the

@@ -1,18 +1,19 @@
-# SRAM clock lead of the low-power 135 MHz grade
+# SRAM clock lead of the 135 MHz grades
 
 # Each 512x64's read registers get leaves of their own, all fed from one read root on the
 # macro's own clock net, so that the lead is the same few cells for all 64 registers. Delay
 # stages in front of shared leaves had spread one macro's read registers over 0.14 ns and made
-# their leaf mates the partition's latest flops. The macro's leaf then hangs up the tree until
-# the read registers end near the latest other flop, since the skew runs from the macros to
-# the read registers.
+# their leaf mates the partition's latest flops. The macro's leaf then hangs up the tree, with
+# a delay buffer where that helps, so that the macro and its read registers fit among the
+# other flops' arrivals, since the skew runs from the macros to the read registers.
 #
-# The estimates here use the platform's wire values, as release 1.2's lead step does, and the
-# grade's own come back at the end.
+# The estimates here use the grade's own wire values at sign-off's RC corners. On the
+# platform's, the flops came out up to 0.1 ns later against the macros once extracted, so
+# groups placed among them on those estimates ended as the partition's earliest pins.
 set ::clock_tree_built 1
 read_sdc $::env(XPART_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 set lead_target $::env(SRAM_CLOCK_LEAD)
@@ -76,12 +77,24 @@ proc clock_net_above {net} {
     return ""
 }
 
+# Remove buffers left driving nothing, up the tree from a net
+proc prune_dangling {net} {
+    while {[llength [$net getITerms]] == 1} {
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set above [[pin_of $driver input] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $above
+    }
+}
+
 proc lead_of {registers clock_pin} {
     set early [tcl::mathfunc::min {*}[lmap pin $registers { lindex [lead_arrival $pin] 0 }]]
     return [expr {$early - [lindex [lead_arrival $clock_pin] 1]}]
 }
 
-# Latest flop other than the read registers, at which the read registers are aimed
+# Range of the flops other than the read registers, among which the macros are placed
 set read_names {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} continue
@@ -93,18 +106,22 @@ foreach inst [$block getInsts] {
     }
 }
 set late_max 0
+set early_min 1e9
 foreach pin [all_registers -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[string match sg13g2_* [get_property $cell ref_name]] && ![dict exists $read_names [get_full_name $cell]]} {
-        set late_max [expr {max($late_max, [lindex [lead_arrival $pin] 1])}]
+        lassign [lead_arrival $pin] early late
+        set late_max [expr {max($late_max, $late)}]
+        set early_min [expr {min($early_min, $early)}]
     }
 }
-puts [format "sram_clock: latest flop other than the read registers at %.3f ns" $late_max]
+puts [format "sram_clock: flops other than the read registers from %.3f to %.3f ns" $early_min $late_max]
 
 set srams [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist" ? $inst : [continue]}
 }]
 set register_pins_of {}
+set groups {}
 foreach sram $srams {
     set name [$sram getName]
     set prefix [regsub -all {[/.]} $name _]
@@ -179,7 +196,7 @@ foreach sram $srams {
         set choice ""
         foreach root_size $read_root_sizes {
             $root swapMaster [$db findMaster $root_size]
-            foreach leaf_size {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+            foreach leaf_size {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
                 $macro_leaf swapMaster [$db findMaster $leaf_size]
                 estimate_parasitics -placement
                 set lead [lead_of $register_pins $clock_pin]
@@ -213,7 +230,7 @@ foreach sram $srams {
     $clock_iterm disconnect
     $clock_iterm connect $delay_net
     set delay_size ""
-    foreach size {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+    foreach size {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
         $delay swapMaster [$db findMaster $size]
         estimate_parasitics -placement
         set trial [lead_of $register_pins $clock_pin]
@@ -233,35 +250,116 @@ foreach sram $srams {
     }
     estimate_parasitics -placement
 
-    # Hang the macro's leaf, and the read registers with it, up the tree while their latest
-    # arrival stays past the latest other flop, where the net above has room for one more
-    # load and the net below keeps another
-    set levels 0
-    while 1 {
-        set read_late [tcl::mathfunc::max {*}[lmap pin $register_pins { lindex [lead_arrival $pin] 1 }]]
-        if {$read_late <= $late_max} break
-        set leaf_input [pin_of $macro_leaf input]
-        set here [$leaf_input getNet]
-        if {[llength [$here getITerms]] < 3} break
+    # Places for the macro's leaf, with the read registers behind it: its own net bare, or any
+    # net up the tree that has room for one more load behind a buffer beside that net's driver.
+    # The tree's levels here are about 0.3 ns apart, and a buffer adds 0.05 to 0.15 ns. Joined
+    # bare to a net higher up, the macro's leaf drew that net's wire across the partition and
+    # delayed every other flop below it by up to 0.4 ns.
+    set leaf_input [pin_of $macro_leaf input]
+    set home [$leaf_input getNet]
+    set places [list $home]
+    set here $home
+    while {[llength $places] < 4} {
         set up [clock_net_above $here]
         if {$up eq "" || [llength [$up getITerms]] > $::env(CTS_CLUSTER_SIZE)} break
-        $leaf_input disconnect
-        $leaf_input connect $up
-        estimate_parasitics -placement
-        set climbed [tcl::mathfunc::max {*}[lmap pin $register_pins { lindex [lead_arrival $pin] 1 }]]
-        if {abs($climbed - $late_max) >= abs($read_late - $late_max)} {
-            $leaf_input disconnect
-            $leaf_input connect $here
-            estimate_parasitics -placement
-            break
-        }
-        incr levels
+        lappend places $up
+        set here $up
     }
-    set read_late [tcl::mathfunc::max {*}[lmap pin $register_pins { lindex [lead_arrival $pin] 1 }]]
+    set choices {}
+    for {set level 0} {$level < [llength $places]} {incr level} {
+        set net [lindex $places $level]
+        set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+        if {$level == 0} { set sizes [linsert $sizes 0 none] }
+        foreach size $sizes {
+            $leaf_input disconnect
+            if {$size eq "none"} {
+                $leaf_input connect $net
+            } else {
+                lassign [[driver_of $net] getLocation] x y
+                lassign [add_buffer $size ${prefix}_leaf_delay [expr {double($x) / $dbu}] \
+                    [expr {double($y) / $dbu}] $net] delay delay_net
+                $leaf_input connect $delay_net
+            }
+            estimate_parasitics -placement
+            set read_late [tcl::mathfunc::max {*}[lmap pin $register_pins { lindex [lead_arrival $pin] 1 }]]
+            lappend choices [list $level $size [lindex [lead_arrival $clock_pin] 1] $read_late [$net getName] \
+                [llength [$net getITerms]]]
+            if {$size ne "none"} {
+                $leaf_input disconnect
+                odb::dbInst_destroy $delay
+                odb::dbNet_destroy $delay_net
+            }
+        }
+    }
+    $leaf_input disconnect
+    $leaf_input connect $home
+    estimate_parasitics -placement
+    dict set groups $name [list $macro_leaf $prefix $places $choices]
     dict set register_pins_of $name $register_pins
-    puts [format "sram_clock: %s, %d read leaves (%d old leaves removed), root %s after %d delay cells, macro leaf %s up %d levels, delay beside the macro %s, lead %.3f ns, macro late %.3f ns, read registers late up to %.3f ns, slew %.3f ns" \
-        $name $leaf_count $removed $root_size $delays $leaf_size $levels [expr {$delay_size eq "" ? "none" : $delay_size}] [lead_of $register_pins $clock_pin] \
-        [lindex [lead_arrival $clock_pin] 1] $read_late [get_property $clock_pin slew_max]]
+    puts [format "sram_clock: %s, %d read leaves (%d old leaves removed), root %s after %d delay cells, macro leaf %s, delay beside the macro %s, lead %.3f ns, %d places up to %d levels" \
+        $name $leaf_count $removed $root_size $delays $leaf_size [expr {$delay_size eq "" ? "none" : $delay_size}] \
+        [lead_of $register_pins $clock_pin] [llength $choices] [expr {[llength $places] - 1}]]
+}
+
+# Choose every macro's place together, for the narrowest span from the earliest macro or flop
+# to the latest read register or flop, with no net over the tree's fanout. Placed one at a
+# time, the first macro took a place that left the next no good one.
+proc best_places {names groups late_max early_min added limit} {
+    if {![llength $names]} { return [list [expr {$late_max - $early_min}] {}] }
+    set name [lindex $names 0]
+    set best ""
+    foreach choice [lindex [dict get $groups $name] 3] {
+        lassign $choice level size macro_late read_late net_name loads
+        set late [expr {max($late_max, $read_late)}]
+        set early [expr {min($early_min, $macro_late)}]
+        if {$best ne "" && $late - $early >= [lindex $best 0]} continue
+        set more $added
+        if {$level > 0} {
+            dict incr more $net_name
+            if {$loads + [dict get $more $net_name] > $limit} continue
+        }
+        set found [best_places [lrange $names 1 end] $groups $late $early $more $limit]
+        if {$found eq ""} continue
+        lassign $found span rest
+        if {$best eq "" || $span < [lindex $best 0] - 0.001} {
+            set best [list $span [concat [list $name $level $size] $rest]]
+        }
+    }
+    return $best
+}
+lassign [best_places [dict keys $groups] $groups $late_max $early_min {} [expr {$::env(CTS_CLUSTER_SIZE) + 1}]] span picks
+puts [format "sram_clock: span on the estimates %.3f ns, flops alone %.3f ns" $span [expr {$late_max - $early_min}]]
+
+# Hang each macro's leaf at its place, then remove the leaves left without a load
+set left {}
+foreach {name levels leaf_delay} $picks {
+    lassign [dict get $groups $name] macro_leaf prefix places
+    set leaf_input [pin_of $macro_leaf input]
+    set home [$leaf_input getNet]
+    set net [lindex $places $levels]
+    $leaf_input disconnect
+    if {$leaf_delay eq "none"} {
+        $leaf_input connect $net
+    } else {
+        lassign [[driver_of $net] getLocation] x y
+        lassign [add_buffer $leaf_delay ${prefix}_leaf_delay [expr {double($x) / $dbu}] \
+            [expr {double($y) / $dbu}] $net] delay delay_net
+        $leaf_input connect $delay_net
+    }
+    if {$levels > 0} { lappend left [$home getName] }
+}
+foreach net_name $left {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} { prune_dangling $net }
+}
+estimate_parasitics -placement
+foreach {name levels leaf_delay} $picks {
+    set clock_pin [get_pins $name/A_CLK]
+    set register_pins [dict get $register_pins_of $name]
+    set read_late [tcl::mathfunc::max {*}[lmap pin $register_pins { lindex [lead_arrival $pin] 1 }]]
+    puts [format "sram_clock: %s, macro leaf up %d levels after delay %s, lead %.3f ns, macro late %.3f ns, read registers late up to %.3f ns, slew %.3f ns" \
+        $name $levels $leaf_delay [lead_of $register_pins $clock_pin] [lindex [lead_arrival $clock_pin] 1] $read_late \
+        [get_property $clock_pin slew_max]]
 }
 
 # The grade's estimates again, for the repair that follows
