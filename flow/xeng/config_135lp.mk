@@ -2,6 +2,10 @@
 
 include $(XENG_FLOW_DIR)/config_135.mk
 
+# Metal2 keeps 0.6 for the detailed router, not 0.65: the spine's corner at u_part1 ended two
+# Metal2 tracks over with free tracks left (GRT-9010)
+export GRT_METAL2_ADJUSTMENT = 0.6
+
 # Router's sample port registers fenced in the spine below the junction, and the north
 # partitions' sample pins driven through buffers of their own
 export MACRO_PLACEMENT_TCL = $(XENG_FLOW_DIR)/floorplan_135lp.tcl

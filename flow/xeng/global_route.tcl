@@ -4,9 +4,10 @@
 # The horizontal layers keep less: the channel carries the sample bus and every wire from the
 # spine to the partitions' channel-side pins on Metal3 and Metal5 alone. With 0.3 on Metal3 and
 # 0.15 on Metal5 the channel's mouth at the spine was one track short on four gcell edges, and
-# with 0.05 on Metal5 alone on one (run r14).
+# with 0.05 on Metal5 alone on one (run r14). A grade may keep less of Metal2
+# (GRT_METAL2_ADJUSTMENT).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal2 [expr {[info exists ::env(GRT_METAL2_ADJUSTMENT)] ? $::env(GRT_METAL2_ADJUSTMENT) : 0.65}]
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
