@@ -140,16 +140,16 @@ if {$level eq "top"} {
     # SRAM leads over both levels, where a grade sets the least: each 512x64 clock pin's late
     # arrival against the early arrival at its earliest read register. Both share the path to
     # the root buffer of the partition's tree, or to the partition's clock pin where its tree
-    # starts with several buffers, and that point's early-to-late spread is taken back, as
-    # reconvergence does. The least holds at the slow corner; the fast corner's leads are listed only.
+    # starts with several buffers, read at the antenna diode beside that pin, and that point's
+    # early-to-late spread is taken back, as reconvergence does. The least holds at the slow corner; the fast corner's leads are listed only.
     if {[info exists ::env(SRAM_LEAD_MIN)] && $::env(SRAM_LEAD_MIN) ne ""} {
         set banks {u_acc_bank0 acc0_rdata_q u_acc_bank1 acc1_rdata_q u_ct_bank0 ct0_rdata_q u_ct_bank1 ct1_rdata_q}
         foreach cell [get_cells -filter "ref_name == xpart" *] {
             set part [get_full_name $cell]
             set root [get_pins -quiet $part/clkbuf_0_clk/A]
-            if {![llength $root]} { set root [get_pins -quiet $part/clk] }
+            if {![llength $root]} { set root [get_pins -quiet $part/boundary_diode_clk/A] }
             if {![llength $root]} {
-                missing "SRAM leads of $part" "no root buffer or clock pin of the partition"
+                missing "SRAM leads of $part" "no root buffer or clock pin diode in the partition"
                 continue
             }
             lassign [clock_arrival $root] tap_early tap_late
