@@ -147,6 +147,61 @@ if {[info exists ::env(TOP_TREE_AIM)] && $::env(TOP_TREE_AIM) eq "range"} {
     delay_root clk_htree_gates $target
 }
 
+# Bring a clock net within the fanout limit of 8, which the tree builder left at the root of
+# the low-power top's tree (eight branches and one leaf): each load beyond eight, leaves
+# first, moves one level down, onto the output of the branch buffer beside it on the same net
+# that has room. A copy of the net's buffer for the leaf, sized for the leaf's arrival, missed
+# it by 0.15 to 0.4 ns once routed, while the level down costs one buffer. Antenna diodes count
+# for no fanout.
+proc relieve_clock_fanout {} {
+    set block [ord::get_db_block]
+    set relieved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set loads {}
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] <= 8} continue
+        set ordered [lsort -command {apply {{a b} {
+            expr {[string match *leaf* [[$b getInst] getName]] - [string match *leaf* [[$a getInst] getName]]}
+        }}} $loads]
+        foreach iterm [lrange $ordered 0 [expr {[llength $loads] - 9}]] {
+            lassign [[$iterm getInst] getLocation] x y
+            set best ""
+            foreach branch $loads {
+                if {$branch eq $iterm || ![string match sg13g2_buf_* [[[$branch getInst] getMaster] getName]]} continue
+                set below ""
+                foreach pin [[$branch getInst] getITerms] {
+                    if {[$pin isOutputSignal]} { set below [$pin getNet] }
+                }
+                if {$below eq "NULL" || $below eq "" || [llength [$below getITerms]] > 8} continue
+                lassign [[$branch getInst] getLocation] bx by
+                set distance [expr {abs($bx - $x) + abs($by - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $below [$branch getInst]] }
+            }
+            if {$best eq ""} {
+                puts "htree: [$net getName] has [llength $loads] loads and no branch with room"
+                continue
+            }
+            $iterm disconnect
+            $iterm connect [lindex $best 1]
+            puts "htree: [[$iterm getInst] getName] moved from [$net getName] to the output of [[lindex $best 2] getName]"
+            incr relieved
+        }
+    }
+    if {$relieved} {
+        estimate_parasitics -placement
+        annotate_htree
+    }
+}
+relieve_clock_fanout
+
 # Pull buffers, inverters and tie cells whose loads all stand in a port-register fence into
 # that fence. The tree builder and repair leave them outside, and their nets then crowd the
 # channel at the fence's edge, which global routing could not pass.
