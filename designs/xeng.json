@@ -76,7 +76,8 @@
       "+test=reset_first",
       "+test=reset_traffic",
       "+test=coef_reset",
-      "+test=model_case"
+      "+test=model_case",
+      "+test=armed_wait"
     ]
   },
   "spec": "doc/interface.rst",

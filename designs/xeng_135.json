@@ -77,7 +77,7 @@
       "+test=reset_traffic +period_ns=7.407",
       "+test=coef_reset +period_ns=7.407",
       "+test=model_case +cases=build/eco/src/tests/cases +period_ns=7.407",
-      "+test=flag_register,flag_patterns,flag_restart,flag_race +period_ns=7.407"
+      "+test=flag_register,flag_patterns,flag_restart,flag_race,armed_wait +period_ns=7.407"
     ]
   },
   "spec": "doc/interface.rst",

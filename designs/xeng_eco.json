@@ -77,7 +77,7 @@
       "+test=reset_traffic",
       "+test=coef_reset",
       "+test=model_case +cases=build/eco/src/tests/cases",
-      "+test=flag_register,flag_patterns,flag_restart,flag_race"
+      "+test=flag_register,flag_patterns,flag_restart,flag_race,armed_wait"
     ]
   },
   "spec": "doc/interface.rst",

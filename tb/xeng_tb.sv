@@ -378,9 +378,14 @@ module xeng_tb;
   localparam int ApplyLimit = 5;
   bit apply_due;
   longint apply_strobe_cycle;
+  int apply_block;
   int apply_cycles [4];
   int apply_most;
   int applies_checked;
+
+  // Armed set whose block has not started, for the one idle switch it may take
+  bit set_armed;
+  int idle_switches;
 
   // Visibility side
   longint ready_low_until;
@@ -446,6 +451,7 @@ module xeng_tb;
           fail($sformatf("first word of block %0d taken at cycle %0d, not after its strobe at %0d",
                          stream_block, clock_count, strobe_cycle));
         block_first_accept[stream_block % 4096] = clock_count;
+        set_armed = 0;
         if (trace) note($sformatf("block %0d first word at cycle %0d", stream_block, clock_count));
       end
       if (stream_word == watch_word) watch_seen = 1;
@@ -472,6 +478,7 @@ module xeng_tb;
     if (rst_n !== 1'b1) begin
       design_up = 0;
       apply_due = 0;
+      set_armed = 0;
       if (clk_domain_up) begin
         model_clk_reset();
         stream_go = 0;
@@ -550,7 +557,31 @@ module xeng_tb;
                                   strobe_cycle_taken, apply_strobe_cycle));
     apply_due = 1;
     apply_strobe_cycle = strobe_cycle_taken;
+    apply_block = stream_block;
     for (int p = 0; p < 4; p++) apply_cycles[p] = -1;
+  endtask
+
+  // A stopped design may switch to an armed set at once, with one more ph_apply that no
+  // strobe caused. It must reach all four partitions on one edge, each of them stopped in the
+  // cycle before.
+  task automatic check_idle_switch(int count, bit stopped, longint cycles [4]);
+    bit same;
+    same = 1;
+    for (int p = 1; p < 4; p++) begin
+      if (cycles[p] != cycles[0]) same = 0;
+    end
+    if (count != 4 || !same)
+      fail($sformatf("ph_apply with no applied strobe waiting for it, taken by %0d of 4 partitions in cycles %0d, %0d, %0d and %0d",
+                     count, cycles[0], cycles[1], cycles[2], cycles[3]));
+    else if (!set_armed)
+      fail($sformatf("ph_apply in cycle %0d with no applied strobe waiting for it and no set armed", cycles[0]));
+    else if (!stopped)
+      fail($sformatf("ph_apply in cycle %0d with no applied strobe waiting for it while a partition runs", cycles[0]));
+    else begin
+      idle_switches++;
+      if (trace) note($sformatf("idle switch to the armed set in cycle %0d", cycles[0]));
+    end
+    set_armed = 0;
   endtask
 
   // Count edges from the one that takes the strobe to the one that takes ph_apply
@@ -558,18 +589,32 @@ module xeng_tb;
     int seen;
     int most;
     bit same;
+    int idle_count;
+    bit idle_stopped;
+    longint idle_cycles [4];
+    idle_count = 0;
+    idle_stopped = 1;
     for (int p = 0; p < 4; p++) begin
+      idle_cycles[p] = -1;
       while (apply_times[p].size() > 0) begin
         realtime taken;
         longint cycle;
+        bit stopped;
         taken = apply_times[p].pop_front();
+        stopped = apply_stopped[p].pop_front();
         cycle = clock_count - longint'($rtoi((edge_time - taken) / clk_period + 0.5));
-        if (!apply_due || apply_cycles[p] >= 0)
-          fail($sformatf("ph_apply taken by partition %0d in cycle %0d with no applied strobe waiting for it", p, cycle));
-        else
+        if (apply_due && apply_cycles[p] < 0) begin
           apply_cycles[p] = int'(cycle - apply_strobe_cycle);
+        end else if (!apply_due && idle_cycles[p] < 0) begin
+          idle_cycles[p] = cycle;
+          idle_count++;
+          if (!stopped) idle_stopped = 0;
+        end else begin
+          fail($sformatf("ph_apply taken by partition %0d in cycle %0d with no applied strobe waiting for it", p, cycle));
+        end
       end
     end
+    if (idle_count > 0) check_idle_switch(idle_count, idle_stopped, idle_cycles);
     if (!apply_due) return;
 
     seen = 0;
@@ -589,6 +634,7 @@ module xeng_tb;
       if (trace) note($sformatf("ph_apply %0d cycles after the strobe in cycle %0d", most, apply_strobe_cycle));
       applies_checked++;
       apply_due = 0;
+      set_armed = same && stream_block == apply_block && stream_word == 0;
     end else if (clock_count - apply_strobe_cycle >= ApplyLimit) begin
       fail($sformatf("ph_apply taken by %0d of 4 partitions within %0d cycles of the strobe in cycle %0d", seen,
                      ApplyLimit, apply_strobe_cycle));
@@ -603,7 +649,10 @@ module xeng_tb;
     if (!clk_domain_up) begin
       if (in_ready !== 1'b0) fail("in_ready not low in rst_n or in the two cycles after it");
       if (vis_valid !== 1'b0) fail("vis_valid not low in rst_n or in the two cycles after it");
-      for (int p = 0; p < 4; p++) apply_times[p].delete();
+      for (int p = 0; p < 4; p++) begin
+        apply_times[p].delete();
+        apply_stopped[p].delete();
+      end
       vis_stall = 0;
       return;
     end
@@ -1813,6 +1862,183 @@ module xeng_tb;
     write_ctrl(3'b000);
   endtask
 
+  // SET_READY must follow the write that starts an evaluation within the evaluation's 200 clk
+  // cycles, 16 clk cycles for the CTRL synchronizer, launch, idle switch and set_ready, and 17
+  // hclk cycles for the settling wait, the STATUS synchronizer and two polls of 3 cycles
+  localparam int EvalCycles = 200;
+  localparam int ReadyClkCycles = EvalCycles + 16;
+  localparam int ReadyHclkCycles = 8 + 3 + 2 * 3;
+  localparam int HangHclkCycles = 2000;
+
+  task automatic expect_set_ready(realtime written, string what, output bit ready);
+    realtime bound;
+    realtime elapsed;
+    logic [31:0] status;
+    bound = ReadyClkCycles * clk_period + ReadyHclkCycles * HclkPeriod;
+    status_settle();
+    ready = 0;
+    status = '0;
+    elapsed = 0;
+    while (!ready && elapsed < HangHclkCycles * HclkPeriod) begin
+      ahb_read(AddrStatus, status);
+      elapsed = $realtime - written;
+      ready = status[StatusSetReady];
+    end
+    if (!ready)
+      fail($sformatf("%s: SET_READY still low %0.0f ns after the write, STATUS %02h", what, elapsed, status[4:0]));
+    else if (elapsed > bound)
+      fail($sformatf("%s: SET_READY high %0.0f ns after the write, later than %0.0f ns", what, elapsed, bound));
+    else
+      note($sformatf("%s: SET_READY high %0.0f ns after the write, within %0.0f ns", what, elapsed, bound));
+  endtask
+
+  // Set EVAL_EN and take EPOCH and SKYCHAN into the model
+  task automatic evaluation_on(output realtime written);
+    write_ctrl(reg_ctrl | 3'b010);
+    written = $realtime;
+    model_eval_on = 1;
+    model_block_number = reg_epoch;
+    model_skychan = reg_skychan;
+    model_paused = reg_ctrl[CtrlPause];
+    model_set_ready = 0;
+    model_set_pending = 0;
+  endtask
+
+  // Bring up and run the first blocks
+  task automatic armed_first_blocks(int count);
+    note($sformatf("bring-up, then %0d blocks", count));
+    random_polynomials();
+    bring_up(3, 16'(random_next()), 16'(random_next()));
+    stream_stop_at = stream_block + count;
+    stream_go = 1;
+    @(strobe_event);
+    note($sformatf("strobe of block %0d applied the set of block number %04h", stream_block, model_block_number - 1));
+    wait_blocks(count);
+  endtask
+
+  // Give the next block's strobe while the design stops or is stopped, with its first word held
+  // back, start a new evaluation by PAUSE (route 0), by EVAL_EN with a new EPOCH (route 1) or by
+  // EVAL_EN after hresetn alone (route 2), then run one integration
+  task automatic armed_wait_route(int route, output bit ready);
+    string what;
+    logic [15:0] armed_number;
+    logic [31:0] status;
+    realtime written;
+    int frames_before;
+    int errors_before;
+    int first_block;
+
+    case (route)
+      0: what = "PAUSE cleared";
+      1: what = "EVAL_EN set with a new EPOCH";
+      default: what = "EVAL_EN set after hresetn";
+    endcase
+    note($sformatf("route %0d, %s", route, what));
+
+    if (route < 2) begin
+      // Stop, then give the strobe of the next block
+      stop_running();
+      note($sformatf("stopped after block %0d", stream_block - 1));
+      stream_stop_at = stream_block + 1;
+      stream_go = 1;
+      @(strobe_event);
+    end else begin
+      // Give the strobe while running and pulse hresetn before the clk domain sees EVAL_EN fall.
+      // The blocks before it complete an integration, whose frame drains after the stop.
+      word_hold = 1;
+      stream_stop_at = stream_block + 1;
+      @(strobe_event);
+      pulse_hresetn(2);
+      model_eval_on = 0;
+      note($sformatf("hresetn just after the strobe of block %0d", stream_block));
+      wait_status(StatusRunning, 1'b0, "stop after hresetn");
+      model_running = 0;
+      note($sformatf("stopped after block %0d", stream_block - 1));
+      wait_frames();
+    end
+    first_block = stream_block;
+    armed_number = model_block_number - 1;
+    if (!last_strobe_applied) fail($sformatf("the strobe of block %0d found no set ready", first_block));
+    note($sformatf("strobe of block %0d applied the set of block number %04h, its first word waits", first_block,
+                   armed_number));
+
+    // Start a new evaluation
+    wait_clk(400);
+    ahb_read(AddrStatus, status);
+    note($sformatf("STATUS %02h before the new evaluation", status[4:0]));
+    case (route)
+      0: begin
+        pause_evaluation();
+        random_polynomials();
+        coef_write_words(0, 48);
+        write_ctrl(reg_ctrl & 3'b011);
+        written = $realtime;
+        model_paused = 0;
+        model_set_ready = 0;
+        model_set_pending = 0;
+      end
+      1: begin
+        write_ctrl(reg_ctrl & 3'b101);
+        model_eval_on = 0;
+        ahb_write(AddrEpoch, {16'd0, 16'(random_next())});
+        ahb_write(AddrSkychan, {16'd0, 16'(random_next())});
+        evaluation_on(written);
+      end
+      default: begin
+        configure(3, 16'(random_next()), 16'(random_next()));
+        evaluation_on(written);
+      end
+    endcase
+    expect_set_ready(written, what, ready);
+    if (!ready) begin
+      note($sformatf("route %0d given up", route));
+      return;
+    end
+    model_set_ready = 1;
+
+    // Run the waiting block and the next two as one integration
+    if (!block_open || stream_word != 0)
+      fail($sformatf("the first word of block %0d was taken before ENABLE", first_block));
+    start_running();
+    word_hold = 0;
+    frames_before = frames_checked;
+    errors_before = error_count;
+    stream_stop_at = first_block + 3;
+    @(strobe_event);
+    note($sformatf("strobe of block %0d applied the set of block number %04h, the new evaluation's", stream_block,
+                   model_block_number - 1));
+    if (!last_strobe_applied) fail($sformatf("the strobe of block %0d found no set ready", stream_block));
+    wait (stream_block == first_block + 3);
+    wait_frames();
+    if (frames_checked != frames_before + 1)
+      fail($sformatf("%0d frames after route %0d, expected 1", frames_checked - frames_before, route));
+    else if (error_count == errors_before)
+      note($sformatf("frame of blocks %0d to %0d checked, block %0d with the set of block number %04h", first_block,
+                     first_block + 2, first_block, armed_number));
+    expect_status(5'b01011, $sformatf("after route %0d", route));
+  endtask
+
+  // Run routes 0 and 1 with no reset between them, so that a second idle switch follows the first
+  task automatic test_armed_wait();
+    bit ready;
+    ready = 1;
+    for (int route = 0; route < 3; route++) begin
+      if (route == 2 || !ready) begin
+        fork
+          pulse_rst_n(3);
+          pulse_hresetn(2);
+        join
+        wait_clk(12);
+        word_hold = 0;
+        stream_go = 0;
+        stream_stop_at = -1;
+      end
+      if (route == 0 || route == 2 || !ready) armed_first_blocks(route == 2 ? 3 : 1);
+      armed_wait_route(route, ready);
+    end
+    if (ready) stop_running();
+  endtask
+
   // Case from the Python model
   task automatic run_case(string name);
     logic [31:0] config_words [6];
@@ -1911,13 +2137,17 @@ module xeng_tb;
     edge_time = 0;
     apply_due = 0;
     apply_strobe_cycle = 0;
+    apply_block = 0;
     for (int p = 0; p < 4; p++) begin
       apply_cycles[p] = -1;
       apply_probe_seen[p] = 0;
       apply_times[p].delete();
+      apply_stopped[p].delete();
     end
     apply_most = 0;
     applies_checked = 0;
+    set_armed = 0;
+    idle_switches = 0;
     design_up = 0;
     bank_reads = 0;
     bank_writes = 0;
@@ -2005,6 +2235,7 @@ module xeng_tb;
       "reset_traffic": test_reset_traffic();
       "coef_reset": test_coef_reset();
       "model_case": test_model_case();
+      "armed_wait": test_armed_wait();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2024,6 +2255,7 @@ module xeng_tb;
       note($sformatf("accumulator banks: %0d writes and %0d reads checked, %0d of them dump reads", bank_writes,
                      bank_reads, drain_reads));
       note($sformatf("%0d applied strobes checked at the partition ports", applies_checked));
+      note($sformatf("%0d idle switches checked at the partition ports", idle_switches));
       if (applies_checked > 0) $display("FIGURE apply_cycles %0d", apply_most);
     end else begin
       note("no probes bound, so ph_apply and the accumulator bank enables went unchecked");

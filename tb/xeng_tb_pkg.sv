@@ -139,6 +139,7 @@ package xeng_tb_pkg;
   bit design_up;
   bit apply_probe_seen [4];
   realtime apply_times [4][$];
+  bit apply_stopped [4][$];
   int bank_probes = 0;
   longint bank_reads;
   longint bank_writes;

@@ -1,19 +1,26 @@
 // Probes at the partition ports and the accumulator bank pins
 
-// ph_apply where each partition takes it
+// ph_apply where each partition takes it, and whether the partition was stopped a cycle
+// before, when the top chose to send it
 module xeng_tb_apply_probe (
     input logic       clk,
     input logic [1:0] part_id,
-    input logic       ph_apply
+    input logic       ph_apply,
+    input logic       cfg_enable
 );
+  logic enable_before = 1'b1;
+
   always @(posedge clk) begin
     if (xeng_tb_pkg::design_up) begin
       xeng_tb_pkg::apply_probe_seen[part_id] = 1'b1;
-      if ($isunknown(ph_apply))
-        xeng_tb_pkg::probe_errors.push_back($sformatf("ph_apply unknown at partition %0d", part_id));
-      else if (ph_apply)
+      if ($isunknown(ph_apply) || (ph_apply && $isunknown(enable_before))) begin
+        xeng_tb_pkg::probe_errors.push_back($sformatf("ph_apply or cfg_enable unknown at partition %0d", part_id));
+      end else if (ph_apply) begin
         xeng_tb_pkg::apply_times[part_id].push_back($realtime);
+        xeng_tb_pkg::apply_stopped[part_id].push_back(!enable_before);
+      end
     end
+    enable_before = cfg_enable;
   end
 endmodule
 
@@ -94,6 +101,7 @@ module xeng_tb_probe_mark;
 endmodule
 
 bind xeng_tb xeng_tb_probe_mark u_probe_mark ();
-bind xpart xeng_tb_apply_probe u_apply_probe (.clk(clk), .part_id(part_id), .ph_apply(ph_apply));
+bind xpart xeng_tb_apply_probe u_apply_probe (.clk(clk), .part_id(part_id), .ph_apply(ph_apply),
+    .cfg_enable(cfg_enable));
 bind RM_IHPSG13_1P_512x64_c2_bm_bist xeng_tb_bank_probe u_bank_probe (
     .clk(A_CLK), .enable(A_MEN), .write(A_WEN), .addr(A_ADDR));

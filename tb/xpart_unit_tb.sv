@@ -40,6 +40,7 @@ module xpart_unit_tb;
     int          blocks = BLOCKS;
     int          discard = 0;
     logic        gates_open = 1'b0;
+    logic        idle_apply = 1'b0;
     int          frames = FRAMES;
     logic        cfg_enable = 1'b1;
     int          ready_low = 0;
@@ -238,6 +239,37 @@ module xpart_unit_tb;
         ph_apply = 1'b0;
     endtask
 
+    // Arm a set with no word ahead, then apply again, as the top does while stopped. The
+    // second apply must change sets at once, and the block's marked word must not change
+    // them again.
+    logic idle_set;
+    int   idle_switches = 0;
+
+    task automatic switch_while_idle(int n);
+        logic set_before;
+        repeat (4) @(negedge clk);
+        wait (sts_idle);
+        @(negedge clk);
+        set_before = sts_set;
+        $display("[%0d] idle, loading phase set %0d and applying it twice before block %0d", cycle, block_set[n], n);
+        load_set(block_set[n]);
+        repeat (4) @(negedge clk);
+        if (sts_set !== set_before) begin
+            $display("[%0d] ERROR sts_set changed on an apply with no word ahead", cycle);
+            errors++;
+        end
+        ph_apply = 1'b1;
+        @(negedge clk);
+        ph_apply = 1'b0;
+        @(negedge clk);
+        if (sts_set !== !set_before) begin
+            $display("[%0d] ERROR sts_set %b two cycles after the second apply, want %b", cycle, sts_set, !set_before);
+            errors++;
+        end
+        idle_set = !set_before;
+        idle_switches++;
+    endtask
+
     initial begin : drive_samples
         logic [63:0] word;
         void'($value$plusargs("part=%d", part));
@@ -245,10 +277,11 @@ module xpart_unit_tb;
         void'($value$plusargs("pace=%d", pace));
         void'($value$plusargs("discard=%d", discard));
         gates_open = $test$plusargs("gates_open");
+        idle_apply = $test$plusargs("idle_apply");
         up_beats = (part == 0) ? 0 : UP_BEATS;
         $display("array_cells %0d, %0d cycles a block", array_cells, block_cycles);
-        $display("partition %0d, rdo stall %0d, input pause %0d, discard at block %0d, gates open %b",
-                 part, stall, pace, discard, gates_open);
+        $display("partition %0d, rdo stall %0d, input pause %0d, discard at block %0d, gates open %b, idle apply %b",
+                 part, stall, pace, discard, gates_open, idle_apply);
         build_reference();
         repeat (5) @(negedge clk);
         rst_n = 1'b1;
@@ -262,7 +295,9 @@ module xpart_unit_tb;
                 repeat (10) @(negedge clk);
                 cfg_enable = 1'b1;
             end
-            if (n > 0 && block_set[n] != block_set[n-1]) begin
+            if (n > 0 && block_set[n] != block_set[n-1] && idle_apply) begin
+                switch_while_idle(n);
+            end else if (n > 0 && block_set[n] != block_set[n-1]) begin
                 $display("[%0d] loading phase set %0d before block %0d", cycle, block_set[n], n);
                 load_set(block_set[n]);
             end
@@ -273,6 +308,10 @@ module xpart_unit_tb;
                         send_word(word, l, h, (s == 0) && (l == 0) && (h == 0), n);
                     end
             $display("[%0d] block %0d sent, first word taken at %0d", cycle, n, first_accept[n]);
+            if (idle_apply && n > 0 && block_set[n] != block_set[n-1] && sts_set !== idle_set) begin
+                $display("[%0d] ERROR the marked word of block %0d changed sets again", cycle, n);
+                errors++;
+            end
         end
     end
 
@@ -375,14 +414,14 @@ module xpart_unit_tb;
         for (int n = 1; n < blocks; n++) begin
             interval = block_start[n] - block_start[n-1];
             $display("block %0d started %0d cycles after block %0d", n, interval, n - 1);
-            if (stall == 0 && discard == 0 && n >= 2 && interval != block_cycles) begin
+            if (stall == 0 && discard == 0 && !idle_apply && n >= 2 && interval != block_cycles) begin
                 $display("ERROR block %0d took %0d cycles, want %0d", n - 1, interval, block_cycles);
                 errors++;
             end
         end
         sample_cycles = (first_accept[BLOCKS-1] - first_accept[2]) / (64.0 * (BLOCKS - 3));
         $display("sample_cycles %0.3f over blocks 2 to %0d at the input", sample_cycles, BLOCKS - 1);
-        if (stall == 0 && discard == 0 && sample_cycles > 480.0 / array_cells) begin
+        if (stall == 0 && discard == 0 && !idle_apply && sample_cycles > 480.0 / array_cells) begin
             $display("ERROR sample_cycles above %0d", 480 / array_cells);
             errors++;
         end
@@ -396,6 +435,10 @@ module xpart_unit_tb;
         end
         if (set_changes != FRAMES - 1) begin
             $display("ERROR sts_set changed %0d times, want %0d", set_changes, FRAMES - 1);
+            errors++;
+        end
+        if (idle_apply && idle_switches != FRAMES - 1) begin
+            $display("ERROR %0d sets changed while idle, want %0d", idle_switches, FRAMES - 1);
             errors++;
         end
         $display("longest smp_ready low: %0d cycles", ready_low_max);
