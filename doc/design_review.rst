@@ -25,7 +25,8 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - Two parameter sets per partition. ``ph_apply`` arms the idle set in all
        four partitions on one cycle. The router marks and holds the first
        word of each block until its strobe has been taken, and each ramp
-       stage changes sets when the marked word reaches it.
+       stage changes sets when the marked word reaches it, or at once on a
+       second ``ph_apply`` while the design is stopped.
      - bench ``test=phase_step``: quarter-turn fringe step a block on one
        input of each partition, input paced at 24, 30 and 31 cycles a sample,
        every beat checked. RTL assertions in the partition: the set in use

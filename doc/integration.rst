@@ -385,9 +385,12 @@ time changes the read-back at once and never changes a run in progress, but
 which run it acts on is not specified.
 
 The chip must give the strobe for block k after the last word of block k-1
-has been accepted and no later than the first word of block k, at least
-1,024 ``clk`` cycles after the previous strobe. ``STATUS.STROBE_ERR`` flags
-a strobe that broke these rules or found no set ready.
+has been accepted and at least 1,024 ``clk`` cycles after the previous
+strobe. It may offer the first word of block k early, since that word waits
+at ``in_ready`` until the strobe has been taken. ``STATUS.STROBE_ERR`` flags
+a second strobe before the first word of its block and, while evaluation is
+on, a strobe while ``PAUSE`` is high and one that finds no set ready. Other
+breaks of these rules are not detected.
 
 Test
 ----
@@ -448,14 +451,20 @@ nothing in your pattern length.
      - as in Placement in the chip
      - 10 ns input and output delay at every port
 
-In ``test_mode`` every clock gate is held open by its test enable, and the
-reset synchronizer passes ``rst_n`` straight through, so no reset fires
+Every clock gate's test enable is ``test_mode`` and ``scan_en`` together.
+In shift every gate is held open, and in capture each gate follows its
+functional enable, so a pattern sees every gate's enable. In ``test_mode``
+the reset synchronizer passes ``rst_n`` straight through, so no reset fires
 while patterns shift with both resets held high. Shift was timed flat over
 both levels at both corners (run r15, setup +6.126 ns slow, hold +0.073 ns
 fast). Sign-off times only function (both controls low) and shift (both
-high). Capture, with ``test_mode`` high and ``scan_en`` low, is not a mode of
-its own, so give capture cycles the shift period unless you time that mode in
-the chip.
+high). Capture, with ``test_mode`` high and ``scan_en`` low, is not timed as
+a mode of its own, so give capture cycles the shift period unless you time
+that mode in the chip. The gates' enables, which act in capture, are timed
+in function on the same clock tree. Neither mode times ``scan_en`` itself,
+which reaches every gate's test enable and every scan flop's select, so
+change it only at a falling clock edge, half a shift period from the next
+rising edge.
 
 Known weaknesses and waived checks
 ----------------------------------
@@ -559,7 +568,8 @@ release 1.1 are new with the ECO. The others stand as in release 1.0.1.
        1.0.1's (``make sim4``, ``make sim4-netlist``) and the patched ones
        (``make eco-sim4``, ``make eco-sim4-netlist``), and in the
        partition's extra bench in sign-off, except at a release. The change
-       of sets on a marked word is asserted in the RTL only
+       of sets on a marked word, or at once on a second ``ph_apply`` while
+       the design is stopped, is asserted in the RTL only
      - neither is observable at the top's ports. Every applied strobe
        reaches all four partitions on the same edge, 2 cycles after the
        strobe against the limit of 5 (``FIGURE apply_cycles 2``, run r14,

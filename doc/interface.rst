@@ -50,13 +50,15 @@ A reset of one domain alone has these outcomes.
 * ``rst_n`` alone empties the sample path, the corner-turn and accumulator
   control and the readout chain. Partial frames are lost. ``in_ready`` and
   ``vis_valid`` are low from the first cycle of reset until two ``clk``
-  cycles after release. The coefficient SRAM keeps no defined content: a
-  write in flight may corrupt one word. The ``clk`` domain then acts on
-  ``CTRL.ENABLE`` and ``CTRL.EVAL_EN`` only after it has seen each of them
-  low, so software must clear and set them again after reloading the
-  polynomials. An AHB access to the coefficient window that is waiting for
-  the ``clk`` domain holds ``hreadyout`` low until the ``clk`` domain has
-  left reset and completed it.
+  cycles after release. A strobe in that time is lost, so give the first
+  strobe after ``rst_n`` no earlier than the fourth ``clk`` cycle after its
+  release. The coefficient SRAM keeps no defined content: a write in flight
+  may corrupt one word. The ``clk`` domain then acts on ``CTRL.ENABLE`` and
+  ``CTRL.EVAL_EN`` only after it has seen each of them low, so software must
+  clear and set them again after reloading the polynomials. An AHB access to
+  the coefficient window that is waiting for the ``clk`` domain holds
+  ``hreadyout`` low until the ``clk`` domain has left reset and completed
+  it.
 * ``hresetn`` alone clears the register file. ``CTRL.ENABLE`` and
   ``CTRL.EVAL_EN`` fall, so the ``clk`` domain stops as described under
   Stopping. The configuration that the ``clk`` domain captured at enable is
@@ -66,8 +68,9 @@ A reset of one domain alone has these outcomes.
   coefficient access until the acknowledge from the ``clk`` domain reads
   low. ``hreadyout`` is high during reset and an access in the first
   address phase after release completes normally.
-* With both resets the block starts clean. The first word of the input
-  stream after ``rst_n`` is word 0 of time sample 0 of a block.
+* With both resets the block starts clean, with the same limit on the first
+  strobe. The first word of the input stream after ``rst_n`` is word 0 of
+  time sample 0 of a block.
 
 In ``test_mode`` the reset synchronizer passes ``rst_n`` straight through,
 and in scan shift both resets are held inactive.
@@ -157,12 +160,13 @@ Top-level ports
      - in
      - 1
      - static
-     - low in function, high in scan
+     - low in function, high in scan shift and capture
    * - ``scan_en``
      - in
      - 1
      - static
-     - scan shift enable
+     - scan shift enable. While it and ``test_mode`` are high, every clock
+       gate is held open, and otherwise each gate follows its own enable
    * - ``scan_in[19:0]``, ``scan_out[19:0]``
      - in, out
      - 20
@@ -207,8 +211,7 @@ Block strobe and phase sets
 ---------------------------
 
 ``blk_strobe`` is a one-cycle pulse. The strobe for block k must arrive after
-the last word of block k-1 has been accepted, and no later than the cycle in
-which the first word of block k is offered. Strobes must be at least 1,024
+the last word of block k-1 has been accepted. Strobes must be at least 1,024
 ``clk`` cycles apart. The first word of every block waits at ``in_ready``
 until that block's strobe has been taken, so you may offer it early.
 
@@ -235,11 +238,22 @@ A second strobe before the first word of its block has been accepted is
 ignored, does not advance the block number, and sets ``STATUS.STROBE_ERR``.
 
 Each partition holds two phase sets, one in use and one idle. ``rst_n``
-clears both to zero phase. When evaluation is switched off, the set in use
-stays in use. An armed set
-comes into use at the first word of the next block in each partition, where
-the router marks that word, so every sample of block k is rotated with block
-k's set, however far apart the partitions' pipelines are.
+clears both to zero phase. While the design runs, a set armed by a strobe
+comes into use when its block's first word reaches the partitions, and the
+next evaluation starts then. Each partition changes sets at that word, where
+the router marks it, so every sample of block k is rotated with block k's
+set, however far apart the partitions' pipelines are.
+
+While the design is stopped, no word is ahead of the partitions' ramp
+stages, because the next block's first word waits at ``in_ready``. The
+partitions then change to an armed set at once, and the next evaluation
+starts without waiting for the block. The block whose strobe armed the set
+keeps that set, also after ``EVAL_EN`` is restarted with a new ``EPOCH`` and
+after ``PAUSE`` is cleared, and the set evaluated then serves the next
+strobe.
+
+When evaluation is switched off, the set in use stays in use. A set armed
+before evaluation is switched off still serves its block.
 
 Delay evaluation
 ----------------
@@ -279,14 +293,17 @@ at once. After each taken strobe it computes the set for the next block
 number, once all four partitions have changed to the set just armed, and
 loads it into their idle sets over the ``ph_`` bus. ``STATUS.SET_READY``
 then rises. An evaluation takes at most 200 ``clk`` cycles when no AHB
-access competes for the SRAM.
+access competes for the SRAM. While the design runs with evaluation on and
+``PAUSE`` low, the set for block k+1 is ready before the last word of block
+k has been accepted. Clearing ``EVAL_EN`` discards the ready set, and
+``SET_READY`` falls.
 
 Pause. ``CTRL.PAUSE`` takes effect between evaluations. An evaluation in
 progress completes. ``STATUS.PAUSED_IDLE`` reads high once the evaluator is
 paused and idle, and only then may you rewrite coefficients. Clearing
 ``PAUSE`` discards the ready set, if any, and evaluates the set for the next
 block at once, so the next strobe uses the new polynomials. A strobe taken
-while ``PAUSE`` is high is an error, as above.
+while ``PAUSE`` is high is an error, as above, and discards the ready set.
 
 Sample rotation
 ---------------
@@ -347,10 +364,13 @@ only.
    beat = 960 * p + 320 * l + 2 * (16 t + 4 r + c) + part      (part 0: real, 1: imaginary)
 
 Global channel g = 3p + l. ``vis_valid`` may fall between any two beats.
-While ``vis_ready`` is low the frame waits, and once both the draining and the
-integrating bank of a partition are full, that partition stops reading its
-corner-turn banks, so back-pressure reaches ``in_ready``. No beat is lost or
-overwritten.
+Once ``vis_valid`` is high, it stays high, and ``vis_data`` and ``vis_last``
+hold, until the beat is taken. With ``vis_ready`` held high, the first beat
+of a frame comes at most 6,200 ``clk`` cycles after the last word of the
+integration's last block has been accepted. While ``vis_ready`` is low the
+frame waits, and once both the draining and the integrating bank of a
+partition are full, that partition stops reading its corner-turn banks, so
+back-pressure reaches ``in_ready``. No beat is lost or overwritten.
 
 Throughput
 ----------
@@ -373,11 +393,14 @@ all four partitions have no block in flight, and then discards the partial
 integration. A frame already complete still drains, including one that the
 last block of the run completed. ``STATUS.RUNNING`` is
 high from the start until the stop completes. With no block in flight, it
-falls within 40 ``hclk`` cycles of the write that clears ``ENABLE``.
+falls within 40 ``hclk`` cycles of the write that clears ``ENABLE``. With
+blocks in flight and ``vis_ready`` held high, it reads low at most 7,750
+``clk`` cycles after the last word of the run has been accepted.
 
 If ``ENABLE`` rises again before the stop completes, the next run starts as
 soon as the stop completes and captures ``INTLEN`` and ``FLAG`` at that
-moment. Every frame of the run that is stopping is integrated with the values
+moment. ``RUNNING`` may then read low for one ``hclk`` cycle between the two
+runs. Every frame of the run that is stopping is integrated with the values
 that it captured at its own start (stated from release 1.1).
 
 From release 1.1, write ``INTLEN`` and ``FLAG`` only while ``ENABLE`` is low
@@ -392,12 +415,16 @@ AHB-Lite slave
 
 The slave decodes ``haddr[11:0]`` when ``hsel`` and ``hready`` are high and
 ``htrans`` is NONSEQ or SEQ. Only word accesses are supported. Any other
-``hsize`` answers ERROR in two cycles and has no effect. ``hburst``,
-``hprot`` and ``hmastlock`` are ignored, so bursts act as runs of single
-accesses. Unmapped addresses read zero, ignore writes and answer OKAY.
+``hsize`` answers ERROR in two cycles at every address and has no effect.
+``hburst``, ``hprot`` and ``hmastlock`` are ignored, so bursts act as runs of
+single accesses. Unmapped addresses read zero, ignore writes and answer OKAY.
 Register accesses take no wait state. A coefficient access crosses to the
 ``clk`` domain by a four-phase request and acknowledge, and holds
-``hreadyout`` low until it completes, typically 8 to 12 ``hclk`` cycles.
+``hreadyout`` low until it completes. At 115 MHz (``clk`` 8.695 ns, ``hclk``
+16 ns) a single write takes 5 or 6 wait states and a single read 6 or 7
+while the evaluator is idle, and an access that follows another coefficient
+access at once takes up to 9. An access that meets an evaluation waits for
+its 48 SRAM reads, which adds up to 27 wait states.
 
 .. list-table::
    :header-rows: 1
@@ -437,13 +464,15 @@ Register accesses take no wait state. A coefficient access crosses to the
      - FLAG
      - RW
      - 0
-     - [15:0] bit i flags input i, [31:16] read zero and ignore writes
-       (from release 1.1)
+     - [15:0] bit i flags input i (from release 1.1)
    * - 0x400 to 0x5FC
      - COEF
      - RW
      - undefined
      - word w at 0x400 + 8w holds bits 31:0, at 0x404 + 8w bits 63:32
+
+Bits outside the listed fields read zero and ignore writes. A write to
+``STATUS`` answers OKAY and has no effect.
 
 STATUS bits are taken from the ``clk`` domain through synchronizers, so they
 follow events there by up to three ``hclk`` cycles, and a control bit written
@@ -515,7 +544,7 @@ and the test ports. ``part_id`` is tied in the top.
    * - ``ph_apply``
      - in
      - 1
-     - arm the idle set
+     - arm the idle set, or, while a set is armed, change to it at once
    * - ``cfg_enable``
      - in
      - 1
@@ -543,7 +572,7 @@ and the test ports. ``part_id`` is tied in the top.
    * - ``test_mode``, ``scan_en``
      - in
      - 1
-     - test controls
+     - test controls, as at the top
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4

@@ -220,7 +220,11 @@ register, so the idle set is armed on the same cycle in all four partitions.
 The router marks the first word of every block and holds it until the
 block's strobe has been taken. Each partition's ramp stage changes to the
 armed set when the marked word reaches it, so every sample of block k uses
-block k's set, however far apart the partitions' pipelines are.
+block k's set, however far apart the partitions' pipelines are. While the
+design is stopped, no word is ahead of the ramp stages, so the top sends a
+second ``ph_apply`` while a set is armed, and the partitions change to it at
+once. The evaluator then has an idle set for the next block without waiting
+for the block's first word.
 
 Memories and wrappers
 ---------------------
@@ -242,10 +246,10 @@ Memories and wrappers
      - delay polynomials
 
 Every SRAM sits behind a wrapper that ties the BIST port inactive and the
-delay pin to 1. Clock gates (sg13g2_slgcp_1, test enable from ``test_mode``)
-sit behind a wrapper and gate the write side, the array and the accumulator
-logic of each partition and the evaluator in the top. Synchronizers and the
-reset synchronizer have their own wrappers.
+delay pin to 1. Clock gates (sg13g2_slgcp_1, test enable from ``test_mode``
+and ``scan_en`` together) sit behind a wrapper and gate the write side, the
+array and the accumulator logic of each partition and the evaluator in the
+top. Synchronizers and the reset synchronizer have their own wrappers.
 
 An accumulator bank's memory enable (``A_MEN``) is high only in cycles in
 which the bank is read or written, so an idle bank is never selected and draws
@@ -263,7 +267,9 @@ stitched by location after global placement. Each partition has four chains
 on ``clk``. The top has three chains on ``clk`` and one on ``hclk``, so no
 chain mixes clocks, and the top's ports carry 20 chains. No chain ends on a
 synchronizer's first stage. In ``test_mode`` the reset synchronizer passes
-``rst_n`` straight through, so no reset fires while patterns shift.
+``rst_n`` straight through, so no reset fires while patterns shift. The
+clock gates are held open in shift and follow their enables in capture, so
+a pattern sees each gate's enable.
 
 Floorplan
 ---------
@@ -500,7 +506,10 @@ The clock rules of the grade follow from the SRAM lead and the skew:
 * No gate stands on a 512x64 clock or on its read registers' leaves. Each
   macro's read registers hang on leaves of their own under a root on the
   macro's clock net, which gives the lead of at least 0.15 ns without delay
-  cells.
+  cells. The four macros' leaves take their places up the tree together,
+  bare on their own nets or behind a buffer beside a higher net's driver,
+  for the narrowest skew against the other flops; the 135 MHz grade builds
+  its SRAM clocks the same way.
 * Each gated group forms its own subtree below its gate, with inverter leaves
   where the tree builder can use them.
 * The top aims each gated group at the middle of the partition's pin range,

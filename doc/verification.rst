@@ -385,6 +385,65 @@ with ``make bench`` to show that release 1.0.1 is unchanged.
        checks with the writes after the last block and a changed pattern
      - RTL and bench copies outside the repository
 
+Run r41 checks
+--------------
+
+Run r41 added three checks for faults of the released design, and every
+release's layouts were built again. The tables above give each release's
+results at its own release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run
+   * - bench test ``armed_wait``: a strobe taken while the design stops or
+       is stopped, its first word held back, then a new evaluation by a
+       ``PAUSE`` clear, by an ``EVAL_EN`` restart with a new ``EPOCH`` and
+       ``SKYCHAN``, and by ``EVAL_EN`` after ``hresetn`` alone; ``SET_READY``
+       within 216 ``clk`` and 17 ``hclk`` cycles, then the waiting block and
+       the next two as one integration against the model
+     - passes at releases 1.0.1, 1.1 and 1.3, ``SET_READY`` 560 ns (512 ns
+       at 135 MHz) after the write; fails on the RTL before the fix at all
+       three (``SET_READY`` still low after 32 us, ``STATUS`` 02), and on a
+       first fix that re-armed the set (an assertion, or wrong frames
+       without assertions)
+     - ``make bench``, ``make eco-bench``; the patched copies run it within
+       their flag run, since sign-off takes at most twelve runs
+   * - apply probe with the idle switch: an extra ``ph_apply`` only on one
+       edge in all four partitions, with a strobe's set armed and its first
+       word not taken, every partition stopped the cycle before
+     - 13 four-state runs passed at releases 1.0.1, 1.1 and 1.3,
+       ``FIGURE apply_cycles 2``, with 3, 6 and 6 idle switches checked; an
+       apply 4 cycles late, one partition's apply a cycle late, and an idle
+       switch while stopping each fail
+     - ``make sim4``, ``make eco-sim4``, ``make lp-sim4``
+   * - partition unit bench, ``+idle_apply``: an apply while a set is armed
+       changes the set at once, ``sts_set`` follows two cycles later, and
+       the marked first word does not change it again
+     - passes; six mutants of the new branch fail it, two of which pass
+       without it
+     - run by hand in Verilator and the four-state simulator
+   * - scan capture, final netlists: 16 random patterns with ``test_mode``
+       high, one capture clock each with ``scan_en`` low, in two good copies
+       and one whose gate has its ``GATE`` pin tied to 0; a flush first
+       measures every chain against the lengths traced from the netlist
+     - the partition's ``u_cg_array`` stuck enable changes 16 of 16
+       responses (4,974 bits), the top's evaluator gate 13 of 16; on the
+       layouts before the fix 0 of 16 at both, and the check fails; a copy
+       whose test enable is tied high fails as it must
+     - ``make dft``, ``make eco-checks``, ``make xeng-135-checks``,
+       ``make xeng-135lp-checks``
+   * - hold buffer share in the partition's tree report
+     - 2.81%, 3.08% and 2.47% of cell area at releases 1.0.1, 1.2 and 1.3,
+       against 10%; a run at a 0.5% limit fails
+     - ``make xpart-tree``, the grades' partition builds
+   * - scan flush, final netlists
+     - chains 16 x 1,170, 353, 354, 354 and 153 at release 1.0.1, and 359,
+       359, 359 and 169 at release 1.1, with the idle switch's flop
+     - ``make dft``, ``make eco-checks``
+
 Weaknesses
 ----------
 
@@ -440,4 +499,20 @@ Weaknesses
   low goes unseen, as the interface specification leaves them undefined
   there. It samples at clock edges only, and the bench holds ``test_mode``
   and ``scan_en`` low, so the gates' test inputs are exercised by the scan
-  flush alone.
+  flush and the scan capture run alone.
+* Run r41. ``scan_en`` stuck at 1 in the top's gate test enable
+  (``test_mode && scan_en``) survives the top's mutant run (29 of 30), since
+  function holds ``test_mode`` low. The scan capture run would see it on a
+  netlist but is no part of the mutant run.
+* Run r41. Two mutants of ``idle_switch_sent``, its guard removed or the
+  flag always clearing, give repeated idle switches whose end state comes
+  out right, so only the apply probe sees them. The probes run in the
+  four-state runs and in the partition's extra bench, and sign-off's own
+  bench and the partition's sign-off runs do not run ``armed_wait``. The
+  partition's unit bench with ``+idle_apply`` runs in no make target.
+* Run r41. The scan capture run covers one gate a run with random patterns
+  in zero-delay models. A gate whose enable random state rarely raises needs
+  more patterns: a low-power FIFO entry gate was seen in 1 of 64.
+* Run r41. Neither sign-off mode times ``scan_en`` into the gates' test
+  enables or the scan flops' selects, since both hold it constant; the
+  integration notes ask for it to change only at a falling clock edge.
