@@ -96,7 +96,7 @@ eco-layout:
 
 # Final report, DEF, netlist and GDS in the stock flow, then the extraction at the RC corners
 eco-final:
-	set -o pipefail; $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/xeng/config.mk) \
+	set -o pipefail; $(MAKE) $(ORFS_SERIAL) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/xeng/config.mk) \
 	    WORK_HOME=$(ECO_BUILD)/orfs FLOW_VARIANT=eco XENG_NETLIST=$(ECO_NETLIST) XENG_SDC=$(XENG_SDC) \
 	    XENG_OUTLINE=$(BASE_BUILD)/outline/outline.tcl XPART_LEF=$(XPART_LEF) XPART_SLOW_LIB=$(XPART_SLOW_LIB) \
 	    XPART_FAST_LIB=$(abspath build/xpart/abstract/xpart_fast.lib) \

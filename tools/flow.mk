@@ -7,6 +7,11 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 # Pin the thread count so that runs repeat
 export NUM_CORES := 4
 
+# One step at a time in every flow, also under make ci's parallel steps: the stock flow's
+# stages are not safe side by side (2_1_floorplan.sdc had no rule under a job server)
+.NOTPARALLEL:
+ORFS_SERIAL := -j 1
+
 # Synthesis, the router, the viewer and the checker
 SYNTHESIS := gatesyn
 export OPENROAD_EXE := /usr/local/bin/laypnr

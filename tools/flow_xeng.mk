@@ -23,7 +23,7 @@ XPART_RC_DIR ?= $(abspath build/xpart/rc)
 XENG_NETLIST = $(XENG_BUILD)/synth/xeng_synth.v
 XENG_OUTLINE = $(XENG_BUILD)/outline/outline.tcl
 XENG_RESULTS = $(XENG_BUILD)/orfs/results/ihp-sg13g2/xeng/base
-XENG_ORFS = $(PINNED) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/xeng/config.mk) \
+XENG_ORFS = $(PINNED) $(MAKE) $(ORFS_SERIAL) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/xeng/config.mk) \
     WORK_HOME=$(XENG_BUILD)/orfs XENG_NETLIST=$(XENG_NETLIST) XENG_SDC=$(XENG_SDC) \
     XENG_OUTLINE=$(XENG_OUTLINE) XPART_LEF=$(XPART_LEF) XPART_SLOW_LIB=$(XPART_SLOW_LIB) \
     XPART_FAST_LIB=$(XPART_FAST_LIB) XPART_TYP_LIB=$(XPART_TYP_LIB) XPART_GDS=$(XPART_GDS) \
