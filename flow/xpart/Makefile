@@ -24,7 +24,7 @@ export XPART_OUTLINE_MK := $(BUILD)/floorplan/outline.mk
 
 ORFS_HOME := $(BUILD)/orfs
 ORFS_RESULTS := $(ORFS_HOME)/results/ihp-sg13g2/xpart/base
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/xpart/config.mk \
+ORFS := $(MAKE) $(ORFS_SERIAL) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/xpart/config.mk \
     WORK_HOME=$(ORFS_HOME) -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 FLOW_SCRIPTS := $(addprefix $(ROOT)/flow/xpart/,config.mk floorplan.tcl pins.tcl macro_place.tcl band_b_mouth.tcl pdn.tcl place_repair.tcl fence_cells.tcl fence_feeders.tcl pin_registers.tcl) \
     $(addprefix $(ROOT)/flow/common/,scan_swap.tcl scan_stitch.tcl tracks.tcl fastroute.tcl) $(GRADE_FLOW_SCRIPTS)
