@@ -162,10 +162,10 @@ SCAN_IN_OPEN := my $$n = "scan_in[17]"; \
     s/\.SCD\(\Q$$n\E\)/.SCD()/
 SCAN_ENABLE_LOW := s/(\\acc0_rdata_q\[0\]\$$_DFF_P_\s+\([^;]*?\.SCE\()[^)]*\)/$${1}1\x27b0)/
 CHAIN_SHORT := s/\.SCD\(\\u_reset_sync\.first_stage \)/.SCD(scan_in[16])/
-# The mux may see the second stage through a repair buffer: follow one
-RESET_BYPASS_OFF := my $$n = "\\u_reset_sync.second_stage "; \
-    $$n = $$1 if /sg13g2_buf_\d+\s+\S+\s+\(\.A\(\\u_reset_sync\.second_stage \),\s*\.X\(([^)]+)\)\)/; \
-    s/(\.A0\(\Q$$n\E\),\s*\.A1\([^)]*\),\s*\.S\()[^)]*\)/$${1}1\x27b0)/
+# The mux may see the second stage directly or through repair buffers: try each
+RESET_BYPASS_OFF := my @names = ("\\u_reset_sync.second_stage "); \
+    push @names, $$1 while /sg13g2_buf_\d+\s+\S+\s+\(\.A\(\\u_reset_sync\.second_stage \),\s*\.X\(([^)]+)\)\)/g; \
+    for my $$n (@names) { s/(\.A0\(\Q$$n\E\),\s*\.A1\([^)]*\),\s*\.S\()[^)]*\)/$${1}1\x27b0)/ }
 RESET_REMOVED := s/(\\u_ahb\.hreadyout\$$_DFFE_PN1P_\s+\([^;]*?\.RESET_B\()[^)]*\)/$${1}1\x27b1)/
 
 dft-mutants: $(XPART_NETLIST) $(XENG_NETLIST)
