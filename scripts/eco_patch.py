@@ -565,6 +565,7 @@ def main():
     # Index the base nets by signature
     by_signature = defaultdict(list)
     base_ports = set(base.netlist.inputs)
+    base_outputs = set(base.netlist.outputs)
     for net in sorted(set(base.driver) | set(base.leaf_of_net)):
         if net in base_ports:
             continue
@@ -696,7 +697,9 @@ def main():
                           and not (final_dead is not None and candidate in base.driver
                                    and base.driver[candidate][0] in final_dead)]
             if candidates:
-                best = max(candidates, key=room)
+                # An output port's net last, since a load on it changes the antenna figures of
+                # the block's LEF (scan_out[19] carried a register that the patch needed)
+                best = max(candidates, key=lambda candidate: (candidate not in base_outputs, room(candidate)))
                 reused.setdefault(net, set()).add(best)
                 revive(best)
                 return attach(best)
