@@ -10,36 +10,100 @@ four instances of one hardened partition `xpart`, each of which correlates
 three channels with an 8-cell multiply-accumulate array and four 512x64
 SRAMs.
 
-![Top level of release 1.1 routed, run r15](runs/xeng_eco_routed.png)
+![Top level of release 1.1 routed, run r41](runs/xeng_eco_routed.png)
 
-Release 1.3 is a low-power 135 MHz grade: release 1.1's function with clock
-gates on every register group that holds its value most of the time, laid out
-at 7.407 ns in the same outlines, and is **signed off**. Its partition and top reach
-`SIGNOFF PASS xpart_135lp` and `SIGNOFF PASS xeng_135lp`, power goals
-included: 30.5 mW a partition on `u_part3` against 34.0 mW, and 127.5 mW in
-all against 143.5 mW (runs r39 and r40). The section Release 1.3 gives its
-figures, the release run and its listed items.
+Every release is built from the current RTL, which carries three fixes
+(section Fixes of run r41): an armed phase set no longer stops the delay
+evaluation while the design is stopped, the clock gates follow their enables
+in scan capture, and the partition's hold buffer share is judged in every
+build. Run r41 laid out every level of every release again with them.
+All seven configurations reach SIGNOFF PASS on run r41's layouts, power
+goals included, and the project's own checks pass on them.
 
-Release 1.2 is a 135 MHz grade of release 1.1, laid out afresh in the same
-outlines, and is **signed off**. Its partition and top reach
-`SIGNOFF PASS xpart_135` and `SIGNOFF PASS xeng_135`, flat timing over both
-levels meets in every path class, and the skew over both levels is 0.594 ns
-against 0.6 ns (runs r35 and r37). The section Release 1.2 gives its figures
-and listed items.
+The releases share one function and differ in build:
 
-Release 1.1 of the design is **signed off**. It adds input flags (the `FLAG`
-register) to the top as a functional ECO on the routed top of release 1.0.1,
-whose RTL, scripts and layout stay in the repository as the ECO's base. On a
-fresh clone of commit `64514ec`, `make signoff` gives `SIGNOFF PASS xpart` (30 checks), `SIGNOFF PASS xeng` (31 checks, the base top) and `SIGNOFF PASS xeng_eco` (32 checks, the ECO'd top, its `[frozen]` table and goals included) on the routed layouts and GDS, and
-`signoff run --release` gives the same verdicts for all three (run r15). The project's own
-checks pass on the same layouts: the clock targets and flat timing over
-both levels at sign-off's RC corners in both modes, every path into and out
-of the new flops, the H-tree against release 1.0.1's view, the ECO'd LEF
-against release 1.0.1's, the boundary antenna check, the scan flush through
-all 20 chains, the reset check from an unknown state and the read-back of
-every hand-off view. The pending list `signoff/pending` is empty. The
-sections Release 1.1, Release 1.0.1 and Release 1.0 below say what changed,
-what is listed and what was waived.
+| Release | What it is | Configurations |
+|---|---|---|
+| 1.0.1 | the design at 115 MHz, with hand-off views at sign-off's RC corners | `xpart`, `xeng` |
+| 1.1 | input flags (the `FLAG` register) as a functional ECO on release 1.0.1's routed top | `xpart`, `xeng_eco` |
+| 1.2 | release 1.1's function laid out afresh at 135 MHz in the same outlines | `xpart_135`, `xeng_135` |
+| 1.3 | release 1.2 with clock gates on every register group that holds its value most of the time, at release 1.1's power | `xpart_135lp`, `xeng_135lp` |
+
+The sections Release 1.3 to Release 1.0 say what each release changed and
+give the figures of its own release run. The section Fixes of run r41 gives
+the current figures of all seven configurations, and the table Targets and
+results those of release 1.1 as first released.
+
+## Fixes of run r41
+
+Three faults of the released design and one of its checks were mended in
+every release that carried them, and every level was laid out again.
+
+| Fix | Fault | Change | Test |
+|---|---|---|---|
+| Armed set while stopped | A strobe taken while the design was stopped armed a set for a block whose first word waited at `in_ready`, so the evaluator had no free set, and after an `EVAL_EN` restart, a `PAUSE` clear or `hresetn` alone `SET_READY` never rose | the top sends a second `ph_apply` while a set is armed and the design is stopped, and the partitions change to that set at once; the waiting block keeps the set armed at its strobe, and the new set serves the next strobe | bench test `armed_wait` (the `PAUSE` route, the `EVAL_EN` route with a new `EPOCH`, and `hresetn` alone), failing on the old RTL at every release |
+| Clock gates in scan capture | every gate's test enable came from `test_mode`, so every gate was open in capture and no pattern saw a gate's enable | the test enable is `test_mode` and `scan_en` together, in the partition and the top | `make dft` and the grades' checks: a capture run with a gate's `GATE` pin stuck at 0 must change the response (`scan-capture`), and one with the test enable tied high must fail |
+| Partition hold buffers | the share was printed and judged against nothing, and releases 1.0.1 and 1.1 built no partition tree report | the tree report fails over 10% of cell area, and `make signoff` runs release 1.0.1's partition reports (`make xpart-tree`) | a run with a 0.5% limit must fail (`tree_limit_check`) |
+| CI time | the aim of 20 minutes was restated as 40 and 45 | `make ci` runs its steps four at a time | CI time in the table below |
+
+Every level was laid out again (run r41, `runs/r41_fixes.rst`), and a few
+flow changes came with the new layouts:
+
+* Release 1.3's measures at band B's mouth (read-data select gates beside
+  their registers, a cell-free strip beside `u_acc_bank0`) now run in every
+  grade's partition, since release 1.0.1's new partition overflowed global
+  routing there by 9 tracks.
+* Release 1.2 takes release 1.3's SRAM read roots. Both grades choose every
+  macro leaf's place up the tree together, and the routed trim chooses all
+  four macro drivers together, for the narrowest span against the other
+  flops. Release 1.2's own lead step (`flow/xpart/sram_clock.tcl`,
+  `flow/xpart/cts_repair_135.tcl`) stays in the tree, outside the build,
+  and runs at commit `00f3232`.
+* Release 1.3's partition keeps 0.25 of Metal3 and 0.1 of Metal4 and Metal5
+  in reserve at global route, and its top 0.6 of Metal2, where single gcells
+  ended a track over with free tracks left. A clock net over the fanout of 8
+  at the top moves its extra leaf one level down.
+* The top gains one flop (the idle switch's guard). Release 1.0.1's `clk`
+  chains hold 353, 354 and 354 flops, release 1.1's and both grades' 359
+  each. Release 1.0.1's and 1.2's DEF digests and release 1.1's `[frozen]`
+  table are those of run r41.
+
+| Figure (run r41) | Target | 1.0.1 | 1.1 | 1.2 | 1.3 |
+|---|---|---|---|---|---|
+| Partition setup, hold (tree report, sign-off extraction) | not negative | +1.178, +0.079 ns | as 1.0.1 | +0.364, +0.090 ns | +0.080, +0.113 ns |
+| Flat setup (slow, `func`), hold (fast) | not negative | +1.217, +0.043 ns | +0.115, +0.041 ns | +0.189, +0.076 ns | +0.214, +0.090 ns |
+| Skew over both levels, slow corner | 0.6 ns (1.3: 0.575 ns) | 0.390 ns | 0.437 ns | 0.592 ns | 0.572 ns |
+| Insertion over both levels, slow corner | 5.1 ns | 2.060 ns | 2.118 ns | 2.197 ns | 2.160 ns |
+| Hold buffers, partition and top | under 10% of cell area | 2.81%, 0.75% | 2.81%, 0.73% | 3.08%, 0.82% | 2.47%, 1.64% |
+| SRAM leads over both levels | 0.15 ns at least | | | 0.213 to 0.228 ns | 0.213 to 0.227 ns |
+| Global route overflow, partition and top | none | 0, 0 | top from the ECO | 0, 1 track (within the grade's allowance of 10) | 0, 0 |
+| Power at the workload, typical corner | 1.3: 34.0 mW a partition, 143.5 mW in all | 34.51 mW a partition, 144.84 mW in all | 145.09 mW in all | 40.37 mW a partition, 168.68 mW in all | 30.73 mW a partition, 128.45 mW in all, both goals met |
+| Sign-off, each run with `--record` | SIGNOFF PASS | `xpart` (29 checks), `xeng` (30) | `xeng_eco` (31) | `xpart_135` (29), `xeng_135` (30) | `xpart_135lp` (29), `xeng_135lp` (30) |
+| CI | 20 minutes | `ci: 22 passed, 0 failed in 777 s` (13 minutes) on a clean clone of `39b9aff`, beside a sign-off run | | | |
+
+Each sign-off run above ran on the working build with `--record`, which writes
+`runs/signoff.csv` and leaves its own `record` check out, hence one check fewer
+than a plain run. The project's own checks passed on the same layouts: flat
+timing in every class at both corners and modes, the clock reports,
+equivalence of every final netlist, the floorplan and scan rules, early
+sign-off, both releases' DEF digests with their failing copies, the ECO's
+H-tree, abstract and `frozen` checks, the scan flush, scan capture and reset
+checks at every top, the four-state runs with probes on every final netlist
+and the boundary antennas of the four tops. Not run for run r41: `signoff run
+--release`, `make views` and its grade variants, `make drc-full`, and
+`make signoff` on a fresh clone.
+
+**Listed.** These stand for run r41, beside the items of each release:
+
+| Item | What | Reason |
+|---|---|---|
+| Skew margins at 135 MHz | 0.592 ns against 0.6 ns (release 1.2) and 0.572 ns against the grade's aim of 0.575 ns (release 1.3) | the partitions' own flops spread about 0.49 ns with derates once routed, and the SRAM groups are placed within that spread |
+| Flat hold at the fast corner | +0.041 and +0.043 ns at releases 1.1 and 1.0.1, against +0.073 ns before | top paths; met, with less in hand |
+| Release 1.1's flat setup | +0.115 ns at the slow corner, against +1.044 ns before | the router's sample registers behind the flag mask, on the new base; met |
+| ECO'd top's abstract | equal to release 1.0.1's but for two antenna figures of `scan_in[1]` (0.1%) | the ECO's router moved a 0.5 um piece of that net; the check compares with antenna figures aside |
+| Release 1.2's top global route | 1 track over the adjusted capacity on an edge with free tracks, within the grade's allowance of 10 | as at release 1.2 |
+| Mutants | `scan_en` stuck at 1 in the top's gate test enable survives (29 of 30); two mutants of the idle switch's guard are caught by the apply probe alone | function holds `test_mode` low; the probes run in the four-state runs, not in sign-off's bench |
+| Scan capture | one gate a run, 16 random patterns, zero-delay models | a rarely enabled gate needs more patterns (a low-power FIFO entry gate was seen in 1 of 64) |
 
 ## Targets and results
 
@@ -64,7 +128,7 @@ at the fast one.
 | Global routing | no overflow before detailed routing | 0 at both levels, with no spare allowed | r11, r14 |
 | Partition setup and hold after extraction | slack not negative at slow and fast corners | setup +1.133 ns, hold +0.081 ns | r14 |
 | Partition clock skew | 0.6 ns over both levels | 0.131 ns inside the partition | r14 |
-| Partition hold buffers | under 10% of cell area | 2.84% | r14 |
+| Partition hold buffers | under 10% of cell area | 2.84%, read from the tree report by hand; from run r41 the tree report judges it (2.81%, `make xpart-tree`) | r14, r41 |
 | Partition IR drop | 1.5% | 0.07% | r14 |
 | Top setup and hold after extraction | slack not negative at slow and fast corners | setup +1.061 ns, hold +0.073 ns with the partition views (release 1.0.1: +1.285 ns, +0.075 ns) | r15 |
 | Flat timing over both levels | setup and hold met in `func` and `shift`, both corners | setup +1.044 ns (slow, `func`), hold +0.073 ns (fast); partition to partition +0.512 ns, top to partition +0.324 ns, partition to top +0.224 ns at the fast corner | r15 |
@@ -110,8 +174,9 @@ pins and H-tree, and it draws less than release 1.1 did at 115 MHz. The RTL
 changes for power alone, in `eco/low_power.patch`, which `make lp-src`
 applies to a copy of release 1.1's patched sources after `eco/flags.patch`, so
 that `rtl/` still builds releases 1.0.1 and 1.2. Each partition gains 27 clock
-gates and the top 8, all through the clock gate wrapper with `test_mode`
-forcing them on:
+gates and the top 8, all through the clock gate wrapper, whose test enable
+(`test_mode` and `scan_en` together from run r41, `test_mode` before) opens
+them in shift:
 
 | Group | Gate | Enable |
 |---|---|---|
@@ -175,7 +240,7 @@ patched RTL in the four-state simulator.
 | Static IR drop | 1.5% at each level | partition 0.07%, top 0.23% | r39, r40 |
 | Mutants, coverage, DRC, LVS, antennas | as released | both configurations pass sign-off's checks; two survivors in the new gates, listed below | r39, r40 |
 | Release 1.2's routed DEFs | unchanged | both digests match, and a changed DEF fails (`make base-check-135`) | `6663a29` |
-| CI | under 40 minutes | `ci: 22 passed, 0 failed` in 30 minutes (1,813 s) on a clean clone of `dd8bb36`, beside the release run | |
+| CI | 20 minutes (the requirements' aim) | `ci: 22 passed, 0 failed` in 30 minutes (1,813 s) on a clean clone of `dd8bb36`, beside the release run: a miss by 10 minutes | |
 
 **Release run.** On a fresh clone of `dd8bb36`, `make signoff` gives
 `SIGNOFF PASS` for all seven configurations (`xpart` 30 checks, `xeng` 31,
@@ -263,7 +328,7 @@ flat at 7.407 ns, the run that the grade's budgets come from.
 | Power at the workload | reported beside release 1.1 | 169.2 mW in all at the typical corner, each partition 40.3 mW, at 135 MHz; release 1.1: 143.5 mW and 34.3 mW at 115 MHz | r35, r37 |
 | Mutants, coverage, DRC, LVS, antennas | as released | `SIGNOFF PASS xpart_135` (30 checks) and `SIGNOFF PASS xeng_135` (31 checks), also with `--release`; the kit's full deck 0 markers at both levels; boundary antennas 0 on the grade top's GDS | r35, r37, `059dd65` |
 | Release 1.0.1's routed DEFs | unchanged | both digests match on a fresh clone, and a changed DEF fails (`make base-check`) | CI, `make signoff` |
-| CI | under 45 minutes | `ci: 18 passed, 0 failed` in 27 minutes (1,607 s) on a clean clone of `9a8d627`, beside the release runs | |
+| CI | 20 minutes (the requirements' aim) | `ci: 18 passed, 0 failed` in 27 minutes (1,607 s) on a clean clone of `9a8d627`, beside the release runs: a miss by 7 minutes | |
 
 Figures of runs r35 and r37 belong to the grade; release 1.1's stand in the
 table above and in the section below. Runs r16, r17, r32 and r35 hold the
@@ -273,12 +338,14 @@ paths, cause and fix, and the before-and-after table against the trial by
 class.
 
 **What the grade changes.** Read nets of the four 512x64 banks stay bare wires
-from the macro to its read register. Each macro's clock leaf hangs a level up
-the partition's tree, and delay buffers in front of the read registers' leaves
-bring each macro's clock at least 0.15 ns ahead of them. On the routed layout,
-each macro's clock driver then takes the buffer size that brings its clock
-latest while the lead keeps 0.15 ns and 12 ps more, since the macros' clocks
-are the partition's earliest pins. The top's tree is aimed at the partition's
+from the macro to its read register. At its release each macro's clock leaf
+hung a level up the partition's tree, and delay buffers in front of the read
+registers' leaves brought each macro's clock at least 0.15 ns ahead of them;
+from run r41 the grade takes release 1.3's read roots instead, each macro's
+read registers on leaves of their own under a root on its clock net. On the
+routed layout, each macro's clock driver then takes a buffer size that keeps
+the lead at 0.15 ns and 12 ps more, all four chosen together for the
+narrowest skew from run r41 (before, each for the latest macro clock). The top's tree is aimed at the partition's
 insertion by the middle of its sinks' range rather than their mean. The partition's
 budgets come from the edge arrivals measured in run r16, in a table of the
 port budget document beside release 1.0.1's. The flow's estimates use
@@ -465,9 +532,16 @@ the gated registers, the bench with its probes on the patched RTL, and the
 low-power partition's flow through placement with its floorplan check, early
 sign-off and equivalence.
 
+From run r41 on, CI runs its steps four at a time (`CI_JOBS`), each sign-off
+run on four cores, so that the RTL checks run beside the layout, and prints
+its time. `make dft` and the ECO'd top's checks add the scan capture runs, and
+the bench runs `armed_wait`.
+
 `make signoff` rebuilds both levels, runs the ECO, builds and checks both
 grades at both levels, checks the routed DEFs of releases 1.0.1 and 1.2
-against their digests, runs the whole sign-off of all seven configurations
+against their digests, runs release 1.0.1's partition tree reports with
+their hold buffer judgement (`make xpart-tree`), runs the whole sign-off of
+all seven configurations
 (the partition, the base top, the ECO'd top, the grade's partition and top,
 and the low-power grade's partition and top) and the boundary antenna checks
 of the four tops, outside CI, and `make drc-full` runs the kit's whole DRC
