@@ -487,8 +487,8 @@ Weaknesses
   such as the ``vis_valid`` flop, goes unseen.
 * Release 1.3. Two mutants in the new clock gates survive, because a gate that
   opens more often or earlier than it must changes power, not function.
-  In the top's run, ``test_mode`` stuck at 1 at the phase load gate of
-  ``u_part2`` keeps that gate open, and the load registers take each
+  In the top's run, the test enable stuck at 1 at the phase load gate of
+  ``u_part2`` (``test_mode`` before run r41) keeps that gate open, and the load registers take each
   ``ph_data`` word whether valid or not. In the partition's run, the array
   clock inverted at one cell's result gate loads that result half a cycle
   early, and the result holds until the accumulator reads it. The locked bench reads ports only. A test of the
@@ -501,8 +501,9 @@ Weaknesses
   and ``scan_en`` low, so the gates' test inputs are exercised by the scan
   flush and the scan capture run alone.
 * Run r41. ``scan_en`` stuck at 1 in the top's gate test enable
-  (``test_mode && scan_en``) survives the top's mutant run (29 of 30), since
-  function holds ``test_mode`` low. The scan capture run would see it on a
+  (``test_mode && scan_en``) survives the top's mutant runs of releases
+  1.0.1 (29 of 30) and 1.3 (28 of 30), since function holds ``test_mode``
+  low. The scan capture run would see it on a
   netlist but is no part of the mutant run.
 * Run r41. Two mutants of ``idle_switch_sent``, its guard removed or the
   flag always clearing, give repeated idle switches whose end state comes

@@ -102,7 +102,7 @@ and the boundary antennas of the four tops. Not run for run r41: `signoff run
 | Release 1.1's flat setup | +0.115 ns at the slow corner, against +1.044 ns before | the router's sample registers behind the flag mask, on the new base; met |
 | ECO'd top's abstract | equal to release 1.0.1's but for two antenna figures of `scan_in[1]` (0.1%) | the ECO's router moved a 0.5 um piece of that net; the check compares with antenna figures aside |
 | Release 1.2's top global route | 1 track over the adjusted capacity on an edge with free tracks, within the grade's allowance of 10 | as at release 1.2 |
-| Mutants | `scan_en` stuck at 1 in the top's gate test enable survives (29 of 30); two mutants of the idle switch's guard are caught by the apply probe alone | function holds `test_mode` low; the probes run in the four-state runs, not in sign-off's bench |
+| Mutants | `scan_en` stuck at 1 in the top's gate test enable survives at releases 1.0.1 (29 of 30) and 1.3 (28 of 30, with a phase load gate's test enable stuck at 1); two mutants of the idle switch's guard are caught by the apply probe alone | function holds `test_mode` low, and a gate that opens more often changes power, not function; the probes run in the four-state runs, not in sign-off's bench |
 | Scan capture | one gate a run, 16 random patterns, zero-delay models | a rarely enabled gate needs more patterns (a low-power FIFO entry gate was seen in 1 of 64) |
 
 ## Targets and results
@@ -265,7 +265,7 @@ releases:
 
 | Item | What | Reason |
 |---|---|---|
-| Surviving mutants in the new gates | one a level: `test_mode` stuck at 1 at a phase load gate (top), and the array clock inverted at one cell's result gate (partition) | a gate that opens more often or earlier changes power, not function, and the locked bench reads ports only; a test of the gates' activity waits for the bench's lock to be lifted |
+| Surviving mutants in the new gates | one a level: the test enable stuck at 1 at a phase load gate (top, `test_mode` before run r41), and the array clock inverted at one cell's result gate (partition) | a gate that opens more often or earlier changes power, not function, and the locked bench reads ports only; a test of the gates' activity waits for the bench's lock to be lifted |
 | Side-by-side payload | `vis_data` and `vis_last` compared on beats only | the gated output stage holds its last word while idle where release 1.2 loads the idle queue head; the interface specification defines the payload on beats |
 | Scan flush bench | the grade's flush runs a copy of the locked bench with its chain table rewritten | the locked bench holds release 1.1's partition chain length of 1,170 flops, and this partition's chains hold 1,122 and 1,123 (`scripts/scan_flush_bench.py`) |
 | SRAM leads | 0.05 ns above the least of 0.15 ns | the read root alone gives no less; the skew stands within its target all the same |
