@@ -491,9 +491,9 @@ Weaknesses
   ``u_part2`` (``test_mode`` before run r41) keeps that gate open, and the load registers take each
   ``ph_data`` word whether valid or not. In the partition's run, the array
   clock inverted at one cell's result gate loads that result half a cycle
-  early, and the result holds until the accumulator reads it. The locked bench reads ports only. A test of the
-  gates' activity would catch both and waits for the bench's lock to be
-  lifted.
+  early, and the result holds until the accumulator reads it. The bench reads
+  ports only. A test of the gates' activity would catch both, and none is
+  written.
 * Release 1.3. The side-by-side run compares the visibility payload only on
   beats, so a change to ``vis_data`` or ``vis_last`` while ``vis_valid`` is
   low goes unseen, as the interface specification leaves them undefined

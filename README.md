@@ -265,7 +265,7 @@ releases:
 
 | Item | What | Reason |
 |---|---|---|
-| Surviving mutants in the new gates | one a level: the test enable stuck at 1 at a phase load gate (top, `test_mode` before run r41), and the array clock inverted at one cell's result gate (partition) | a gate that opens more often or earlier changes power, not function, and the locked bench reads ports only; a test of the gates' activity waits for the bench's lock to be lifted |
+| Surviving mutants in the new gates | one a level: the test enable stuck at 1 at a phase load gate (top, `test_mode` before run r41), and the array clock inverted at one cell's result gate (partition) | a gate that opens more often or earlier changes power, not function, and the bench reads ports only; no test of the gates' activity is written |
 | Side-by-side payload | `vis_data` and `vis_last` compared on beats only | the gated output stage holds its last word while idle where release 1.2 loads the idle queue head; the interface specification defines the payload on beats |
 | Scan flush bench | the grade's flush runs a copy of the locked bench with its chain table rewritten | the locked bench holds release 1.1's partition chain length of 1,170 flops, and this partition's chains hold 1,122 and 1,123 (`scripts/scan_flush_bench.py`) |
 | SRAM leads | 0.05 ns above the least of 0.15 ns | the read root alone gives no less; the skew stands within its target all the same |
