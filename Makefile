@@ -452,7 +452,7 @@ xeng-135lp: xpart-135lp xeng lp-src
 
 # The low-power partition's abstract against release 1.0.1's; floorplan, equivalence with the
 # power-patched RTL, H-tree against release 1.0.1's, scan flush and reset on the low-power top.
-# The locked scan flush bench holds release 1.1's chain lengths, so the flush runs a copy with
+# The scan flush bench holds release 1.1's chain lengths, so the flush runs a copy with
 # the lengths that both floorplan checks report.
 xeng-135lp-checks: xeng-135lp
 	scripts/compare_lef.sh build/xpart/abstract/xpart.lef $(XPART_135LP)/abstract/xpart.lef $(XPART_135LP)/lef_check
