@@ -12,11 +12,11 @@ SRAMs.
 
 ![Top level of release 1.1 routed, run r41](runs/xeng_eco_routed.png)
 
-Every release is built from the current RTL, which carries three fixes
+Every release is built from the current RTL, which carries two fixes
 (section Fixes of run r41): an armed phase set no longer stops the delay
-evaluation while the design is stopped, the clock gates follow their enables
-in scan capture, and the partition's hold buffer share is judged in every
-build. Run r41 laid out every level of every release again with them.
+evaluation while the design is stopped, and the clock gates follow their
+enables in scan capture. The partition's hold buffer share is now judged in
+every build. Run r41 laid out every level of every release again.
 All seven configurations reach SIGNOFF PASS on run r41's layouts, power
 goals included, and the project's own checks pass on them.
 
@@ -36,8 +36,9 @@ results those of release 1.1 as first released.
 
 ## Fixes of run r41
 
-Three faults of the released design and one of its checks were mended in
-every release that carried them, and every level was laid out again.
+Two faults of the released design, a missing check and the CI time were
+mended in every release that carried them, and every level was laid out
+again.
 
 | Fix | Fault | Change | Test |
 |---|---|---|---|
