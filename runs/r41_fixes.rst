@@ -1,5 +1,5 @@
 Run r41: every release laid out again with the armed-set and scan-capture fixes
-==============================================================================
+===============================================================================
 
 Three RTL fixes reach every release, so every level of every release was synthesized and
 laid out again from the new RTL: release 1.0.1's partition and top with ``make xpart`` and
