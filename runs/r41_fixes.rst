@@ -84,7 +84,8 @@ partition's floorplan, so the flows' makefiles are not parallel and call the sto
 ``-j 1``. The reset-bypass netlist mutant of ``make dft`` followed a repair buffer on the reset
 synchronizer's second stage while the bypass multiplexer took the stage directly, and matched
 nothing; it now tries each. CI on a clean clone of ``39b9aff`` then gave
-``ci: 22 passed, 0 failed in 777 s``, beside a sign-off run.
+``ci: 22 passed, 0 failed in 777 s``, beside a sign-off run, and on ``2d1cf9d``, which adds
+documents and records, 772 s.
 
 **Scan chains.** The idle switch adds one flop to the top. Release 1.0.1's ``clk`` chains hold
 353, 354 and 354 flops, and release 1.1's and both grades' 359 each. The scan flush tables and

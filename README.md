@@ -80,7 +80,7 @@ flow changes came with the new layouts:
 | Global route overflow, partition and top | none | 0, 0 | top from the ECO | 0, 1 track (within the grade's allowance of 10) | 0, 0 |
 | Power at the workload, typical corner | 1.3: 34.0 mW a partition, 143.5 mW in all | 34.51 mW a partition, 144.84 mW in all | 145.09 mW in all | 40.37 mW a partition, 168.68 mW in all | 30.73 mW a partition, 128.45 mW in all, both goals met |
 | Sign-off, each run with `--record` | SIGNOFF PASS | `xpart` (29 checks), `xeng` (30) | `xeng_eco` (31) | `xpart_135` (29), `xeng_135` (30) | `xpart_135lp` (29), `xeng_135lp` (30) |
-| CI | 20 minutes | `ci: 22 passed, 0 failed in 777 s` (13 minutes) on a clean clone of `39b9aff`, beside a sign-off run | | | |
+| CI | 20 minutes | `ci: 22 passed, 0 failed in 772 s` (13 minutes) on a clean clone of `2d1cf9d`; 777 s on `39b9aff` beside a sign-off run | | | |
 
 Each sign-off run above ran on the working build with `--record`, which writes
 `runs/signoff.csv` and leaves its own `record` check out, hence one check fewer
