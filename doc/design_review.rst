@@ -36,7 +36,8 @@ and the test or run that covers it. Bench runs are named by their plusargs.
        so the first block is rotated by zero phase.
      - medium
      - Enabling or resuming evaluation evaluates the set for the next block
-       at once, and ``STATUS.SET_READY`` shows that it is loaded.
+       at once, or once a set armed by a strobe has come into use, and
+       ``STATUS.SET_READY`` shows that it is loaded.
      - bench ``test=first_frame``: first frame after enable, and after pause
        and resume with a new polynomial, against the model.
    * - R3

@@ -239,10 +239,13 @@ ignored, does not advance the block number, and sets ``STATUS.STROBE_ERR``.
 
 Each partition holds two phase sets, one in use and one idle. ``rst_n``
 clears both to zero phase. While the design runs, a set armed by a strobe
-comes into use when its block's first word reaches the partitions, and the
-next evaluation starts then. Each partition changes sets at that word, where
-the router marks it, so every sample of block k is rotated with block k's
-set, however far apart the partitions' pipelines are.
+comes into use when its block's first word reaches every partition's ramp
+stage, or when a stop completes if that comes first, and the next evaluation
+starts then, also one that ``EVAL_EN`` or a ``PAUSE`` clear asks for
+meanwhile. The router marks each block's first word, and each partition
+changes sets as the marked word passes its ramp stage, so every sample of
+block k is rotated with block k's set, however far apart the partitions'
+pipelines are.
 
 While the design is stopped, no word is ahead of the partitions' ramp
 stages, because the next block's first word waits at ``in_ready``. The
@@ -289,21 +292,23 @@ to 0. One shared, pipelined multiplier serves the three products.
 Evaluation is switched on by a rising ``CTRL.EVAL_EN`` (as the ``clk``
 domain sees it). The block number is then loaded from ``EPOCH`` and
 ``SKYCHAN`` is captured, and the evaluator computes the set for that block
-at once. After each taken strobe it computes the set for the next block
-number, once all four partitions have changed to the set just armed, and
-loads it into their idle sets over the ``ph_`` bus. ``STATUS.SET_READY``
-then rises. An evaluation takes at most 200 ``clk`` cycles when no AHB
-access competes for the SRAM. While the design runs with evaluation on and
-``PAUSE`` low, the set for block k+1 is ready before the last word of block
-k has been accepted. Clearing ``EVAL_EN`` discards the ready set, and
-``SET_READY`` falls.
+at once, or, while a set armed by a strobe waits to come into use, once it
+has (section Block strobe and phase sets). After each taken strobe it
+computes the set for the next block number, once all four partitions have
+changed to the set just armed, and loads it into their idle sets over the
+``ph_`` bus. ``STATUS.SET_READY`` then rises. An evaluation takes at most
+200 ``clk`` cycles when no AHB access competes for the SRAM. While the
+design runs with evaluation on and ``PAUSE`` low, the set for block k+1 is
+ready before the last word of block k has been accepted. Clearing
+``EVAL_EN`` discards the ready set, and ``SET_READY`` falls.
 
 Pause. ``CTRL.PAUSE`` takes effect between evaluations. An evaluation in
 progress completes. ``STATUS.PAUSED_IDLE`` reads high once the evaluator is
 paused and idle, and only then may you rewrite coefficients. Clearing
 ``PAUSE`` discards the ready set, if any, and evaluates the set for the next
-block at once, so the next strobe uses the new polynomials. A strobe taken
-while ``PAUSE`` is high is an error, as above, and discards the ready set.
+block at once, or once an armed set has come into use as above, so the next
+strobe uses the new polynomials. A strobe taken while ``PAUSE`` is high is
+an error, as above, and discards the ready set.
 
 Sample rotation
 ---------------
