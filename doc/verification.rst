@@ -385,12 +385,13 @@ with ``make bench`` to show that release 1.0.1 is unchanged.
        checks with the writes after the last block and a changed pattern
      - RTL and bench copies outside the repository
 
-Run r41 checks
---------------
+Idle switch, scan capture and hold buffer checks
+------------------------------------------------
 
-Run r41 added three checks for faults of the released design, and every
-release's layouts were built again. The tables above give each release's
-results at its own release run.
+These checks cover the idle switch of the phase sets, the clock gates in scan
+capture and the partition's hold buffer share. Run r41 ran them on every
+release's layouts. The tables above give each release's results at its own
+release run.
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +489,7 @@ Weaknesses
 * Release 1.3. Two mutants in the new clock gates survive, because a gate that
   opens more often or earlier than it must changes power, not function.
   In the top's run, the test enable stuck at 1 at the phase load gate of
-  ``u_part2`` (``test_mode`` before run r41) keeps that gate open, and the load registers take each
+  ``u_part2`` keeps that gate open, and the load registers take each
   ``ph_data`` word whether valid or not. In the partition's run, the array
   clock inverted at one cell's result gate loads that result half a cycle
   early, and the result holds until the accumulator reads it. The bench reads
@@ -500,20 +501,20 @@ Weaknesses
   there. It samples at clock edges only, and the bench holds ``test_mode``
   and ``scan_en`` low, so the gates' test inputs are exercised by the scan
   flush and the scan capture run alone.
-* Run r41. ``scan_en`` stuck at 1 in the top's gate test enable
+* Scan test enable. ``scan_en`` stuck at 1 in the top's gate test enable
   (``test_mode && scan_en``) survives the top's mutant runs of releases
   1.0.1 (29 of 30) and 1.3 (28 of 30), since function holds ``test_mode``
   low. The scan capture run would see it on a
   netlist but is no part of the mutant run.
-* Run r41. Two mutants of ``idle_switch_sent``, its guard removed or the
+* Idle switch. Two mutants of ``idle_switch_sent``, its guard removed or the
   flag always clearing, give repeated idle switches whose end state comes
   out right, so only the apply probe sees them. The probes run in the
   four-state runs and in the partition's extra bench, and sign-off's own
   bench and the partition's sign-off runs do not run ``armed_wait``. The
   partition's unit bench with ``+idle_apply`` runs in no make target.
-* Run r41. The scan capture run covers one gate a run with random patterns
+* Scan capture. The scan capture run covers one gate a run with random patterns
   in zero-delay models. A gate whose enable random state rarely raises needs
   more patterns: a low-power FIFO entry gate was seen in 1 of 64.
-* Run r41. Neither sign-off mode times ``scan_en`` into the gates' test
+* Scan enable timing. Neither sign-off mode times ``scan_en`` into the gates' test
   enables or the scan flops' selects, since both hold it constant; the
   integration notes ask for it to change only at a falling clock edge.

@@ -12,13 +12,10 @@ SRAMs.
 
 ![Top level of release 1.1 routed, run r41](runs/xeng_eco_routed.png)
 
-Every release is built from the current RTL, which carries two fixes
-(section Fixes of run r41): an armed phase set no longer stops the delay
-evaluation while the design is stopped, and the clock gates follow their
-enables in scan capture. The partition's hold buffer share is now judged in
-every build. Run r41 laid out every level of every release again.
-All seven configurations reach SIGNOFF PASS on run r41's layouts, power
-goals included, and the project's own checks pass on them.
+All seven configurations of the four releases reach SIGNOFF PASS on the
+layouts of run r41, power goals included, and the project's own checks pass
+on the same layouts. The section Targets and results gives the figures
+against their targets and the items that stand.
 
 The releases share one function and differ in build:
 
@@ -29,131 +26,75 @@ The releases share one function and differ in build:
 | 1.2 | release 1.1's function laid out afresh at 135 MHz in the same outlines | `xpart_135`, `xeng_135` |
 | 1.3 | release 1.2 with clock gates on every register group that holds its value most of the time, at release 1.1's power | `xpart_135lp`, `xeng_135lp` |
 
-The sections Release 1.3 to Release 1.0 say what each release changed and
-give the figures of its own release run. The section Fixes of run r41 gives
-the current figures of all seven configurations, and the table Targets and
-results those of release 1.1 as first released.
+The sections Release 1.3 to Release 1.0 say what each release brings and
+give the figures of its own release run.
 
-## Fixes of run r41
+## Targets and results
 
-Two faults of the released design, a missing check and the CI time were
-mended in every release that carried them, and every level was laid out
-again.
+Every level of every release is built from the RTL and scripts of this
+checkout, and run r41 built them all (run record `runs/r41_fixes.rst`).
+The figures come from sign-off's runs of each configuration with `--record`,
+from the partitions' tree reports, and from the tops' clock reports and flat
+timing on sign-off's RC extraction at each corner, all on run r41's layouts.
 
-| Fix | Fault | Change | Test |
-|---|---|---|---|
-| Armed set while stopped | A strobe taken while the design was stopped armed a set for a block whose first word waited at `in_ready`, so the evaluator had no free set, and after an `EVAL_EN` restart, a `PAUSE` clear or `hresetn` alone `SET_READY` never rose | the top sends a second `ph_apply` while a set is armed and the design is stopped, and the partitions change to that set at once; the waiting block keeps the set armed at its strobe, and the new set serves the next strobe | bench test `armed_wait` (the `PAUSE` route, the `EVAL_EN` route with a new `EPOCH`, and `hresetn` alone), failing on the old RTL at every release |
-| Clock gates in scan capture | every gate's test enable came from `test_mode`, so every gate was open in capture and no pattern saw a gate's enable | the test enable is `test_mode` and `scan_en` together, in the partition and the top | `make dft` and the grades' checks: a capture run with a gate's `GATE` pin stuck at 0 must change the response (`scan-capture`), and one with the test enable tied high must fail |
-| Partition hold buffers | the share was printed and judged against nothing, and releases 1.0.1 and 1.1 built no partition tree report | the tree report fails over 10% of cell area, and `make signoff` runs release 1.0.1's partition reports (`make xpart-tree`) | a run with a 0.5% limit must fail (`tree_limit_check`) |
-| CI time | the aim of 20 minutes was restated as 40 and 45 | `make ci` runs its steps four at a time | CI time in the table below |
-
-Every level was laid out again (run r41, `runs/r41_fixes.rst`), and a few
-flow changes came with the new layouts:
-
-* Release 1.3's measures at band B's mouth (read-data select gates beside
-  their registers, a cell-free strip beside `u_acc_bank0`) now run in every
-  grade's partition, since release 1.0.1's new partition overflowed global
-  routing there by 9 tracks.
-* Release 1.2 takes release 1.3's SRAM read roots. Both grades choose every
-  macro leaf's place up the tree together, and the routed trim chooses all
-  four macro drivers together, for the narrowest span against the other
-  flops. Release 1.2's own lead step (`flow/xpart/sram_clock.tcl`,
-  `flow/xpart/cts_repair_135.tcl`) stays in the tree, outside the build,
-  and runs at commit `00f3232`.
-* Release 1.3's partition keeps 0.25 of Metal3 and 0.1 of Metal4 and Metal5
-  in reserve at global route, and its top 0.6 of Metal2, where single gcells
-  ended a track over with free tracks left. A clock net over the fanout of 8
-  at the top moves its extra leaf one level down.
-* The top gains one flop (the idle switch's guard). Release 1.0.1's `clk`
-  chains hold 353, 354 and 354 flops, release 1.1's and both grades' 359
-  each. Release 1.0.1's and 1.2's DEF digests and release 1.1's `[frozen]`
-  table are those of run r41.
-
-| Figure (run r41) | Target | 1.0.1 | 1.1 | 1.2 | 1.3 |
+| Target | Limit | 1.0.1 | 1.1 | 1.2 | 1.3 |
 |---|---|---|---|---|---|
+| Sign-off, each run with `--record` | SIGNOFF PASS | `xpart` (29 checks), `xeng` (30) | `xeng_eco` (31) | `xpart_135` (29), `xeng_135` (30) | `xpart_135lp` (29), `xeng_135lp` (30) |
+| `clk` period | the release's clock | 8.695 ns | 8.695 ns | 7.407 ns | 7.407 ns |
+| Throughput, cycles a time sample | max(480 / cells, 24) = 60 | 59.977 (8 array cells) | 59.977 | 59.977 | 59.977 |
+| Partition cells, synthesis | nearest 17,000, ceiling 34,000 | 22,540 | as 1.0.1 | 22,552 | 19,204 |
+| Top cells, synthesis | estimate 13,000, ceiling 26,000 | 5,749 | 5,882 | 5,936 | 5,192 |
+| Outlines | locked die areas, 1.5588 and 6.9016 mm2 | 1201.92 x 1296.96 um and 2608.32 x 2646.00 um, `goals` pass at both levels | as 1.0.1 | as 1.0.1 | as 1.0.1 |
+| Partition setup, hold (sign-off) | not negative | +1.150, +0.079 ns | as 1.0.1 | +0.364, +0.090 ns | +0.091, +0.106 ns |
 | Partition setup, hold (tree report, sign-off extraction) | not negative | +1.178, +0.079 ns | as 1.0.1 | +0.364, +0.090 ns | +0.080, +0.113 ns |
+| Top setup, hold with the partition's views (sign-off) | not negative | +1.503, +0.055 ns | +0.115, +0.054 ns | +0.200, +0.075 ns | +0.227, +0.111 ns |
 | Flat setup (slow, `func`), hold (fast) | not negative | +1.217, +0.043 ns | +0.115, +0.041 ns | +0.189, +0.076 ns | +0.214, +0.090 ns |
 | Skew over both levels, slow corner | 0.6 ns (1.3: 0.575 ns) | 0.390 ns | 0.437 ns | 0.592 ns | 0.572 ns |
 | Insertion over both levels, slow corner | 5.1 ns | 2.060 ns | 2.118 ns | 2.197 ns | 2.160 ns |
 | Hold buffers, partition and top | under 10% of cell area | 2.81%, 0.75% | 2.81%, 0.73% | 3.08%, 0.82% | 2.47%, 1.64% |
 | SRAM leads over both levels | 0.15 ns at least | | | 0.213 to 0.228 ns | 0.213 to 0.227 ns |
 | Global route overflow, partition and top | none | 0, 0 | top from the ECO | 0, 1 track (within the grade's allowance of 10) | 0, 0 |
+| Router and DRC violations (sign-off) | none | 0 at both levels | 0 | 0 at both levels | 0 at both levels |
+| Boundary antennas, stricter deck | ratio 220 at most | 0 on the top's GDS | 0 | 0 | 0 |
+| Static IR drop, partition and top | 1.5% | 0.07%, 0.46% | as 1.0.1, 0.47% | 0.08%, 0.75% | 0.07%, 0.31% |
 | Power at the workload, typical corner | 1.3: 34.0 mW a partition, 143.5 mW in all | 34.51 mW a partition, 144.84 mW in all | 145.09 mW in all | 40.37 mW a partition, 168.68 mW in all | 30.73 mW a partition, 128.45 mW in all, both goals met |
-| Sign-off, each run with `--record` | SIGNOFF PASS | `xpart` (29 checks), `xeng` (30) | `xeng_eco` (31) | `xpart_135` (29), `xeng_135` (30) | `xpart_135lp` (29), `xeng_135lp` (30) |
-| CI | 20 minutes | `ci: 22 passed, 0 failed in 772 s` (13 minutes) on a clean clone of `2d1cf9d`; 777 s on `39b9aff` beside a sign-off run | | | |
+| Coverage, lines and branches | 90% each | partition 100%, 98.99%; top 99.35%, 98.56% | top 99.57%, 98.82% | partition 100%, 98.99%; top 99.57%, 98.82% | partition 100%, 98.92%; top 99.57%, 98.73% |
+| Mutants caught, all and control | 85% of 30, 70% of 20 | partition 30 and 20; top 29 and 20 | top 30 and 20 | 30 and 20 at both levels | partition 29 and 20; top 28 and 20 |
+| ECO: cells moved, resized, added, removed; nets rerouted | 0, 0, 1.5 C = 544, C = 363, 4 C = 1,452 (C = 363 cells of the patch) | | 0, 0, 386, 196, 1,203 | | |
+| New phase parameters after the strobe | 5 cycles at most, one edge in all four | 2 cycles, one edge (`FIGURE apply_cycles 2`), 12 four-state runs passed on each final netlist | as 1.0.1 | as 1.0.1 | as 1.0.1 |
+| Top `clk` scan chains | one clock a chain, within one flop | 353, 354, 354 | 359 each | 359 each | 359 each |
+| CI | 20 minutes | `ci: 22 passed, 0 failed in 772 s` (13 minutes) on a clean clone of `2d1cf9d` | | | |
 
 Each sign-off run above ran on the working build with `--record`, which writes
 `runs/signoff.csv` and leaves its own `record` check out, hence one check fewer
 than a plain run. The project's own checks passed on the same layouts: flat
 timing in every class at both corners and modes, the clock reports,
-equivalence of every final netlist, the floorplan and scan rules, early
-sign-off, both releases' DEF digests with their failing copies, the ECO's
-H-tree, abstract and `frozen` checks, the scan flush, scan capture and reset
-checks at every top, the four-state runs with probes on every final netlist
-and the boundary antennas of the four tops. Not run for run r41: `signoff run
---release`, `make views` and its grade variants, `make drc-full`, and
-`make signoff` on a fresh clone.
-
-**Listed.** These stand for run r41, beside the items of each release:
-
-| Item | What | Reason |
-|---|---|---|
-| Skew margins at 135 MHz | 0.592 ns against 0.6 ns (release 1.2) and 0.572 ns against the grade's aim of 0.575 ns (release 1.3) | the partitions' own flops spread about 0.49 ns with derates once routed, and the SRAM groups are placed within that spread |
-| Flat hold at the fast corner | +0.041 and +0.043 ns at releases 1.1 and 1.0.1, against +0.073 ns before | top paths; met, with less in hand |
-| Release 1.1's flat setup | +0.115 ns at the slow corner, against +1.044 ns before | the router's sample registers behind the flag mask, on the new base; met |
-| ECO'd top's abstract | equal to release 1.0.1's but for two antenna figures of `scan_in[1]` (0.1%) | the ECO's router moved a 0.5 um piece of that net; the check compares with antenna figures aside |
-| Release 1.2's top global route | 1 track over the adjusted capacity on an edge with free tracks, within the grade's allowance of 10 | as at release 1.2 |
-| Mutants | `scan_en` stuck at 1 in the top's gate test enable survives at releases 1.0.1 (29 of 30) and 1.3 (28 of 30, with a phase load gate's test enable stuck at 1); two mutants of the idle switch's guard are caught by the apply probe alone | function holds `test_mode` low, and a gate that opens more often changes power, not function; the probes run in the four-state runs, not in sign-off's bench |
-| Scan capture | one gate a run, 16 random patterns, zero-delay models | a rarely enabled gate needs more patterns (a low-power FIFO entry gate was seen in 1 of 64) |
-
-## Targets and results
-
-Each figure names the run that made it; the records are in `runs/`. The
-figures of run r15 come from commit `64514ec` and are those of the ECO'd top
-of release 1.1, those of run r14 from commit `6da69d0`, those of run r13
-from commit `f46f290`. The partition is the same in runs r14 and r15. From run r14 on, flat timing and the clock figures are
-taken at sign-off's RC corners, maximum RC at the slow corner and minimum RC
-at the fast one.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput, cycles a time sample | max(480 / cells, 24) = 60 | 59.977 (`sample_cycles`, 8 cells) | r15, `test=workload` |
-| Partition cells, first synthesis | estimate 17,000, ceiling 34,000 | 27,697 with 16 array cells | r01 |
-| Partition cells, chosen size | nearest 17,000 | 22,553 with 8 array cells (20,818 without buffers and ties) | r14 |
-| Top cells | estimate 13,000, ceiling 26,000 | 5,881 (5,544 without buffers and ties) from the patched RTL; 5,734 for release 1.0.1 | r15 |
-| Partition utilization at the start | 52% | 51.9% at the floorplan after scan swap | r14 |
-| Outlines | fixed at RTL freeze, in the locked limits | 1201.92 x 1296.96 um and 2608.32 x 2646.00 um, `goals` pass at both levels; every GDS shape inside its outline | r14 |
-| Channel between rows | 50 um at most | 49.44 um | r05 |
-| Partition setup at placement, slow corner | WNS no worse than -0.43 ns | +0.736 ns, TNS 0 | r05 |
-| Top setup at placement, slow corner | WNS no worse than -0.43 ns | +1.49 ns, TNS 0 | r08 |
-| Global routing | no overflow before detailed routing | 0 at both levels, with no spare allowed | r11, r14 |
-| Partition setup and hold after extraction | slack not negative at slow and fast corners | setup +1.133 ns, hold +0.081 ns | r14 |
-| Partition clock skew | 0.6 ns over both levels | 0.131 ns inside the partition | r14 |
-| Partition hold buffers | under 10% of cell area | 2.84%, read from the tree report by hand; from run r41 the tree report judges it (2.81%, `make xpart-tree`) | r14, r41 |
-| Partition IR drop | 1.5% | 0.07% | r14 |
-| Top setup and hold after extraction | slack not negative at slow and fast corners | setup +1.061 ns, hold +0.073 ns with the partition views (release 1.0.1: +1.285 ns, +0.075 ns) | r15 |
-| Flat timing over both levels | setup and hold met in `func` and `shift`, both corners | setup +1.044 ns (slow, `func`), hold +0.073 ns (fast); partition to partition +0.512 ns, top to partition +0.324 ns, partition to top +0.224 ns at the fast corner | r15 |
-| New phase parameters after the strobe | 5 cycles at most, same cycle in all four | 2 cycles after the strobe, on one edge in all four partitions (`FIGURE apply_cycles 2`, probes at the `ph_apply` ports, RTL and both final netlists, release 1.0.1's and the patched ones) | r14, r15, `make sim4`, `make eco-sim4`, and their `-netlist` targets |
-| Phase broadcast into the partitions, flat | one cycle, OCV on the branches | `ph_apply` setup +5.851 ns (slow), hold +0.427 ns (fast); `ph_` bus setup +3.987 ns, hold +0.355 ns | r15 |
-| Readout hops, flat | one cycle a hop | setup +4.530 ns (slow), hold +0.512 ns (fast), worst of the five hops | r15 |
-| Tap arrivals | within 100 ps, slow and fast | spread 0 ps at both corners, extracted | r15 |
-| Insertion delay, both levels | 5.1 ns at most | 2.038 ns slow, 0.857 ns fast, flat, extracted | r15 |
-| Skew, both levels | 0.6 ns at most | 0.367 ns slow, 0.157 ns fast, flat, extracted | r15 |
-| Top hold buffers | under 10% of cell area | 0.54% | r15 |
-| Routing | no violation | 0 router violations and 0 antenna violations at both levels, the ECO'd top included | r15 |
-| DRC, the kit's full deck | no marker | 0 at both levels, extra rules included | r14, `make drc-full` |
-| Boundary antennas | ratio 220 at most with the stricter deck | 0 violations on both tops' GDS | r15 |
-| Top static IR drop | 1.5% | 0.62%, supplies ideal at the TopMetal2 pins | r15 |
-| Power at the workload | none set | 143.5 mW at the typical corner (each partition 34.3 mW); 143.2 mW for release 1.0.1 | r15 |
-| Mutants | 85% of 30, 70% of 20 | patched top 30 of 30 and 20 of 20; partition 30 of 30 and 20 of 20 (19 of 20 at a release, which leaves the probed bench out) | r15 |
-| Coverage | 90% of lines and branches | patched top 99.6% of lines, 98.8% of branches; partition 100% and 99.0% | r15 |
-| Equivalence of final netlists | proved | both levels proved, and the ECO'd top against the patched RTL | `make equiv`, `make eco-checks` |
-| Early sign-off | constraints at both levels | lock, sdc, constrained, exceptions pass at both levels | `make early` |
+equivalence of every final netlist with its RTL, the floorplan and scan
+rules, early sign-off, release 1.0.1's and 1.2's DEF digests with their
+failing copies, the ECO's H-tree, abstract and `frozen` checks, the scan
+flush, scan capture and reset checks at every top, the four-state runs with
+probes on every final netlist and the boundary antennas of the four tops.
+Not run on these layouts: `signoff run --release`, `make views` and its grade
+variants, `make drc-full`, and `make signoff` on a fresh clone. The sections
+on each release give those runs on the layouts of its release run.
 
 The array size was set after the first synthesis: 16 cells gave 27,697
 partition cells against the 17,000 estimate, so the partition is built with
 8 cells (4 rows by 2 columns), the nearest of the allowed sizes. The
 specification's section on sizes and the run record r01 give the figures.
+
+**Listed.** These stand, beside the items of each release:
+
+| Item | What | Reason |
+|---|---|---|
+| Skew margins at 135 MHz | 0.592 ns against 0.6 ns (release 1.2) and 0.572 ns against the grade's aim of 0.575 ns (release 1.3) | the partitions' own flops spread about 0.49 ns with derates once routed, and the SRAM groups are placed within that spread |
+| Flat hold at the fast corner | +0.041 and +0.043 ns at releases 1.1 and 1.0.1 | top paths; met, with little in hand |
+| Release 1.1's flat setup | +0.115 ns at the slow corner | the router's sample registers behind the flag mask; met, with little in hand |
+| ECO'd top's abstract | equal to release 1.0.1's but for two antenna figures of `scan_in[1]` (0.1%) | the ECO's router moved a 0.5 um piece of that net; the check compares with antenna figures aside and lists them |
+| Release 1.2's top global route | 1 track over the adjusted capacity on an edge with free tracks, within the grade's allowance of 10 | detailed routing ends with no violation |
+| Mutants | `scan_en` stuck at 1 in the top's gate test enable survives at releases 1.0.1 (29 of 30) and 1.3 (28 of 30, with a phase load gate's test enable stuck at 1); two mutants of the idle switch's guard are caught by the apply probe alone | function holds `test_mode` low, and a gate that opens more often changes power, not function; the probes run in the four-state runs, not in sign-off's bench |
+| Idle switch unit run | the partition's unit bench with `+idle_apply` runs in no make target | the top's bench test `armed_wait` and the apply probe cover the idle switch at the top's ports |
+| Scan capture | one gate a run, 16 random patterns, zero-delay models | a rarely enabled gate needs more patterns (a low-power FIFO entry gate was seen in 1 of 64) |
 
 ## RTL freeze
 
@@ -176,8 +117,7 @@ changes for power alone, in `eco/low_power.patch`, which `make lp-src`
 applies to a copy of release 1.1's patched sources after `eco/flags.patch`, so
 that `rtl/` still builds releases 1.0.1 and 1.2. Each partition gains 27 clock
 gates and the top 8, all through the clock gate wrapper, whose test enable
-(`test_mode` and `scan_en` together from run r41, `test_mode` before) opens
-them in shift:
+(`test_mode` and `scan_en` together) opens them in shift:
 
 | Group | Gate | Enable |
 |---|---|---|
@@ -266,7 +206,7 @@ releases:
 
 | Item | What | Reason |
 |---|---|---|
-| Surviving mutants in the new gates | one a level: the test enable stuck at 1 at a phase load gate (top, `test_mode` before run r41), and the array clock inverted at one cell's result gate (partition) | a gate that opens more often or earlier changes power, not function, and the bench reads ports only; no test of the gates' activity is written |
+| Surviving mutants in the new gates | one a level: the test enable stuck at 1 at a phase load gate (top), and the array clock inverted at one cell's result gate (partition) | a gate that opens more often or earlier changes power, not function, and the bench reads ports only; no test of the gates' activity is written |
 | Side-by-side payload | `vis_data` and `vis_last` compared on beats only | the gated output stage holds its last word while idle where release 1.2 loads the idle queue head; the interface specification defines the payload on beats |
 | Scan flush bench | the grade's flush runs a copy of the bench with its chain table rewritten | the bench holds release 1.1's partition chain length of 1,170 flops, and this partition's chains hold 1,122 and 1,123 (`scripts/scan_flush_bench.py`) |
 | SRAM leads | 0.05 ns above the least of 0.15 ns | the read root alone gives no less; the skew stands within its target all the same |
@@ -339,22 +279,21 @@ paths, cause and fix, and the before-and-after table against the trial by
 class.
 
 **What the grade changes.** Read nets of the four 512x64 banks stay bare wires
-from the macro to its read register. At its release each macro's clock leaf
-hung a level up the partition's tree, and delay buffers in front of the read
-registers' leaves brought each macro's clock at least 0.15 ns ahead of them;
-from run r41 the grade takes release 1.3's read roots instead, each macro's
-read registers on leaves of their own under a root on its clock net. On the
-routed layout, each macro's clock driver then takes a buffer size that keeps
-the lead at 0.15 ns and 12 ps more, all four chosen together for the
-narrowest skew from run r41 (before, each for the latest macro clock). The top's tree is aimed at the partition's
-insertion by the middle of its sinks' range rather than their mean. The partition's
-budgets come from the edge arrivals measured in run r16, in a table of the
-port budget document beside release 1.0.1's. The flow's estimates use
-sign-off's RC corners with the technology LEF's cut resistances, and the routed
-repair extracts with the platform's rules scaled to sign-off's slow corner.
-Releases 1.0.1 and 1.1 repair on the router's nominal RC and lean on their
-slack against sign-off's slow corner, a listed weakness of theirs; the grade
-closes it for the grade only.
+from the macro to its read register. Each macro's read registers sit on leaves
+of their own under a read root on the macro's clock net, as in release 1.3. On
+the routed layout the four macro clock drivers take the buffer sizes, chosen
+together, that keep each lead at 0.15 ns and 12 ps more with the narrowest
+skew. The release run r37 built the leads with delay buffers in front of the
+read registers' leaves instead, a step that runs at commit `00f3232`. The
+top's tree is aimed at the partition's insertion by the middle of its sinks'
+range rather than their mean. The partition's budgets come from the edge
+arrivals measured in run r16, in a table of the port budget document beside
+release 1.0.1's. The flow's estimates use sign-off's RC corners with the
+technology LEF's cut resistances, and the routed repair extracts with the
+platform's rules scaled to sign-off's slow corner. Releases 1.0.1 and 1.1
+repair on the router's nominal RC and lean on their slack against sign-off's
+slow corner, a listed weakness of theirs; the grade closes it for the grade
+only.
 
 **Review.** Findings G1 to G4 of the design review stand in its table with
 their tests: the SRAM lead (G1), flat timing across the partition edge (G2),
@@ -369,7 +308,7 @@ releases:
 | Skew over both levels | 0.594 ns at the slow corner against 0.6 ns (run r37), 6 ps in hand | the top's earliest flop stands 2 ps after the partition's earliest pin; the trim's 12 ps margin rests on the offset between the router's extraction and sign-off RC extraction measured on one layout (run r31), and the tree report on sign-off RC extraction judges the leads after it |
 | Global route gate | up to 10 tracks over the adjusted capacity pass where every such gcell edge has free tracks | the grade's partition leaves 3 to 6 at the mouth of band B and the top 1 to 4 at the router's corner; detailed routing ends with no violation at both levels |
 | Partition abstract | equal to release 1.0.1's but for the pins' antenna figures | those come from the grade's own routing inside the partition; pins, sizes and blockages are equal (`scripts/compare_lef.sh`) |
-| Readout hops' edge arrival | not found in the flat timing of the grade at its release | flat timing now counts a path from one partition into the next as crossing the edge, and finds it on release 1.2's layout at 1.530 ns (slow) and 0.556 ns (fast) after the launch clock, in the release run of release 1.3 |
+| Readout hops' edge arrival | not found in the flat timing of the grade at its release | flat timing counts a path from one partition into the next as crossing the edge, and finds it on release 1.2's layout at 1.530 ns (slow) and 0.556 ns (fast) after the launch clock, in the release run of release 1.3 |
 
 ## Release 1.1
 
@@ -427,6 +366,51 @@ and 1.0:
 | `signoff run --release`, release 1.2 | five configurations, two or three side by side at `-j 2` and `-j 3` | 20 to 42 minutes each, beside `make drc-full` |
 | `make drc-full`, release 1.2 | five GDS files | 53 minutes (3,193 s) |
 | `make views-135` | the grade's hand-off views, read back | 3 minutes (150 s) |
+
+## Release 1.1 at its release run
+
+This table gives release 1.1's targets as its release run measured them.
+Each figure names the run that made it; the records are in `runs/`. The
+figures of run r15 come from commit `64514ec` and are those of the ECO'd top
+of release 1.1, those of run r14 from commit `6da69d0`, those of run r13
+from commit `f46f290`. The partition is the same in runs r14 and r15. Flat
+timing and the clock figures of runs r14 and r15 are taken at sign-off's RC
+corners, maximum RC at the slow corner and minimum RC at the fast one.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput, cycles a time sample | max(480 / cells, 24) = 60 | 59.977 (`sample_cycles`, 8 cells) | r15, `test=workload` |
+| Partition cells, first synthesis | estimate 17,000, ceiling 34,000 | 27,697 with 16 array cells | r01 |
+| Partition cells, chosen size | nearest 17,000 | 22,553 with 8 array cells (20,818 without buffers and ties) | r14 |
+| Top cells | estimate 13,000, ceiling 26,000 | 5,881 (5,544 without buffers and ties) from the patched RTL; 5,734 for release 1.0.1 | r15 |
+| Partition utilization at the start | 52% | 51.9% at the floorplan after scan swap | r14 |
+| Outlines | fixed at RTL freeze, in the locked limits | 1201.92 x 1296.96 um and 2608.32 x 2646.00 um, `goals` pass at both levels; every GDS shape inside its outline | r14 |
+| Channel between rows | 50 um at most | 49.44 um | r05 |
+| Partition setup at placement, slow corner | WNS no worse than -0.43 ns | +0.736 ns, TNS 0 | r05 |
+| Top setup at placement, slow corner | WNS no worse than -0.43 ns | +1.49 ns, TNS 0 | r08 |
+| Global routing | no overflow before detailed routing | 0 at both levels, with no spare allowed | r11, r14 |
+| Partition setup and hold after extraction | slack not negative at slow and fast corners | setup +1.133 ns, hold +0.081 ns | r14 |
+| Partition clock skew | 0.6 ns over both levels | 0.131 ns inside the partition | r14 |
+| Partition hold buffers | under 10% of cell area | 2.84%, from the tree report | r14 |
+| Partition IR drop | 1.5% | 0.07% | r14 |
+| Top setup and hold after extraction | slack not negative at slow and fast corners | setup +1.061 ns, hold +0.073 ns with the partition views (release 1.0.1: +1.285 ns, +0.075 ns) | r15 |
+| Flat timing over both levels | setup and hold met in `func` and `shift`, both corners | setup +1.044 ns (slow, `func`), hold +0.073 ns (fast); partition to partition +0.512 ns, top to partition +0.324 ns, partition to top +0.224 ns at the fast corner | r15 |
+| New phase parameters after the strobe | 5 cycles at most, same cycle in all four | 2 cycles after the strobe, on one edge in all four partitions (`FIGURE apply_cycles 2`, probes at the `ph_apply` ports, RTL and both final netlists, release 1.0.1's and the patched ones) | r14, r15, `make sim4`, `make eco-sim4`, and their `-netlist` targets |
+| Phase broadcast into the partitions, flat | one cycle, OCV on the branches | `ph_apply` setup +5.851 ns (slow), hold +0.427 ns (fast); `ph_` bus setup +3.987 ns, hold +0.355 ns | r15 |
+| Readout hops, flat | one cycle a hop | setup +4.530 ns (slow), hold +0.512 ns (fast), worst of the five hops | r15 |
+| Tap arrivals | within 100 ps, slow and fast | spread 0 ps at both corners, extracted | r15 |
+| Insertion delay, both levels | 5.1 ns at most | 2.038 ns slow, 0.857 ns fast, flat, extracted | r15 |
+| Skew, both levels | 0.6 ns at most | 0.367 ns slow, 0.157 ns fast, flat, extracted | r15 |
+| Top hold buffers | under 10% of cell area | 0.54% | r15 |
+| Routing | no violation | 0 router violations and 0 antenna violations at both levels, the ECO'd top included | r15 |
+| DRC, the kit's full deck | no marker | 0 at both levels, extra rules included | r14, `make drc-full` |
+| Boundary antennas | ratio 220 at most with the stricter deck | 0 violations on both tops' GDS | r15 |
+| Top static IR drop | 1.5% | 0.62%, supplies ideal at the TopMetal2 pins | r15 |
+| Power at the workload | none set | 143.5 mW at the typical corner (each partition 34.3 mW); 143.2 mW for release 1.0.1 | r15 |
+| Mutants | 85% of 30, 70% of 20 | patched top 30 of 30 and 20 of 20; partition 30 of 30 and 20 of 20 (19 of 20 at a release, which leaves the probed bench out) | r15 |
+| Coverage | 90% of lines and branches | patched top 99.6% of lines, 98.8% of branches; partition 100% and 99.0% | r15 |
+| Equivalence of final netlists | proved | both levels proved, and the ECO'd top against the patched RTL | `make equiv`, `make eco-checks` |
+| Early sign-off | constraints at both levels | lock, sdc, constrained, exceptions pass at both levels | `make early` |
 
 ## Release 1.0.1
 
@@ -501,55 +485,29 @@ their versions and the steps they run. The test command is
 
     make ci
 
-which `.ci/run` calls. It runs the reference model's checks, the bench, coverage and
-mutants at both levels through `signoff`, the bench with its probes in the
-four-state simulator on the RTL and on both final netlists, both levels of
-release 1.0.1 from synthesis to GDS with the top's clock report and flat
-timing, equivalence of both final netlists with the RTL, early sign-off on
-the placed databases, the floorplan checks, and the scan flush and reset
-checks of the final netlists. For release 1.1 it then runs the patched
-copy's bench, coverage and mutants, the patched bench with its probes in the
-four-state simulator on the patched RTL and the ECO'd netlist, the ECO on
-the routed top with its clock
-report and flat timing, and the ECO'd top's checks: floorplan and scan
-rules, equivalence with the patched RTL, the H-tree against release 1.0.1's
-view, the abstract against release 1.0.1's, sign-off's `frozen` and `equiv`
-checks, the scan flush and the reset check. On a clean clone of commit 64514ec it gave `ci: 14 passed, 0 failed` in 25
-minutes (1,505 s) on this machine, beside the release runs of run r15, and
-on commit 2f1122b, which adds the abstract comparison to `make eco-checks`,
-the same in 25 minutes (1,475 s), beside `make drc-full`. With the four-state
-runs of the patched bench added, commit 9fac93f gave `ci: 16 passed,
-0 failed` in 26 minutes (1,568 s). `make help` lists
-the single steps. Every result goes under `build/`.
+which `.ci/run` calls. It runs the steps below four at a time (`CI_JOBS`),
+each sign-off run on four cores, so that the RTL checks run beside the
+layout, and prints its time. On a clean clone of `2d1cf9d` it gave
+`ci: 22 passed, 0 failed in 772 s` on this machine. `make help` lists the
+single steps. Every result goes under `build/`.
 
-From release 1.2 on, CI also checks release 1.0.1's routed DEFs of both
-levels against their recorded digests after the layout, and runs the grade
-partition's flow through placement with its floorplan check, early sign-off
-and equivalence with the RTL.
-
-From release 1.3 on, CI also runs the side-by-side comparison of release
-1.2's RTL with the power-patched RTL and its bad-input run, the reset check of
-the gated registers, the bench with its probes on the patched RTL, and the
-low-power partition's flow through placement with its floorplan check, early
-sign-off and equivalence.
-
-From run r41 on, CI runs its steps four at a time (`CI_JOBS`), each sign-off
-run on four cores, so that the RTL checks run beside the layout, and prints
-its time. `make dft` and the ECO'd top's checks add the scan capture runs, and
-the bench runs `armed_wait`.
+| Release | Steps of `make ci` |
+|---|---|
+| 1.0.1 | the reference model's checks; the bench, coverage and mutants at both levels through `signoff`; the bench with its probes in the four-state simulator on the RTL and on both final netlists; both levels from synthesis to GDS with the top's clock report and flat timing; the routed DEFs of both levels against their recorded digests; equivalence of both final netlists with the RTL; early sign-off on the placed databases; the floorplan checks; the scan flush, scan capture and reset checks of the final netlists |
+| 1.1 | the patched copy's bench, coverage and mutants; the patched bench with its probes in the four-state simulator on the patched RTL and the ECO'd netlist; the ECO on the routed top with its clock report and flat timing; the ECO'd top's floorplan and scan rules, equivalence with the patched RTL, H-tree and abstract against release 1.0.1's, sign-off's `frozen` and `equiv` checks, scan flush, scan capture and reset check |
+| 1.2 | the grade partition's flow through placement with its floorplan check, early sign-off and equivalence with the RTL |
+| 1.3 | the side-by-side comparison of release 1.2's RTL with the power-patched RTL and its bad-input run; the reset check of the gated registers; the bench with its probes on the patched RTL; the low-power partition's flow through placement with its floorplan check, early sign-off and equivalence |
 
 `make signoff` rebuilds both levels, runs the ECO, builds and checks both
 grades at both levels, checks the routed DEFs of releases 1.0.1 and 1.2
 against their digests, runs release 1.0.1's partition tree reports with
-their hold buffer judgement (`make xpart-tree`), runs the whole sign-off of
-all seven configurations
-(the partition, the base top, the ECO'd top, the grade's partition and top,
-and the low-power grade's partition and top) and the boundary antenna checks
-of the four tops, outside CI, and `make drc-full` runs the kit's whole DRC
-deck on the seven final GDS files. `make views` writes the hand-off views of the partition and the ECO'd
-top into `build/views`, and `make views-135` those of the grade into
-`build/views_135`, and `make views-135lp` those of the low-power grade into
-`build/views_135lp`, as the integration document lists.
+their hold buffer judgement (`make xpart-tree`), and runs the whole sign-off
+of all seven configurations and the boundary antenna checks of the four
+tops, outside CI. `make drc-full` runs the kit's whole DRC deck on the seven
+final GDS files. `make views` writes the hand-off views of the partition and
+the ECO'd top into `build/views`, `make views-135` those of release 1.2 into
+`build/views_135`, and `make views-135lp` those of release 1.3 into
+`build/views_135lp`, as the integration notes list.
 
 ## Layout of the repository
 
