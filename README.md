@@ -63,7 +63,7 @@ timing on sign-off's RC extraction at each corner, all on run r41's layouts.
 | ECO: cells moved, resized, added, removed; nets rerouted | 0, 0, 1.5 C = 544, C = 363, 4 C = 1,452 (C = 363 cells of the patch) | | 0, 0, 386, 196, 1,203 | | |
 | New phase parameters after the strobe | 5 cycles at most, one edge in all four | 2 cycles, one edge (`FIGURE apply_cycles 2`), 12 four-state runs passed on each final netlist | as 1.0.1 | as 1.0.1 | as 1.0.1 |
 | Top `clk` scan chains | one clock a chain, within one flop | 353, 354, 354 | 359 each | 359 each | 359 each |
-| CI | 20 minutes | `ci: 22 passed, 0 failed in 772 s` (13 minutes) on a clean clone of `2d1cf9d` | | | |
+| CI | 20 minutes | `ci: 22 passed, 0 failed in 679 s` (11 minutes) on a clean clone of `469abe7` | | | |
 
 Each sign-off run above ran on the working build with `--record`, which writes
 `runs/signoff.csv` and leaves its own `record` check out, hence one check fewer
@@ -487,8 +487,8 @@ their versions and the steps they run. The test command is
 
 which `.ci/run` calls. It runs the steps below four at a time (`CI_JOBS`),
 each sign-off run on four cores, so that the RTL checks run beside the
-layout, and prints its time. On a clean clone of `2d1cf9d` it gave
-`ci: 22 passed, 0 failed in 772 s` on this machine. `make help` lists the
+layout, and prints its time. On a clean clone of `469abe7` it gave
+`ci: 22 passed, 0 failed in 679 s` on this machine. `make help` lists the
 single steps. Every result goes under `build/`.
 
 | Release | Steps of `make ci` |
